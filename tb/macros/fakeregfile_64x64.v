@@ -1,0 +1,32 @@
+// Register file model, 64 words of 64 bits
+module fakeregfile_64x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [5:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [5:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] words [0:63];
+
+    // Write through the bit mask
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            words[waddr_in] <= (words[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // Read the word as it stood before this edge
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= words[raddr_in];
+        end else begin
+            rdata_out <= {64{1'bx}};
+        end
+    end
+
+endmodule

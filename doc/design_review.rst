@@ -1,0 +1,171 @@
+Nelson-OCE endpoint design review
+=================================
+
+The plan was reviewed against the requirements before design work began, and
+reviewed again later by reading the plan alone. Each row gives a case that
+broke the plan, its severity, the change that closes it, and the test or run
+that covers it. Rows 1 to 12 come from the first review and rows 13 to 17
+from the second. The status column says whether the test or run exists now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - A ready input that only reaches a flip-flop sees a transfer one cycle
+       late, so a beat on ``link_tx``, ``mc_cmd`` or ``mc_wdata`` is sent twice
+       or lost when the neighbour drops ready.
+     - high
+     - Ready inputs drive the load enable of their interface's output
+       registers. Skid buffers stand only where the block drives ready.
+     - Bench run ``stalls`` (random stalls on every interface, each beat
+       exactly once). Placed timing of the ready paths.
+     - bench: exists; timing: placement run
+   * - 2
+     - A header with an unpredicted number or slot is found late, so the
+       first ciphertext beats are decrypted with the wrong keystream while
+       the tag still matches.
+     - high
+     - Ciphertext waits in a four-beat buffer ahead of decryption, and each
+       beat is released only when its keystream block is valid.
+     - Bench run ``gaps`` (back-to-back packets after a gap and after a
+       slot change).
+     - exists
+   * - 3
+     - If the last accepted number moved only at commit, an idle dummy would
+       be mispredicted every slot, and a replayed copy waiting in staging
+       would commit twice.
+     - high
+     - The number and slot move when a packet passes, dummies included.
+     - Murphi commit model with a full table and a replayed copy. Bench runs
+       ``gaps`` (idle dummies, no stall) and ``replay`` (copy while staging
+       is full).
+     - exists
+   * - 4
+     - With one key register a round unit reads each store on a fixed
+       parity, so three units cannot share two stores.
+     - medium
+     - Key words interleave over the stores in order of use, each unit has
+       two key registers, and the plan gives a conflict-free read table for
+       one, two and three units.
+     - RTL assertion in the keystream engine that no store is accessed twice
+       in a cycle, run in every bench run. Elaboration at one and three units.
+     - exists
+   * - 5
+     - A slot-long oldest-complete search passes an entry just before it
+       completes, then picks it at two boundaries, so one reply is sent twice.
+     - high
+     - The chosen entry is marked as sending at the boundary, and the choice
+       is exact with an eight-cycle cut-off.
+     - Murphi commit model with the cut-off removed. Bench run ``ordering``
+       (replies completing around a boundary, one reply per request).
+     - exists
+   * - 6
+     - A counter rewound under a valid key, a wrapped counter, or a scan
+       shift can repeat an IV under one key.
+     - high
+     - Counter and IV writes clear every key slot. Transmit stops at
+       ``2^64 - 1``. Both reset synchronizers are held in reset in test mode.
+     - Bench runs ``counters`` and ``testmode``. Scan flush followed by a
+       functional start.
+     - bench: exists; scan flush: routed netlist
+   * - 7
+     - A toggle register held in reset stops ``axi_clk``, so the ``axi_clk``
+       domain never sees its synchronous reset.
+     - high
+     - The toggle is never held. A one-cycle pulse sets its phase when both
+       resets are asserted, and can only lengthen a period.
+     - Four-state reset simulation with both resets together. Bench run
+       ``reset_both`` from a random start state.
+     - exists
+   * - 8
+     - The ``axi_clk`` phase after reset is unknown outside the block, so a
+       master on the other phase misses every transfer.
+     - high
+     - The registered output ``axi_clk_phase`` shows the phase.
+     - Bench master that follows ``axi_clk_phase`` in every run, and runs
+       ``reset_both`` and ``reset_sweep``. Integration notes.
+     - exists
+   * - 9
+     - ``rst_n`` alone clears the reorder table while the controller holds a
+       reply, which is then delivered to the entry's next owner.
+     - high
+     - The link adapter and the controller are reset with ``rst_n``. Read data
+       for an entry that is not waiting is discarded and counted.
+     - Bench run ``reset_clk`` with the controller model reset too, and a
+       stray reply after the reset.
+     - exists
+   * - 10
+     - The data SRAMs are 84 µm tall in a 118 µm core, so a key store cannot
+       stand above them.
+     - high
+     - The key band takes the north-west, clear of the data SRAMs' stretch.
+     - Floorplan and placement run, layout picture, floorplan check in CI.
+     - exists
+   * - 11
+     - The cell area of the first plan was about 15% low.
+     - medium
+     - The outline is derived from the first synthesis with the final
+       flip-flop cell.
+     - First synthesis cell count and area, recorded in the plan.
+     - exists
+   * - 12
+     - Four command queues in one column are 112 µm tall, more than the core
+       at one round unit.
+     - medium
+     - The queues stand as two columns of two, 56 µm tall.
+     - Floorplan run at the chosen ``ROUND_UNITS``.
+     - exists
+   * - 13
+     - An asynchronously asserted reset reaches synchronous-reset flip-flops
+       on different edges, so a live domain can act on half-reset state (a
+       write of zero to address 0, a lost SLVERR).
+     - high
+     - Each synchronizer is followed by two plain ``clk`` flip-flops, and only
+       the last drives the domain's reset, so every register sees it on one
+       edge. The minimum reset length counts these cycles.
+     - Bench runs ``reset_axi``, ``reset_clk`` and ``reset_sweep`` (reset in
+       each cycle of a transfer).
+     - exists
+   * - 14
+     - Keystream computed ahead survives a key reload or an IV write and is
+       used with the new key, so a valid command is lost and a reply fails.
+     - high
+     - Any write of a key, an IV, a counter or the transmit slot discards
+       every buffered and in-flight keystream block. The transmit header
+       takes its slot from the keystream used.
+     - Bench run ``rotation`` (reload of the slot in use with unchanged
+       numbers).
+     - exists
+   * - 15
+     - A slot boundary while ``link_tx_ready`` still holds the previous packet
+       can leave an entry marked as sending but never sent.
+     - high
+     - The slot timer always runs. A slot whose previous packet has not left
+       chooses no reply, marks no entry and uses no sequence number.
+     - Bench run ``stalls`` with ``link_tx_ready`` low for more than a slot.
+     - exists
+   * - 16
+     - Raising ``test_mode`` and ``scan_en`` together shifts out the live round
+       keys.
+     - high
+     - The first edge in test mode clears every register with shifting held
+       off (test guard), and key-store outputs are never captured in test mode.
+     - Bench run ``testmode``. Scan flush on the routed netlist.
+     - bench: exists; scan flush: routed netlist
+   * - 17
+     - A write and a later read of the same line can be reordered by the
+       controller, which returns the old line.
+     - medium
+     - The interface document makes the controller execute same-line
+       commands in ``mc_cmd`` order, writes with pending data included, and
+       write data follows write-command order.
+     - Bench run ``ordering`` with a controller model that reorders
+       everything else.
+     - exists

@@ -1,0 +1,42 @@
+// Reset synchronizer
+module oce_reset_sync (
+    input  wire clk,
+    input  wire arst_n,
+    input  wire test_mode,
+    input  wire armed,
+    output wire rst_n,
+    output wire rst_n_early
+);
+
+    wire clear_n;
+    reg  meta_n;
+    reg  sync_n;
+    reg  early_n;
+    reg  domain_n;
+
+    // Hold the chain in reset throughout test mode
+    assign clear_n = arst_n & ~test_mode;
+
+    // Assert at once, release on clk
+    always @(posedge clk or negedge clear_n) begin
+        if (!clear_n) begin
+            meta_n <= 1'b0;
+            sync_n <= 1'b0;
+        end else begin
+            meta_n <= 1'b1;
+            sync_n <= meta_n;
+        end
+    end
+
+    // The two plain stages also resynchronize the assertion, so every
+    // synchronous-reset flip-flop sees it on the same edge.
+    always @(posedge clk) begin
+        early_n <= sync_n;
+        domain_n <= early_n;
+    end
+
+    // Bypass in test mode, forced active until the guard arms
+    assign rst_n = test_mode ? (arst_n & armed) : domain_n;
+    assign rst_n_early = early_n;
+
+endmodule

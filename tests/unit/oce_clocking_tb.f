@@ -1,0 +1,4 @@
+rtl/oce_test_guard.v
+rtl/oce_reset_sync.v
+rtl/oce_clock_gate.v
+rtl/oce_clock_divider.v

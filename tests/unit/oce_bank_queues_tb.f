@@ -1,0 +1,1 @@
+rtl/oce_bank_queues.v

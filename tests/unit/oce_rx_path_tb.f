@@ -1,0 +1,1 @@
+rtl/oce_rx_path.v

@@ -258,14 +258,16 @@ module oce_reorder (
 
     assign free_level6 = free_level5[0][6] ? free_level5[0] : free_level5[1];
 
-    // Hold free_valid low for a cycle after each allocation, because the
-    // search still sees the entry just taken as free
+    // Hold each offer until it is taken, then skip a cycle so the search
+    // no longer sees the entry just taken as free
     always @(posedge clk) begin
         if (!rst_n) begin
             free_valid <= 1'b0;
             free_entry <= 6'd0;
-        end else begin
-            free_valid <= free_level6[6] && !alloc_go;
+        end else if (alloc_go) begin
+            free_valid <= 1'b0;
+        end else if (!free_valid) begin
+            free_valid <= free_level6[6];
             free_entry <= free_level6[5:0];
         end
     end

@@ -187,6 +187,7 @@ module oce_regs_tb;
     // Count what reaches the units
     int flushes = 0;
     int loads = 0;
+    int dones = 0;
     int writes_done = 0;
     int accesses = 0;
 
@@ -194,12 +195,13 @@ module oce_regs_tb;
         if (core_rst_n) begin
             flushes += flush;
             loads += load;
+            dones += done;
             writes_done += u_regs.write_ok;
             accesses += u_regs.access;
         end
     end
 
-    // Key schedule model, busy for 30 cycles a load
+    // Key schedule model, busy for 60 cycles a load
     logic [255:0] loaded_key;
     logic [3:0]   loaded_slot;
 
@@ -215,7 +217,7 @@ module oce_regs_tb;
                 loaded_slot <= load_slot;
                 fork
                     begin
-                        repeat (30) @(posedge clk);
+                        repeat (60) @(posedge clk);
                         busy <= 1'b0;
                         done <= 1'b1;
                         done_slot <= loaded_slot;
@@ -283,7 +285,9 @@ module oce_regs_tb;
         end
     end
 
-    // Write, returning the response, or 2'bxx if the axi_clk domain was reset
+    // Write, returning the response, or 2'bxx if the axi_clk domain was
+    // reset. Like the master outside, it changes its outputs only just
+    // after an axi_clk edge.
     task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] resp);
         bit address_done;
         bit data_done;
@@ -292,6 +296,7 @@ module oce_regs_tb;
         data_done = 1'b0;
         waited = 0;
         resp = 2'bxx;
+        axi_edge();
         awaddr = addr;
         awvalid = 1'b1;
         wdata = data;
@@ -337,6 +342,7 @@ module oce_regs_tb;
         waited = 0;
         resp = 2'bxx;
         data = 'x;
+        axi_edge();
         araddr = addr;
         arvalid = 1'b1;
         rready = 1'b1;
@@ -422,11 +428,13 @@ module oce_regs_tb;
 
     // Load a key and wait for it
     task automatic load_key_slot(input logic [3:0] slot, input logic [255:0] key);
+        int dones_before;
+        dones_before = dones;
         for (int word = 0; word < 8; word++) begin
             write_expect(KEY_WORD0 + 12'(4 * word), key[255 - 32 * word -: 32], OKAY);
         end
         write_expect(KEY_CMD, {28'd0, slot}, OKAY);
-        wait (done === 1'b1);
+        wait (dones == dones_before + 1);
         repeat (4) @(posedge clk);
     endtask
 
@@ -496,6 +504,7 @@ module oce_regs_tb;
         logic [1:0] resp;
         logic [255:0] key;
         int flushes_before;
+        int dones_before;
 
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
@@ -559,6 +568,7 @@ module oce_regs_tb;
 
         // Reload a slot and try a second command while busy
         flushes_before = flushes;
+        dones_before = dones;
         write_expect(KEY_CMD, 32'h5, OKAY);
         if (flushes != flushes_before + 1) begin
             fail("KEY_CMD did not flush once");
@@ -566,7 +576,7 @@ module oce_regs_tb;
         read_expect(KEY_VALID, 32'h0000_0200, OKAY);
         read_expect(STATUS, 32'h2, OKAY);
         write_expect(KEY_CMD, 32'h3, SLVERR);
-        wait (done === 1'b1);
+        wait (dones == dones_before + 1);
         repeat (4) @(posedge clk);
         read_expect(KEY_VALID, 32'h0000_0220, OKAY);
         read_expect(STATUS, 32'h0, OKAY);
@@ -681,6 +691,37 @@ module oce_regs_tb;
         $display("%0d writes answered SLVERR in a clk-domain reset, %0d kept in an axi_clk-domain reset", refused_in_reset, kept_in_reset);
         if (refused_in_reset == 0 || refused_in_reset == 20 || kept_in_reset == 0 || kept_in_reset == 20) begin
             fail("the reset sweep missed a case");
+        end
+
+        $display("transactions started during a clk-domain reset");
+        for (int offset = 0; offset < 4; offset++) begin
+            logic [31:0] read_value;
+            @(negedge clk);
+            rst_n = 1'b0;
+            repeat (4 + offset) @(posedge clk);
+            fork
+                axil_read(TX_SEQ_LO, read_value, resp);
+                begin
+                    repeat (8) @(posedge clk);
+                    rst_n = 1'b1;
+                end
+            join
+            if (resp !== OKAY || read_value !== 32'd1) begin
+                fail($sformatf("read held over a clk-domain reset gave %08x %b", read_value, resp));
+            end
+            @(negedge clk);
+            rst_n = 1'b0;
+            repeat (4 + offset) @(posedge clk);
+            fork
+                axil_write(RX_IV, 32'h600d_0000 + offset, 4'hf, resp);
+                begin
+                    repeat (8) @(posedge clk);
+                    rst_n = 1'b1;
+                end
+            join
+            if (resp !== OKAY || rx_iv !== 32'h600d_0000 + offset) begin
+                fail($sformatf("write held over a clk-domain reset gave %b", resp));
+            end
         end
 
         $display("access in the first cycle after reset");

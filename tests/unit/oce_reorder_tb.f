@@ -1,0 +1,1 @@
+rtl/oce_reorder.v

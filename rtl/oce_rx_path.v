@@ -118,11 +118,20 @@ module oce_rx_path (
     reg  [2:0]   hash_count;
     wire         cipher_space;
 
-    reg          seq_newer;
+    reg          high_greater;
+    reg          high_equal;
+    reg          low_greater;
+    wire         seq_newer;
     reg          target_match;
     reg          slot_ok;
     reg          version_ok;
+    reg  [31:0]  seq_next_low;
+    reg          seq_next_carry;
     reg  [63:0]  seq_next;
+    reg  [63:0]  last_seq;
+    reg  [31:0]  predict_low;
+    reg          predict_carry;
+    reg  [31:0]  predict_high;
     reg  [63:0]  predict_seq;
     reg          failing;
     reg          abort;
@@ -334,28 +343,56 @@ module oce_rx_path (
     end
 
     // Compare the header with the registers and the target
+    // The 64-bit compare and increment are split into halves over two cycles to keep them short.
     always @(posedge clk) begin
         if (!rst_n) begin
-            seq_newer <= 1'b0;
+            high_greater <= 1'b0;
+            high_equal <= 1'b0;
+            low_greater <= 1'b0;
             target_match <= 1'b0;
             slot_ok <= 1'b0;
             version_ok <= 1'b0;
-            seq_next <= 64'd0;
+            seq_next_low <= 32'd0;
+            seq_next_carry <= 1'b0;
         end else if (state == HEADER) begin
-            seq_newer <= header_seq > rx_last_seq;
+            high_greater <= header_seq[63:32] > last_seq[63:32];
+            high_equal <= header_seq[63:32] == last_seq[63:32];
+            low_greater <= header_seq[31:0] > last_seq[31:0];
             target_match <= (header_seq == ks_seq) & (header_slot == ks_slot);
             slot_ok <= key_valid[header_slot];
             version_ok <= header_version == 4'd1;
-            seq_next <= header_seq + 64'd1;
+            seq_next_low <= header_seq[31:0] + 32'd1;
+            seq_next_carry <= &header_seq[31:0];
         end
     end
 
+    assign seq_newer = high_greater | (high_equal & low_greater);
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            seq_next <= 64'd0;
+        end else if (state == DECIDE) begin
+            seq_next <= {header_seq[63:32] + {31'd0, seq_next_carry}, seq_next_low};
+        end
+    end
+
+    // Copy RX_SEQ before the compare and the increment, because it arrives from the register block
+    // across the floorplan. A new header waits out the settle cycles after a pass, so the copy is
+    // current by then.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            last_seq <= 64'd0;
+            predict_low <= 32'd1;
+            predict_carry <= 1'b0;
+            predict_high <= 32'd0;
             predict_seq <= 64'd1;
             abort <= 1'b0;
         end else begin
-            predict_seq <= rx_last_seq + 64'd1;
+            last_seq <= rx_last_seq;
+            predict_low <= last_seq[31:0] + 32'd1;
+            predict_carry <= &last_seq[31:0];
+            predict_high <= last_seq[63:32];
+            predict_seq <= {predict_high + {31'd0, predict_carry}, predict_low};
             abort <= ~enable | ~key_valid[header_slot];
         end
     end

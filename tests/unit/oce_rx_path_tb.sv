@@ -469,7 +469,12 @@ module oce_rx_path_tb;
         send_packet(seq + 7, 4'd3, 8'd2);
         send_packet(seq + 8, 4'd3, 8'd1);
         send_packet(seq + 100, 4'd5, 8'd2);
-        seq = seq + 101;
+        send_packet(64'h0000_0000_ffff_fffe, 4'd5, 8'd2);
+        send_packet(64'h0000_0000_ffff_ffff, 4'd5, 8'd1);
+        send_packet(64'h0000_0001_0000_0000, 4'd5, 8'd2);
+        send_packet(64'h0000_0000_ffff_ffff, 4'd5, 8'd1);
+        send_packet(64'h0000_0001_0000_0001, 4'd5, 8'd1);
+        seq = 64'h0000_0001_0000_0002;
         wait_results(1000);
         $display("unpredicted headers: %0d passed", passes);
 

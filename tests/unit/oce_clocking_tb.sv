@@ -75,8 +75,10 @@ module oce_clocking_tb;
         cycle <= cycle + 1;
     end
 
+    // An unknown toggle gives X pulses before the first joint reset ends
+    // in a four-state simulator. They are not counted.
     always @(posedge axi_clk) begin
-        if (test_mode) begin
+        if (test_mode || axi_clk !== 1'b1) begin
             last_axi_edge = -1;
         end else if (last_axi_edge >= 0) begin
             if (cycle - last_axi_edge == 3) begin
@@ -86,7 +88,7 @@ module oce_clocking_tb;
                 fail($sformatf("axi_clk period of %0d clk cycles", cycle - last_axi_edge));
             end
         end
-        if (!test_mode) begin
+        if (!test_mode && axi_clk === 1'b1) begin
             last_axi_edge = cycle;
         end
     end
@@ -134,6 +136,9 @@ module oce_clocking_tb;
             expect_reset_edges("axi", 1'b1, 4);
         join
         repeat (4) @(posedge clk);
+        if ($isunknown({axi_clk_phase, core_rst_n, axi_domain_rst_n})) begin
+            fail("phase or reset unknown after the first joint reset");
+        end
         check_phase = 1'b1;
         periods_before = long_periods;
         repeat (40) @(posedge clk);

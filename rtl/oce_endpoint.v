@@ -302,6 +302,7 @@ module oce_endpoint #(
     oce_regs u_regs (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en_int),
         .bus_req      (bus_req),
         .bus_write    (bus_write),
         .bus_addr     (bus_addr),

@@ -2,6 +2,7 @@
 module oce_regs (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         bus_req,
     input  wire         bus_write,
@@ -64,6 +65,8 @@ module oce_regs (
     reg [15:0]  replay_count;
     reg [15:0]  stray_count;
     reg [255:0] key_words;
+    wire        key_clk;
+    wire        key_word_write;
     reg         loading;
     reg         tx_at_end;
     reg         tx_stop_seen;
@@ -229,11 +232,22 @@ module oce_regs (
         end
     end
 
+    // Gate the key words, which change only on their own writes. The gate
+    // stays open in reset so that the words clear on the test-mode edge.
+    assign key_word_write = write_ok & key_word_hit;
+
+    oce_clock_gate u_key_gate (
+        .CLK  (clk),
+        .EN   (key_word_write | ~rst_n),
+        .TE   (scan_en),
+        .GCLK (key_clk)
+    );
+
     // Key words
-    always @(posedge clk) begin
+    always @(posedge key_clk) begin
         if (!rst_n) begin
             key_words <= 256'd0;
-        end else if (write_ok && key_word_hit) begin
+        end else if (key_word_write) begin
             case (bus_addr[4:2])
                 3'd0: key_words[255:224] <= bus_wdata;
                 3'd1: key_words[223:192] <= bus_wdata;

@@ -144,6 +144,7 @@ module oce_regs_tb;
     oce_regs u_regs (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (1'b0),
         .bus_req      (bus_req),
         .bus_write    (bus_write),
         .bus_addr     (bus_addr),

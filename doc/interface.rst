@@ -232,8 +232,9 @@ Receive
 
 The block accepts beats whenever ``link_rx_ready`` is high. ``link_rx_ready``
 is low while the ``clk`` domain is in reset, while eight checked packets wait
-to be committed, and for at most one slot while a keystream is computed
-after a header that was not predicted.
+to be committed, from the end of a packet until its check has finished
+(packets are checked one at a time), and for at most one slot while a
+keystream is computed after a header that was not predicted.
 
 A packet passes its check only if all of these hold:
 

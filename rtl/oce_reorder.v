@@ -78,7 +78,7 @@ module oce_reorder (
     reg  [511:0]  entry_id;
     reg  [127:0]  entry_bank;
     reg  [2047:0] entry_addr;
-    reg  [6:0]    live_count;
+    reg  [5:0]    live_count;
 
     // Release pipeline
     reg           free_pending;
@@ -147,7 +147,7 @@ module oce_reorder (
             assign free_hit[g]  = free_pending && (free_pending_entry == g);
         end
     endgenerate
-    assign new_rank  = live_count[5:0] - {5'd0, free_pending};
+    assign new_rank  = live_count - {5'd0, free_pending};
 
     // Update entry state
     always @(posedge clk) begin
@@ -179,13 +179,14 @@ module oce_reorder (
         end
     end
 
-    // Keep allocation ranks dense, so the oldest live entry has rank 0
+    // Keep allocation ranks dense, so the oldest live entry has rank 0. The
+    // count wraps to zero only when the table is full and nothing can be taken.
     always @(posedge clk) begin
         if (!rst_n) begin
             rank       <= 384'd0;
-            live_count <= 7'd0;
+            live_count <= 6'd0;
         end else begin
-            live_count <= live_count + {6'd0, alloc_go} - {6'd0, free_pending};
+            live_count <= live_count + {5'd0, alloc_go} - {5'd0, free_pending};
             for (i = 0; i < 64; i = i + 1) begin
                 if (alloc_hit[i]) begin
                     rank[6*i +: 6] <= new_rank;

@@ -1,0 +1,1 @@
+rtl/oce_tx_path.v

@@ -212,6 +212,9 @@ module oce_tx_path_harness #(
             if (last_valid && !last_ready && (!link_tx_valid || link_tx_data !== last_data)) begin
                 fail("link beat changed while stalled");
             end
+            if (!link_tx_valid && received_count != 0) begin
+                fail($sformatf("gap before beat %0d", received_count));
+            end
             if (link_tx_valid && !last_valid && received_count == 0 && expected.size() > 0
                 && edge_number - 1 != expected[0].boundary + SLOT - 24) begin
                 fail($sformatf("beat 0 presented at B+%0d", edge_number - 1 - expected[0].boundary));

@@ -297,9 +297,11 @@ Reply order
 
 A read is complete when the last of its four read-data beats has been
 transferred on ``mc_rdata``. A write is complete when the last of its four
-write-data beats has been transferred on ``mc_wdata``. At a slot boundary at
-cycle ``B`` a complete request is eligible if it completed at a rising edge at
-or before cycle ``B - 8``, and has not been chosen before. The slot sends the
+write-data beats has been transferred on ``mc_wdata``. Number the ``clk`` cycles so that the slot
+boundary is cycle ``B``, the cycle in which the slot timer reads 0. A complete
+request is eligible at that boundary if its last beat was transferred at the
+rising edge that begins cycle ``B - 8`` or an earlier one, and it has not been
+chosen before. The slot sends the
 reply of the eligible request that was committed first. A request chosen at
 a boundary is never eligible again, and its reorder entry is freed when the
 reply's last beat has been transferred.

@@ -443,7 +443,10 @@ are not 1. Pulses last one cycle. All units below run on ``clk`` with the
      - Use
    * - ``free_valid``, ``free_entry[5:0]``, ``alloc``, ``alloc_*``
      - 
-     - From commit
+     - From commit. ``free_entry`` holds while ``free_valid`` is high and
+       changes only after it is taken, and ``free_valid`` is low for one
+       cycle after each allocation, so commit takes the entry in the cycle
+       in which it pulses ``alloc``.
    * - ``wack``, ``wack_entry[5:0]``
      - in
      - From the write buffer
@@ -462,7 +465,7 @@ are not 1. Pulses last one cycle. All units below run on ``clk`` with the
    * - ``pick_take``
      - in
      - Pulse with ``slot_start``: mark the choice as sending
-   * - ``release``, ``release_entry[5:0]``
+   * - ``release_valid``, ``release_entry[5:0]``
      - in
      - Pulse: the reply has left, free the entry
    * - ``rob_rd``, ``rob_rd_addr[7:0]``
@@ -500,7 +503,7 @@ are not 1. Pulses last one cycle. All units below run on ``clk`` with the
    * - ``gh_*``
      - 
      - The transmit side of ``oce_ghash``
-   * - ``slot_pre``, ``slot_start``, ``pick_*``, ``release``, ``release_entry``, ``rob_rd*``
+   * - ``slot_pre``, ``slot_start``, ``pick_*``, ``release_valid``, ``release_entry``, ``rob_rd*``
      - 
      - To and from the reorder table
 

@@ -33,13 +33,14 @@ $(SYNTH_DIR)/oce_endpoint.v: $(RTL_FILES) constraints/oce_endpoint.sdc tools/syn
 	set -o pipefail; gatesyn tools/synth.tcl $(BUILD) $(ROUND_UNITS) $(SYNTH_THREADS) $(SYNTH_LIBS) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real folder with
-# its inputs one level down. The scan outputs are taken off both sides, because the chains are stitched later.
+# its inputs one level down. The scan outputs are taken off both sides, because the chains are stitched in the
+# layout, and tap, fill and decap cells, which have no Liberty view, are taken off a layout netlist.
 eqcheck: $(EQCHECK_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top oce_endpoint -G ROUND_UNITS=$(ROUND_UNITS) $(addprefix --lib ,$(SYNTH_LIBS)) \
 		--remove-port scan_out --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
-	perl -0pe 's/(module\s+oce_endpoint\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/' \
+	perl -0pe 's/(module\s+oce_endpoint\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/; s/^\s*(TAPCELL|FILLER|DECAP)\w*\s+[^;]*;\n//mg' \
 		$(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	sed -e "s|LIBERTY_FILES|$(quoted_libs)|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml

@@ -139,8 +139,8 @@ its rising edges are the rising edges of ``clk`` at which ``axi_clk_phase``
 becomes 1. The ``s_axil_*`` ports are timed to ``axi_clk``. An AXI4-Lite
 master outside the block must change its outputs only after a rising edge
 of ``axi_clk`` and sample the block's outputs at those edges. It follows
-``axi_clk_phase`` to find them. The phase can change only when both resets
-are asserted together (see `Resets`_), and a change only ever lengthens one
+``axi_clk_phase`` to find them. The phase can change only as a reset of both
+domains together ends (see `Resets`_), and a change only ever lengthens one
 ``axi_clk`` period to three ``clk`` cycles.
 
 Packet format
@@ -289,7 +289,8 @@ The packet's beat 0 is presented on ``link_tx_data`` at cycle ``S - 24`` of
 the slot (cycle 0 is the boundary), and its seven beats follow in
 consecutive cycles while ``link_tx_ready`` is high. A dummy has the same
 length and timing as a reply. When ``TX_SEQ`` reaches ``2^64 - 1``, transmit
-stops and ``IRQ_STATUS.TX_STOP`` is set. A new sequence number must then be
+stops, ``STATUS.TX_STOPPED`` reads 1, and ``IRQ_STATUS.TX_STOP`` is set once,
+in the first cycle in which the block is enabled with that value. A new sequence number must then be
 written while disabled, which clears every key slot.
 
 Reply order
@@ -357,7 +358,9 @@ The registers are in the ``clk`` domain and are reached through the AXI4-Lite
 slave. Addresses are byte addresses of 32-bit registers. A read or write of an
 address not listed, or a write with ``s_axil_wstrb`` other than ``4'hf``, is
 answered with SLVERR and changes nothing. A read is answered with OKAY and
-the register's value unless stated.
+the register's value unless stated. A write to a read-only register is
+answered with OKAY and ignored. A register write takes effect before a
+hardware update of the same register in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +476,8 @@ is set. A load takes fewer than 200 cycles. A write to ``KEY_CMD`` while
 ``KEY_BUSY`` is 1 is answered with SLVERR and ignored. A key may be loaded
 while the block is enabled, into a slot not in use, to rotate keys.
 
-Any write to ``TX_KEY_SLOT``, ``TX_IV``, ``RX_IV``, the sequence registers or
-``KEY_CMD`` discards every keystream block computed ahead or in progress, so
+Any write to ``TX_KEY_SLOT``, ``TX_IV``, ``RX_IV``, ``RX_SLOT``, the sequence
+registers or ``KEY_CMD`` discards every keystream block computed ahead or in progress, so
 that no block computed with an old key or IV is used. Each is computed again
 before use.
 
@@ -482,9 +485,9 @@ Resets
 ------
 
 Both resets are asserted asynchronously and must be held low for at least 8
-cycles of ``clk`` with ``clk`` running. A reset takes effect in the block two
-``clk`` cycles after its assertion and ends four ``clk`` cycles after its
-release. Each port of a domain in reset accepts no transfer: its readies and
+cycles of ``clk`` with ``clk`` running. A reset asserted between ``clk`` edges 0
+and 1 clears the registers at edge 3. A reset released between edges 0 and 1
+ends after edge 4, and edge 5 is the first functional edge. Each port of a domain in reset accepts no transfer: its readies and
 valids are 0.
 
 A reset of the ``clk`` domain (``rst_n``) clears the datapath, the queues, the
@@ -493,17 +496,21 @@ so no key is used again with a restarted sequence number. Keys in the key
 stores are not erased, but a slot must be loaded again before use. The link
 adapter and the DRAM controller must be reset with ``rst_n``: no
 transaction on ``link_*`` or ``mc_*`` survives it. During a ``clk`` domain
-reset the AXI4-Lite slave accepts no new transaction, and one already
-accepted is completed with SLVERR.
+reset the AXI4-Lite slave starts no new transaction and performs no register
+access. Because its readies are registered, it can still accept one address
+or data transfer at the first ``axi_clk`` edge of that reset. Every
+transaction accepted during the reset, or before it and not yet answered,
+is completed with SLVERR.
 
 A reset of the ``axi_clk`` domain alone (``axi_rst_n``) clears only the
 AXI4-Lite protocol state. A transaction in progress on ``s_axil_*`` is
 abandoned; a register write that had been accepted before the reset is
 either performed whole or not at all. Packet traffic goes on.
 
-When both resets are asserted together, the ``axi_clk`` phase may be set
-again, which lengthens one ``axi_clk`` period to three ``clk`` cycles. A
-master must follow ``axi_clk_phase`` after every reset.
+When both resets are asserted together, the ``axi_clk`` phase is set again
+in the cycle in which the first of them begins to end, which lengthens at
+most one ``axi_clk`` period to three ``clk`` cycles. A master must follow
+``axi_clk_phase`` after every reset.
 
 An access can start in the first ``axi_clk`` cycle after a reset ends.
 

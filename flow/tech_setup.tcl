@@ -119,7 +119,7 @@ set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 
 # Bar cells weaker than the unit inverter
 # A cell is barred when its output resistance is over 1.2 times that of INVx1 of its own threshold voltage.
-# The kit's x1 cells lie within 3% of INVx1 and its fractional cells above 1.3 times, so the ratio is not critical.
+# No cell of the kit lies between 1.17 and 1.22 times, so the list does not hang on the exact ratio.
 set dont_use {}
 set reasons {}
 foreach vt $vt_tags {

@@ -45,16 +45,18 @@ lassign [memory_size u_wdb] buffer_width buffer_height
 
 # Command queues
 # Two columns of two against the east edge, pins toward a 22 um channel of commit and issue logic. A 14 um
-# channel under them and under the write-data buffer carries the memory buses to the south pins.
+# channel under them and under the write-data buffer carries the memory buses to the south pins. The queues
+# of a column stand 1.08 um apart, because abutted ones put their edge rails so close that the grid drops
+# the vias on both.
 set south_channel 14.04
 set queue_channel 22.0
 set right_column [expr {$core_right - $queue_width}]
 set left_column [expr {$right_column - $queue_channel - $queue_width}]
 set queue_bottom [expr {$core_bottom + $south_channel}]
 put u_cmdq0 $left_column $queue_bottom MY
-put u_cmdq1 $left_column [expr {$queue_bottom + $queue_height + 0.048}] MY
+put u_cmdq1 $left_column [expr {$queue_bottom + $queue_height + 1.08}] MY
 put u_cmdq2 $right_column $queue_bottom R0
-put u_cmdq3 $right_column [expr {$queue_bottom + $queue_height + 0.048}] R0
+put u_cmdq3 $right_column [expr {$queue_bottom + $queue_height + 1.08}] R0
 
 # Data buffers
 # The write-data buffer faces east toward commit and its egress. The reorder data buffer stands on the south

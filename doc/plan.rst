@@ -513,3 +513,273 @@ are not 1. Pulses last one cycle. All units below run on ``clk`` with the
 ``done``, and drives ``flush`` and the key schedule's ``load``. Its bus port
 to ``oce_axil_slave`` is a request and acknowledge pair that crosses from
 ``axi_clk`` to ``clk`` as ordinary synchronous paths.
+
+Floorplan
+---------
+
+The block is one flat level on a core of 271.188 x 135.54 µm, twice as wide
+as tall, in a die of 275.508 x 139.86 µm. You build the floorplan with
+``make floorplan`` and the placement with ``make place``. They run the
+layout scripts in ``flow/`` on the synthesized netlist and write
+``build/pnr/2_floorplan.def`` and ``build/pnr/3_place.def``. The tools
+behind each step are listed in the ``tools`` folder.
+
+.. image:: layout_place.png
+   :width: 100%
+
+The picture is the placed block, drawn by ``make place-image``.
+
+Outline
+~~~~~~~
+
+The outline is sized for 52% utilization of standard cells and macros at the
+floorplan, after the scan swap, from the first synthesis at two round units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 80,192, of which 14,250 are flip-flops
+   * - Cell area after the scan swap
+     - 11,795 µm²
+   * - Macro area
+     - 7,326 µm²
+   * - Core area at 52%
+     - (11,795 + 7,326) / 0.52 = 36,771 µm²
+   * - Core at 2:1
+     - 271.2 x 135.6 µm, rounded down to 5,022 sites of 0.054 µm and 502
+       rows of 0.27 µm: 271.188 x 135.54 µm, 52.0% utilization
+   * - Die
+     - The core with 2.16 µm on every side: 275.508 x 139.86 µm
+
+The planning estimate of 7,700 flip-flops and 7,200 µm² of cells (a core of
+about 236 x 118 µm) was low. The reorder table alone holds 4,012 flip-flops
+and the keystream engine 3,706. When the floorplan utilization leaves 50% to
+54%, the floorplan check fails and you must derive the outline again.
+
+Macros
+~~~~~~
+
+The macro script finds each macro as ``u_NAME/u_mem`` and places it relative
+to the core edges and to the other macros. All fakeram pins lie on the
+macro's left edge, so R0 faces them west and MY faces them east. Every macro
+stands on the 0.054 µm site grid in x and on the 0.048 µm M4 track grid in
+y, so that its pins meet M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - Instance
+     - Orient
+     - Lower left (µm)
+     - Place
+   * - ``u_keys0``
+     - MY
+     - 2.160, 90.864
+     - Against the north and west edges, pins toward the round units
+   * - ``u_keys1``
+     - R0
+     - 78.894, 90.864
+     - Against the north edge, closing a key band 110 µm wide
+   * - ``u_stage0``
+     - MY
+     - 39.258, 58.560
+     - Under the middle of the key band, pins toward ``u_stage1``
+   * - ``u_stage1``
+     - R0
+     - 66.636, 58.560
+     - Across a 19 µm channel from ``u_stage0``
+   * - ``u_rob``
+     - R0
+     - 163.188, 2.160
+     - Against the south edge at the east end of the read-data pins, pins
+       toward the read-data intake
+   * - ``u_wdb``
+     - MY
+     - 198.882, 16.224
+     - Over the write-data pins with a 14 µm channel to the edge, pins
+       toward the commit and issue logic
+   * - ``u_cmdq0``, ``u_cmdq1``
+     - MY
+     - 234.576, 16.224 and 45.312
+     - West column, pins east into a 22 µm channel
+   * - ``u_cmdq2``, ``u_cmdq3``
+     - R0
+     - 264.978, 16.224 and 45.312
+     - East column against the east edge, pins west into the channel
+
+Rows stop 2.16 µm short of each macro's sides and 1.08 µm short of its top
+and bottom, and no cell stands in those keep-outs. Macros side by side keep
+at least 19 µm apart, so every row segment between them is at least 14 µm
+long and gets its own taps. The two queues of a column stand 1.08 µm apart,
+because abutted ones lose the vias on their facing edge rails.
+
+Pins
+~~~~
+
+All signal pins are on M5 at the die edge. No south pin lies under
+``u_rob``, which stands on that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Edge
+     - Pins, west to east
+     - Pitch
+   * - South
+     - ``link_rx_valid``, ``link_rx_last``, ``link_rx_ready``,
+       ``link_tx_valid``, ``link_tx_last``, ``link_tx_ready``, the link
+       bytes interleaved (``link_rx_data[7:0]``, ``link_tx_data[7:0]``,
+       ``link_rx_data[15:8]`` and so on), then ``mc_rdata_valid``,
+       ``mc_rdata_last``, ``mc_rdata_ready``, ``mc_rdata_tag[5:0]`` and
+       ``mc_rdata[127:0]``. Bits run in ascending order.
+     - 0.384 µm, ending 2.16 µm west of ``u_rob``
+   * - South
+     - ``mc_wdata_valid``, ``mc_wdata_last``, ``mc_wdata_ready``,
+       ``mc_wdata[127:0]``, ``mc_cmd_valid``, ``mc_cmd_ready`` and
+       ``mc_cmd_data[63:0]``
+     - 0.432 µm, starting 2.16 µm east of ``u_rob``
+   * - North
+     - The test, reset, status and scan pins in name order, then ``clk`` at
+       the middle of the edge, then the ``s_axil`` pins in the order of the
+       write address, write data, write response, read address and read
+       data channels
+     - 0.48 µm
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Layer
+     - Width (µm)
+     - Pitch (µm)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails along the rows
+   * - M5
+     - 0.12
+     - 2.7
+     - Straps, and straps at 5.4 µm over each macro to its M4 supply rails
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps
+   * - M8
+     - 0.8
+     - 21.6
+     - Mesh
+   * - M9
+     - 0.8
+     - 10.8
+     - Mesh, and the block's supply pins
+
+M6 and M8 both run horizontally, so M6 reaches the mesh through via stacks
+where it crosses M9. Those stacks and the vias between M8 and M9 use a cut
+pitch of 0.114 µm, because the grid generator's own pitch breaks the V6
+spacing rule. The mesh straps stay under 1 µm wide. M8 wider than that
+takes 1 µm of spacing along long runs, and the generator then drops most
+stacks beside it.
+
+The pitches come from a static drop estimate on the placed block at the
+typical corner (0.7 V). The cells took 91.6 mW with 0.1 toggles per cycle at
+the inputs and no clock tree, the macros took the powers of the
+specification's limits (3, 2.5 and 1 mW), and every M9 strap was a source.
+The figures rest on typical-only macro views and a vectorless activity, so
+they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - M5 pitch
+     - M6 pitch
+     - M9 pitch
+     - VDD drop
+     - VSS drop
+   * - 5.4
+     - 10.8
+     - 10.8
+     - 1.88%
+     - 1.95%
+   * - 5.4
+     - 5.4
+     - 10.8
+     - 1.36%
+     - 1.31%
+   * - 2.7
+     - 10.8
+     - 10.8
+     - 1.20%
+     - 1.42%
+   * - 2.7
+     - 5.4
+     - 10.8
+     - 0.74%
+     - 0.76%
+
+The drop grows in proportion to the power, so the chosen grid stays under
+the 2% limit up to about 240 mW.
+
+Scan
+~~~~
+
+After the floorplan, every ``DFFHQNxN`` becomes its scan twin ``SDFHxN``,
+with its scan enable on the net that drives the clock gates' test inputs
+(``scan_en_int`` from the test guard). The test guard's flip-flop and the
+asynchronous stages of the reset synchronizers have no scan twin and stay
+out of the chains, which leaves 5 plain flip-flops and 14,245 scan ones.
+
+After global placement the scan flip-flops are split into eight strips of
+equal count from west to east. Each chain runs up its strip in bands
+10.8 µm tall, turning at each band, from the south edge to the north edge
+where the scan pins stand. Chains are 1,780 or 1,781 long. A chain never
+ends inside ``u_core_reset`` or ``u_axi_reset``. ``SDFHxN`` has only a QN
+output, so each stage inverts the shifted data. Each ``scan_in`` and
+``scan_out`` port gets its own ``BUFx4_ASAP7_75t_R`` beside the pin, the
+buffer that the other ports get.
+
+Checks
+~~~~~~
+
+``make place`` stops when a constraint matches nothing, when an endpoint is
+unconstrained or a register unclocked, when a macro is not fixed, not R0 or
+MY, off the manufacturing grid, outside the core or overlapping another,
+when VDD or VSS does not reach every cell and macro, or when SLVT cells are
+over 35% of the cells. ``make check-floorplan`` then holds both DEFs to the
+rules below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - Outline
+     - Core aspect 2.00 within 0.01. Floorplan utilization of cells and
+       macros 52% within two points.
+   * - Macros
+     - All ten present, R0 or MY, fixed, on the manufacturing grid and the
+       M4 tracks, inside the core, apart, and side by side at least 14 µm of
+       rows apart
+   * - Keep-outs
+     - No cell within 2.16 µm beside or 1.08 µm above and below a macro
+   * - Pins
+     - The south order above, all other signal pins on the north edge,
+       ``clk`` within 0.5 µm of the middle, supply pins on M9 alone
+   * - Layers
+     - Signals route on M2 to M7
+   * - Chains
+     - Eight chains from ``scan_in[i]`` to ``scan_out[i]``, lengths within
+       one of each other, every scan flip-flop in one, none ending in a reset
+       synchronizer, and one scan enable for the scan flip-flops and the
+       clock gates

@@ -46,6 +46,7 @@ $(PNR_DIR)/3_place.def: $(PNR_DIR)/2_floorplan.def
 	$(PNR_FLOW) place
 	@grep -E 'check_place|worst slack|^tns' $(PNR_LOGS)/3_5_place_dp.log
 	ODB_FILE=$(PNR_RESULTS)/3_place.odb DEF_FILE=$(abspath $@) $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
+	ODB_FILE=$(PNR_RESULTS)/3_place.odb VERILOG_FILE=$(abspath $(PNR_DIR)/3_place.v) $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_verilog.tcl
 	cp $(PNR_RESULTS)/3_place.odb $(PNR_DIR)/3_place.odb
 	cp $(PNR_REPORTS)/3_place_paths.rpt $(PNR_REPORTS)/3_place_endpoints.rpt $(PNR_DIR)/
 

@@ -43,7 +43,7 @@ lassign [memory_size u_keys0] key_width key_height
 lassign [memory_size u_stage0] queue_width queue_height
 lassign [memory_size u_wdb] buffer_width buffer_height
 
-# Command queues
+# Place the command queues
 # Two columns of two against the east edge, pins toward a 22 um channel of commit and issue logic. A 14 um
 # channel under them and under the write-data buffer carries the memory buses to the south pins. The queues
 # of a column stand 1.08 um apart, because abutted ones put their edge rails so close that the grid drops
@@ -58,7 +58,7 @@ put u_cmdq1 $left_column [expr {$queue_bottom + $queue_height + 1.08}] MY
 put u_cmdq2 $right_column $queue_bottom R0
 put u_cmdq3 $right_column [expr {$queue_bottom + $queue_height + 1.08}] R0
 
-# Data buffers
+# Place the data buffers
 # The write-data buffer faces east toward commit and its egress. The reorder data buffer stands on the south
 # edge and faces west toward the read-data intake. Each keeps 19 um from its east neighbour.
 set macro_gap 19.0
@@ -67,7 +67,7 @@ put u_wdb $buffer_left $queue_bottom MY
 set rob_left [expr {$buffer_left - $macro_gap - $buffer_width}]
 put u_rob $rob_left $core_bottom R0
 
-# Key band
+# Place the key band
 # The key stores stand against the north edge with their pins toward the round units between them. The band
 # is 110 um wide, less where the reorder data buffer would come within 19 um of it.
 set key_band [expr {min(110.0, $rob_left - $macro_gap - $core_left)}]
@@ -75,7 +75,7 @@ set key_bottom [expr {floor(($core_top - $key_height) / 0.048) * 0.048}]
 put u_keys0 $core_left $key_bottom MY
 put u_keys1 [expr {$core_left + $key_band - $key_width}] $key_bottom R0
 
-# Staging
+# Place the staging regfiles
 # The two staging regfiles face each other across a 19 um channel under the middle of the key band, with
 # GHASH between them and the stores.
 set stage_channel 19.0

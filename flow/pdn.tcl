@@ -6,9 +6,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid
+# Build the core grid
 # Rails on M1 and M2 follow the rows. M5 and M6 straps carry the current up to a mesh on M8 and M9, whose M9
-# straps are the block's supply pins. The pitches are sized for the static drop in the design plan.
+# straps are the block's supply pins. The pitches keep the estimated static drop under 1%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macro grid
+# Build the macro grid
 # The macros' supply pins are M4 rails across their whole width. M5 straps over each macro join them to the
 # core grid's M6. The grid's halo stays inside the rows' halo, or the rails beside a macro lose their vias.
 define_pdn_grid -name memories -macro -default -voltage_domains CORE -halo 0.54

@@ -40,12 +40,12 @@ proc put_row {names x0 pitch y} {
     }
 }
 
-# Pitch that spreads a count of pins over a stretch, in whole M5 tracks
+# Return the pitch that spreads a count of pins over a stretch, in whole M5 tracks
 proc spread {length count} {
     return [expr {floor($length / $count / 0.048) * 0.048}]
 }
 
-# Link bytes, receive and transmit interleaved as the adapter's pins run
+# Interleave the link bytes as the adapter's pins run
 set rx [bus link_rx_data]
 set tx [bus link_tx_data]
 set link [lmap name {link_rx_valid link_rx_last link_rx_ready link_tx_valid link_tx_last link_tx_ready} {port $name}]
@@ -54,7 +54,7 @@ for {set byte 0} {$byte < [llength $rx] / 8} {incr byte} {
     lappend link {*}[lrange $tx [expr {8 * $byte}] [expr {8 * $byte + 7}]]
 }
 
-# Memory controller buses, control pins at each west end
+# Order the memory buses, control pins at each west end
 set read_data [lmap name {mc_rdata_valid mc_rdata_last mc_rdata_ready} {port $name}]
 lappend read_data {*}[bus mc_rdata_tag] {*}[bus mc_rdata]
 set write_data [lmap name {mc_wdata_valid mc_wdata_last mc_wdata_ready} {port $name}]
@@ -62,7 +62,7 @@ lappend write_data {*}[bus mc_wdata]
 set command [lmap name {mc_cmd_valid mc_cmd_ready} {port $name}]
 lappend command {*}[bus mc_cmd_data]
 
-# South edge
+# Place the south edge
 # The link and read-data pins run west of the reorder data buffer and end at its west edge. The write-data
 # and command pins run east of it, so no pin lies under a macro that stands on the edge.
 foreach inst [$block getInsts] {
@@ -82,7 +82,7 @@ set east_pitch [spread [expr {$die_right - $corner - $east_start}] [llength $eas
 put_row $east_pins $east_start $east_pitch [expr {$die_bottom + 0.04}]
 puts [format "pins: south %d pins at %.3f um, %d at %.3f um" [llength $west_pins] $west_pitch [llength $east_pins] $east_pitch]
 
-# North edge
+# Place the north edge
 # clk stands at the middle. The AXI4-Lite pins run east of it, toward the registers, and the test, reset and
 # status pins run west of it.
 set south [concat $west_pins $east_pins]

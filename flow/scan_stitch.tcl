@@ -17,7 +17,7 @@ if {$flop_count < $chain_count} {
     error "scan_stitch: only $flop_count scan flip-flops"
 }
 
-# Net on an instance pin, made if the pin is open
+# Return the net on an instance pin, making one if the pin is open
 proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]

@@ -139,8 +139,7 @@ if {[llength $macros] != [llength $expected]} {
 }
 
 # Check spacing between macros
-# Side by side, macros leave a channel whose rows are at least 14 um long after the halos. Stacked macros
-# may abut.
+# Side by side, macros leave a channel whose rows are at least 14 um long after the halos.
 set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
 set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
 set least_channel [expr {round(14.0 * $dbu) + 2 * $halo_x}]

@@ -2,13 +2,47 @@
 
 BUILD ?= build
 ROUND_UNITS ?= 2
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIG = signoff/oce_endpoint.toml
 
-.PHONY: all help
+.PHONY: all help model-test unit-test signoff-function signoff-early ci
+
 all: help
 
 help:
-	@echo "targets: synth eqcheck floorplan place check-floorplan bench fourstate model signoff ci"
+	@echo "design:    model-test unit-test bench fourstate model"
+	@echo "layout:    tech synth eqcheck floorplan place check-floorplan place-image cts route final views"
+	@echo "checks:    scan-flush clock-report slvt-share signoff-function signoff-early signoff"
+	@echo "ci:        everything that runs at every landing"
 
+# Reference model against the published vectors
+model-test:
+	python3 model/test_oce_gcm.py
+
+# Unit testbenches
+unit-test:
+	@set -e; for list in tests/unit/*_tb.f; do tests/unit/run.sh $$(basename $$list .f); done
+	tests/unit/run_crypto_pkg.sh
+
+# Testbench, coverage and mutants on the RTL
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+
+# Constraints and taps on the placed layout
+signoff-early: $(BUILD)/pnr/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
+
+# Landing checks
+ci:
+	$(MAKE) model-test
+	$(MAKE) unit-test
+	$(MAKE) signoff-function
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/pnr/3_place.v
+	$(MAKE) signoff-early
+
+-include tools/tools.mk
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/fourstate.mk

@@ -15,7 +15,10 @@ SYNTH_LIBS = $(foreach vt,RVT LVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(last
 	$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(KIT_LIB)/$(macro).lib)
 
 comma := ,
-quoted_libs = $(subst ' ','$(comma) ',$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
+# Timing repair in the layout adds SLVT cells, so the check of a layout netlist reads every flavour.
+EQCHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(lastword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
+	$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(KIT_LIB)/$(macro).lib)
+quoted_libs = $(subst ' ','$(comma) ',$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))
 
 .PHONY: tech synth eqcheck
 
@@ -38,7 +41,7 @@ $(SYNTH_DIR)/oce_endpoint.v: $(RTL_FILES) constraints/oce_endpoint.sdc tools/syn
 eqcheck: $(EQCHECK_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	gatesyn ref --top oce_endpoint -G ROUND_UNITS=$(ROUND_UNITS) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	gatesyn ref --top oce_endpoint -G ROUND_UNITS=$(ROUND_UNITS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
 		--remove-port scan_out --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
 	perl -0pe 's/(module\s+oce_endpoint\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/; s/^\s*(TAPCELL|FILLER|DECAP)\w*\s+[^;]*;\n//mg' \
 		$(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v

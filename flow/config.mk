@@ -79,7 +79,7 @@ export POST_DETAIL_PLACE_TCL = $(OCE_ROOT)/flow/check_place.tcl
 # Routing layers
 # Signals use M2 to M7. M8 and M9 carry the supply mesh.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -87,3 +87,6 @@ export IO_PLACER_V = M5
 # Run
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree and routing
+include $(OCE_ROOT)/flow/route.mk

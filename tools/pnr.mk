@@ -1,4 +1,4 @@
-# Floorplan and placement with laypnr
+# Layout with laypnr
 
 BUILD ?= build
 PNR_DIR = $(BUILD)/pnr
@@ -10,7 +10,10 @@ PNR_NETLIST ?= $(BUILD)/synth/oce_endpoint.v
 PNR_SDC ?= constraints/oce_endpoint.sdc
 PNR_TECH ?= $(BUILD)/tech/tech.tcl
 LAYPNR ?= /usr/local/bin/laypnr
-LAYOUT_SCRIPTS = flow/config.mk $(wildcard flow/*.tcl)
+PLACE_SCRIPTS = flow/config.mk $(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl scan_stitch.tcl check_place.tcl)
+CTS_SCRIPTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
+GRT_SCRIPTS = flow/route.mk flow/global_route.tcl flow/global_route_post.tcl
+FINAL_SCRIPTS = flow/route.mk flow/final_report.tcl
 
 # The stock flow runs on laypnr from the synthesized netlist. Its own synthesis stays out of date on
 # purpose (-o), so it never runs.
@@ -22,13 +25,21 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # A constraint that matches nothing leaves one of these warnings in the log of the step that reads the SDC.
 SDC_UNMATCHED = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0473
 
-.PHONY: floorplan place check-floorplan place-image
+.PHONY: floorplan place cts grt route final views check-floorplan place-image route-image
 
 floorplan: $(PNR_DIR)/2_floorplan.def
 
 place: $(PNR_DIR)/3_place.def
 
-$(PNR_DIR)/2_floorplan.def: $(PNR_NETLIST) $(PNR_SDC) $(PNR_TECH) $(LAYOUT_SCRIPTS)
+cts: $(PNR_DIR)/4_cts.odb
+
+grt: $(PNR_DIR)/5_1_grt.odb
+
+route: $(PNR_DIR)/5_route.odb
+
+final: $(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/2_floorplan.def: $(PNR_NETLIST) $(PNR_SDC) $(PNR_TECH) $(PLACE_SCRIPTS)
 	@echo "floorplan: netlist $(PNR_NETLIST), constraints $(PNR_SDC)"
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/reports $(PNR_WORK)/objects
 	mkdir -p $(PNR_RESULTS)
@@ -50,6 +61,65 @@ $(PNR_DIR)/3_place.def: $(PNR_DIR)/2_floorplan.def
 	cp $(PNR_RESULTS)/3_place.odb $(PNR_DIR)/3_place.odb
 	cp $(PNR_REPORTS)/3_place_paths.rpt $(PNR_REPORTS)/3_place_endpoints.rpt $(PNR_DIR)/
 
+# Each later stage clears its own results and those after it, so the stock flow runs from that stage on.
+# Clock tree
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.def $(CTS_SCRIPTS)
+	rm -f $(PNR_RESULTS)/[456]_* $(PNR_LOGS)/[456]_* $(PNR_REPORTS)/[456]_*
+	$(PNR_FLOW) cts
+	@grep -E '^cts_(pre|post)|^worst slack|^tns' $(PNR_LOGS)/4_1_cts.log
+	cp $(PNR_RESULTS)/4_cts.odb $@
+
+# Global route
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb $(GRT_SCRIPTS)
+	rm -f $(PNR_RESULTS)/[56]_* $(PNR_LOGS)/[56]_* $(PNR_REPORTS)/[56]_* $(PNR_REPORTS)/congestion*
+	$(PNR_FLOW) grt
+	@grep -E '^(worst slack|tns|global_route:)|GRT-9010' $(PNR_LOGS)/5_1_grt.log
+	@if grep -qs 'violation type' $(PNR_REPORTS)/congestion_post_recover_power.rpt; then \
+		echo "grt: FAIL global routes over capacity, see $(PNR_REPORTS)/congestion_post_recover_power.rpt"; exit 1; fi
+	cp $(PNR_RESULTS)/5_1_grt.odb $@
+
+# Detailed route and filler cells
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb
+	rm -f $(PNR_RESULTS)/5_[23]_* $(PNR_RESULTS)/5_route.* $(PNR_RESULTS)/6_* $(PNR_LOGS)/5_[23]_* $(PNR_LOGS)/6_*
+	$(PNR_FLOW) route
+	@count=$$(grep -E 'Number of violations' $(PNR_LOGS)/5_2_route.log | tail -1 | grep -oE '[0-9]+'); \
+		echo "route: $$count router violations"; test "$$count" = 0 || { echo "route: FAIL router violations"; exit 1; }
+	ODB_FILE=$(PNR_RESULTS)/5_route.odb DEF_FILE=$(PNR_WORK)/5_route.def $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
+	cp $(PNR_RESULTS)/5_route.odb $@
+
+# Final database, DEF, netlist, parasitics and GDS
+# The GDS is streamed from the flow's own results folder, because its layer file finds the LEFs relative to
+# the DEF.
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/5_route.odb $(FINAL_SCRIPTS)
+	rm -f $(PNR_RESULTS)/6_* $(PNR_LOGS)/6_*
+	$(PNR_FLOW) finish
+	@grep -E '^final_report|^worst slack|^tns' $(PNR_LOGS)/6_report.log
+	cp $(addprefix $(PNR_RESULTS)/6_final.,odb def v sdc spef) $(PNR_DIR)/
+	cp $(PNR_RESULTS)/6_final.gds $@
+
+# Hand-off views
+# The views are read from the final database in sessions of one corner each. Their constraints are those of
+# the functional mode without the driving cell of the inputs, which would otherwise count into every arc.
+VIEWS_DIR = $(BUILD)/views
+VIEWS_RUN = $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	VIEWS_ODB=$(abspath $(PNR_DIR)/6_final.odb) VIEWS_SPEF=$(abspath $(PNR_DIR)/6_final.spef) \
+	VIEWS_SDC=$(abspath $(VIEWS_DIR)/views_input.sdc)
+
+views: $(PNR_DIR)/6_final.gds flow/views.tcl constraints/func.sdc constraints/oce_endpoint.sdc
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	sed -e '/^source constraints\/oce_endpoint.sdc/d' constraints/func.sdc > $(VIEWS_DIR)/views_input.sdc
+	sed -e '/set_driving_cell/d' constraints/oce_endpoint.sdc >> $(VIEWS_DIR)/views_input.sdc
+	$(VIEWS_RUN) CORNERS=slow VIEWS_KIND=timing RUN_LOG_NAME_STEM=views_slow
+	$(VIEWS_RUN) CORNERS=fast VIEWS_KIND=timing RUN_LOG_NAME_STEM=views_fast
+	$(VIEWS_RUN) CORNERS=slow VIEWS_KIND=layout RUN_LOG_NAME_STEM=views_layout
+	cp $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/oce_endpoint.gds
+	cp $(PNR_DIR)/6_final.spef $(VIEWS_DIR)/oce_endpoint.spef
+	rm $(VIEWS_DIR)/views_input.sdc
+	@for view in gds lef slow.lib fast.lib v spef sdc; do \
+		file=$$(ls $(VIEWS_DIR)/oce_endpoint*$$view); test -s "$$file" || { echo "views: FAIL no $$view view"; exit 1; }; \
+		echo "views: $$file"; done
+
 check-floorplan: $(PNR_DIR)/2_floorplan.def $(PNR_DIR)/3_place.def
 	CHECK_DEF=$(abspath $(PNR_DIR)/2_floorplan.def) CHECK_STAGE=floorplan LAYOUT_CONFIG=$(abspath flow/config.mk) \
 		$(LAYPNR) -exit scripts/check_floorplan.tcl
@@ -62,3 +132,9 @@ place-image: $(PNR_DIR)/3_place.def
 		openroad -no_init -exit scripts/layout_image.tcl
 	magick $(PNR_DIR)/3_place_full.png -resize 1000x -colors 16 PNG8:$(PNR_DIR)/3_place.png
 	@echo "place-image: wrote $(PNR_DIR)/3_place.png"
+
+route-image: $(PNR_DIR)/6_final.gds
+	LAYOUT_DEF=$(abspath $(PNR_DIR)/6_final.def) LAYOUT_IMAGE=$(abspath $(PNR_DIR)/6_final_full.png) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_image.tcl
+	magick $(PNR_DIR)/6_final_full.png -resize 1000x -colors 16 PNG8:$(PNR_DIR)/6_final.png
+	@echo "route-image: wrote $(PNR_DIR)/6_final.png"

@@ -34,8 +34,8 @@ module oce_keystream_engine #(
 
     input  wire         h_req,
     input  wire [3:0]   h_slot,
-    output reg          h_done,
-    output reg  [127:0] h_value,
+    output wire         h_done,
+    output wire [127:0] h_value,
 
     output reg          keys0_ce,
     output reg          keys0_we,
@@ -613,21 +613,17 @@ module oce_keystream_engine #(
         if (!rst_n) begin
             h_pending  <= 1'b0;
             h_job_slot <= 4'd0;
-            h_done     <= 1'b0;
-            h_value    <= 128'd0;
-        end else begin
-            if (h_req) begin
-                h_pending  <= 1'b1;
-                h_job_slot <= h_slot;
-            end else if (pick_h) begin
-                h_pending  <= 1'b0;
-            end
-            h_done <= result_valid & (result_kind == KIND_H);
-            if (result_valid & (result_kind == KIND_H)) begin
-                h_value <= result;
-            end
+        end else if (h_req) begin
+            h_pending  <= 1'b1;
+            h_job_slot <= h_slot;
+        end else if (pick_h) begin
+            h_pending  <= 1'b0;
         end
     end
+
+    // Hand H over straight from the unit, which holds it for this cycle
+    assign h_done  = result_valid & (result_kind == KIND_H);
+    assign h_value = result;
 
     // Check that no store is accessed twice in a cycle
     wire [4*UNITS:0]   store0_users;

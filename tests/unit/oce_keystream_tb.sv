@@ -4,6 +4,7 @@
 module oce_keystream_tb;
 
     localparam int COPIES = 3;
+    localparam int HOLD_CYCLES = 12;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -428,7 +429,6 @@ module oce_keystream_tb;
     // Slot traffic: transmit holds its buffer from the boundary, then moves
     // on. Receive takes all six blocks of a packet once it has arrived and
     // then moves to the next number.
-    localparam int HOLD_CYCLES = 12;
 
     int  tx_sent [COPIES];
     int  tx_missed [COPIES];
@@ -664,6 +664,44 @@ module oce_keystream_tb;
         flush = 1'b0;
         checking = 1'b1;
         wait_ready(400, waited);
+
+        // Both targets move in the same cycle, at each phase of the frame
+        $display("keystream: both targets moving together");
+        for (int n = 0; n < COPIES; n++) begin
+            int rx_first_worst;
+            int rx_beats_worst;
+            int tx_worst;
+            rx_first_worst = 0;
+            rx_beats_worst = 0;
+            tx_worst = 0;
+            for (int phase = 0; phase < 14; phase++) begin
+                int rx_first;
+                int rx_beats;
+                int tx_all;
+                wait_ready(600, waited);
+                repeat (phase) @(negedge clk);
+                tx_seq[n] = tx_seq[n] + 1;
+                rx_seq[n] = rx_seq[n] + 1;
+                rx_first = 0;
+                rx_beats = 0;
+                tx_all = 0;
+                for (int t = 1; t < 400 && (rx_beats == 0 || tx_all == 0); t++) begin
+                    @(negedge clk);
+                    if (rx_first == 0 && rx_valid_all[n][1]) rx_first = t;
+                    if (rx_beats == 0 && rx_valid_all[n][5:1] == 5'h1f) rx_beats = t;
+                    if (tx_all == 0 && tx_ready_all[n]) tx_all = t;
+                end
+                if (rx_first > rx_first_worst) rx_first_worst = rx_first;
+                if (rx_beats > rx_beats_worst) rx_beats_worst = rx_beats;
+                if (tx_all > tx_worst) tx_worst = tx_all;
+            end
+            $display("keystream: %0d units: transmit ready after %0d cycles, receive block 1 after %0d, blocks 1 to 5 after %0d",
+                     n + 1, tx_worst, rx_first_worst, rx_beats_worst);
+            if (tx_worst == 0 || tx_worst + HOLD_CYCLES >= 192 / (n + 1)) begin
+                $error("%0d units: transmit keystream late for the next slot", n + 1);
+                errors[n]++;
+            end
+        end
 
         // Sustained slots on both directions, with a key load in the middle
         $display("keystream: slot traffic");

@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find the leaf nets of the register tree
-# The walk follows buffers and inverters from each root and stops at clock gates, so the SRAMs are clocked
-# with the ungated registers.
+# The walk follows buffers and inverters from each root and stops at clock gates, so that the SRAMs are
+# clocked with the ungated registers.
 set leaf_nets {}
 foreach root [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 1}]] {
     set queue [list [$block findNet $root]]
@@ -32,13 +32,20 @@ foreach root [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 1}]] {
 }
 puts "cts_post: found [dict size $leaf_nets] leaf nets on the register tree"
 
-# Hang each SRAM clock pin on the nearest leaf
+# Give each SRAM a buffer beside the nearest leaf
+# The clock pins of an SRAM take 25 fF each, which slowed the leaf they first shared past the 60 ps clock
+# slew limit. The SRAM's own buffer hangs on the net that drives that leaf, so it stands at the registers' depth.
+set macro_pins {}
 foreach entry $::sram_clock_pins {
     lassign $entry iterm root
-    set pin_box [$iterm getBBox]
+    dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+dict for {macro entries} $macro_pins {
+    lassign [lindex $entries 0] first_pin root
+    set pin_box [$first_pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best_net {}
+    set best_driver {}
     set best_distance {}
     dict for {name leaf_root} $leaf_nets {
         if {$leaf_root ne $root} {
@@ -48,16 +55,26 @@ foreach entry $::sram_clock_pins {
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best_distance eq "" || $distance < $best_distance} {
-            set best_net $name
+            set best_driver $driver
             set best_distance $distance
         }
     }
-    if {$best_net eq ""} {
-        error "cts_post: no leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best_driver eq ""} {
+        error "cts_post: no leaf of $root near $macro"
     }
-    $iterm connect [$block findNet $best_net]
-    puts [format "cts_post: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $best_net [expr {double($best_distance) / $dbu}]]
+    set parent [[$best_driver findITerm A] getNet]
+    set load_pins {}
+    foreach entry $entries {
+        set iterm [lindex $entry 0]
+        $iterm connect $parent
+        lappend load_pins $macro/[[$iterm getMTerm] getName]
+    }
+    lassign [$best_driver getLocation] x y
+    insert_buffer -buffer_cell $::env(OCE_CLOCK_LEAF_BUFFER) -load_pins $load_pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${macro}_clock -net_name ${macro}_clock
+    puts [format "cts_post: %s on its own buffer from %s, %.1f um from the pins" $macro [$parent getName] \
+        [expr {double($best_distance) / $dbu}]]
 }
 
 # Buffer a clock gate that drives its registers alone

@@ -82,7 +82,7 @@ $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb $(GRT_SCRIPTS)
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_1_grt.odb
 	rm -f $(PNR_RESULTS)/5_[23]_* $(PNR_RESULTS)/5_route.* $(PNR_RESULTS)/6_* $(PNR_LOGS)/5_[23]_* $(PNR_LOGS)/6_*
 	$(PNR_FLOW) route
-	@count=$$(grep -E 'Number of violations' $(PNR_LOGS)/5_2_route.log | tail -1 | grep -oE '[0-9]+'); \
+	@count=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(PNR_LOGS)/5_2_route.log | tail -1); \
 		echo "route: $$count router violations"; test "$$count" = 0 || { echo "route: FAIL router violations"; exit 1; }
 	ODB_FILE=$(PNR_RESULTS)/5_route.odb DEF_FILE=$(PNR_WORK)/5_route.def $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
 	cp $(PNR_RESULTS)/5_route.odb $@

@@ -5,7 +5,9 @@ set db [ord::get_db]
 
 # Find the scan enable
 # Synthesis may rename the net, so it is taken as the one that drives the test inputs of the clock gates and
-# is not a port. Where several do, the one named after the test guard's output wins.
+# is not a port. Where several do, the one named after the test guard's output wins, and then the one whose
+# driver reads the scan_en port. The divider's gate takes test_mode on its test input, and synthesis may give
+# that a net of its own.
 set enable_loads {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -20,6 +22,20 @@ set enable_net {}
 dict for {net loads} $enable_loads {
     if {[string match "*$::env(SCAN_ENABLE_NET)" [$net getName]]} {
         set enable_net $net
+    }
+}
+set scan_port_net [[$block findBTerm scan_en] getNet]
+if {$enable_net eq ""} {
+    dict for {net loads} $enable_loads {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] eq $scan_port_net} {
+                set enable_net $net
+            }
+        }
     }
 }
 if {$enable_net eq "" && [dict size $enable_loads] == 1} {

@@ -81,7 +81,9 @@ module oce_ghash (
     assign opened     = digits ^ (block_first ? 128'd0 : acc_active);
     assign digit      = step_first ? opened[31:0] : digits[31:0];
 
-    // Multiply the digit by H
+    // Multiply the accumulator by x^32 and add the digit times H.
+    // Digits are taken from bit 0 upwards because the low bits hold the
+    // highest powers of x in the GCM bit order.
     wire [4095:0] h_powers;
     reg  [127:0]  acc_next;
 

@@ -125,7 +125,7 @@ module oce_keystream_tb;
         return blocks;
     endfunction
 
-    // Shared controls, as the registers drive them
+    // Controls common to every copy, as the registers drive them
     logic        flush = 1'b0;
     logic [15:0] key_valid = 16'd0;
     logic        test_mode = 1'b0;

@@ -46,4 +46,6 @@ ci:
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/fourstate.mk
+-include tools/scan.mk
+-include tools/checks.mk
 -include tb/bench.mk

@@ -233,8 +233,10 @@ Receive
 The block accepts beats whenever ``link_rx_ready`` is high. ``link_rx_ready``
 is low while the ``clk`` domain is in reset, while eight checked packets wait
 to be committed, from the end of a packet until its check has finished
-(packets are checked one at a time), and for at most one slot while a
-keystream is computed after a header that was not predicted.
+(packets are checked one at a time), and while a keystream is computed
+after a header that was not predicted. That wait is longest when the
+transmit keystream is being computed at the same time: about 105 cycles at
+two round units and 77 at three, in the keystream engine's unit test.
 
 A packet passes its check only if all of these hold:
 

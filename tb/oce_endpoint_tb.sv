@@ -1024,6 +1024,8 @@ module oce_endpoint_tb;
     int waited;
     int accepted;
     int first_accept;
+    bit held;
+    logic [1:0] held_resp;
 
     axi_busy = 1'b1;
     done = 1'b0;
@@ -1043,6 +1045,7 @@ module oce_endpoint_tb;
     waited = 0;
     accepted = -1;
     first_accept = -1;
+    held = 1'b0;
 
     while (1) begin
       axi_edge();
@@ -1082,6 +1085,11 @@ module oce_endpoint_tb;
       if (snap_bvalid === 1'b1 && accepted < 0) begin
         fail($sformatf("write response before the write to %h was accepted", addr));
       end
+      if (held && (snap_bvalid !== 1'b1 || snap_bresp !== held_resp)) begin
+        fail("s_axil_bvalid or s_axil_bresp changed before the response was taken (conventions)");
+      end
+      held = snap_bvalid === 1'b1 && !s_axil_bready;
+      held_resp = snap_bresp;
       s_axil_bready = !axi_stalls || chance(60);
       if (waited > 300) begin
         fail($sformatf("AXI4-Lite write to %h never completed", addr));
@@ -1098,6 +1106,9 @@ module oce_endpoint_tb;
   task automatic axi_do_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp, output bit done);
     int waited;
     int accepted;
+    bit held;
+    logic [1:0] held_resp;
+    logic [31:0] held_data;
 
     axi_busy = 1'b1;
     done = 1'b0;
@@ -1112,6 +1123,7 @@ module oce_endpoint_tb;
     s_axil_rready = !axi_stalls;
     waited = 0;
     accepted = -1;
+    held = 1'b0;
 
     while (1) begin
       axi_edge();
@@ -1134,6 +1146,12 @@ module oce_endpoint_tb;
       if (snap_rvalid === 1'b1 && accepted < 0) begin
         fail($sformatf("read response before the read of %h was accepted", addr));
       end
+      if (held && (snap_rvalid !== 1'b1 || snap_rresp !== held_resp || snap_rdata !== held_data)) begin
+        fail("s_axil_rvalid, s_axil_rresp or s_axil_rdata changed before the response was taken (conventions)");
+      end
+      held = snap_rvalid === 1'b1 && !s_axil_rready;
+      held_resp = snap_rresp;
+      held_data = snap_rdata;
       s_axil_rready = !axi_stalls || chance(60);
       if (waited > 300) begin
         fail($sformatf("AXI4-Lite read of %h never completed", addr));
@@ -1323,6 +1341,10 @@ module oce_endpoint_tb;
     start = axi_write_accepted;
     key_value[slot] = key;
     key_prep[slot] = prepare_key(key);
+    read_reg(REG_KEY_VALID, valid);
+    if (valid[slot] !== 1'b0) begin
+      fail($sformatf("KEY_VALID is %h just after KEY_CMD for slot %0d (registers, the load clears the slot's bit)", valid, slot));
+    end
     do begin
       read_reg(REG_STATUS, status);
     end while (status[1] === 1'b1 && cycle - start < 4 * KEY_LOAD_CYCLES);
@@ -1435,6 +1457,30 @@ module oce_endpoint_tb;
       fail("axi_clk_phase stays low (clocks)");
       phase_high_at = -1;
     end
+  end
+
+  // The slave's outputs change only at axi_clk edges
+  logic [40:0] axi_outputs_last;
+  bit axi_outputs_known;
+
+  initial begin
+    axi_outputs_known = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    logic [40:0] outputs;
+
+    outputs = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid, s_axil_rresp,
+               s_axil_rdata};
+    if (!monitor_on || test_mode !== 1'b0) begin
+      axi_outputs_known = 1'b0;
+    end else begin
+      if (axi_outputs_known && outputs !== axi_outputs_last && axi_clk_phase !== 1'b1) begin
+        fail("AXI4-Lite outputs changed at a clk edge that is not an axi_clk edge (clocks)");
+      end
+      axi_outputs_known = 1'b1;
+    end
+    axi_outputs_last = outputs;
   end
 
   // No response appears while the master has nothing outstanding
@@ -1752,8 +1798,8 @@ module oce_endpoint_tb;
   task automatic drain_body(input int limit);
     int start;
 
-    start = cycle;
     wait_rx_sent();
+    start = cycle;
     while (live_count != 0 && cycle - start < limit) begin
       @(posedge clk);
     end
@@ -2061,6 +2107,13 @@ module oce_endpoint_tb;
       send_random(0);
     end
     send_damaged(DAMAGE_HEADER_SEQ);
+    send_random(0);
+
+    note("received opcodes 3 to 255 pass and are discarded");
+    for (int n = 0; n < 4; n++) begin
+      send_seq = send_seq + 64'd1;
+      send_packet(8'(random_range(3, 255)), pick_address(), random_line(), send_seq, send_slot, DAMAGE_NONE, 0, id);
+    end
     send_random(0);
 
     note("invalid key slot");

@@ -632,8 +632,20 @@ module oce_keystream_engine #(
     assign store0_users = {store0_reads, write0_ahead};
     assign store1_users = {store1_reads, write1_ahead, tx_h_read_ahead, rx_h_read_ahead};
 
+    // Arm the check at the first reset, since a random start state can
+    // hold any jobs until then. The register feeds nothing but the check.
+    reg check_armed;
+
+    initial check_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            check_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && check_armed) begin
             assert ((store0_users & (store0_users - 1'b1)) == 0);
             assert ((store1_users & (store1_users - 1'b1)) == 0);
         end

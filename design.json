@@ -25,25 +25,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "oce_endpoint_tb",
-    "files": ["tb/oce_crypto_pkg.sv", "tb/oce_endpoint_tb.sv"],
+    "files": [
+      "tb/oce_crypto_pkg.sv",
+      "tb/oce_endpoint_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=replay +seed=3",
+      "+test=gaps +seed=4",
+      "+test=rotation +seed=5",
+      "+test=ordering +seed=6",
+      "+test=counters +seed=7",
+      "+test=reset_clk +seed=8",
+      "+test=reset_axi +seed=9",
+      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_sweep +seed=11",
+      "+test=testmode +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/oce_gcm.py",
-  "macros": ["fakeregfile_64x64", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/oce_endpoint.sdc"]},
-  "goal": {"figure": "bench_packet_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/oce_endpoint.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_packet_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

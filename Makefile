@@ -5,7 +5,7 @@ ROUND_UNITS ?= 2
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG = signoff/oce_endpoint.toml
 
-.PHONY: all help model-test unit-test signoff-function signoff-early ci
+.PHONY: all help model model-test unit-test signoff-function signoff-early ci
 
 all: help
 
@@ -14,6 +14,10 @@ help:
 	@echo "layout:    tech synth eqcheck floorplan place check-floorplan place-image cts route final views"
 	@echo "checks:    scan-flush clock-report slvt-share signoff-function signoff-early signoff"
 	@echo "ci:        everything that runs at every landing"
+
+# Murphi protocol models, outside CI
+model:
+	BUILD=$(BUILD) model/murphi/run.sh
 
 # Reference model against the published vectors
 model-test:

@@ -256,7 +256,8 @@ discarded.
 
 A packet that fails is dropped whole and never reaches the memory
 interface. A sequence number not greater than ``RX_SEQ`` counts in
-``REPLAY_COUNT`` and sets ``IRQ_STATUS.REPLAY``. Every other failure counts in
+``REPLAY_COUNT`` and sets ``IRQ_STATUS.REPLAY``, whatever else fails,
+framing errors included. Every other failure counts in
 ``DROP_COUNT`` and sets ``IRQ_STATUS.DROP``. While the block is disabled,
 received packets are dropped without counting.
 
@@ -345,7 +346,9 @@ tag on every beat and ``mc_rdata_last`` on the fourth. The controller may
 return reads in any order, but it does not interleave the beats of two
 reads. Read data whose tag names an entry that is not waiting for read data
 is accepted, discarded, counted in ``STRAY_COUNT`` and sets
-``IRQ_STATUS.STRAY``.
+``IRQ_STATUS.STRAY``. A read's entry waits for data from the moment it is
+committed, before its command has left on ``mc_cmd``, so the controller must
+never return data for a tag that it has not received in a read command.
 
 Ordering on one line: the controller must execute commands to the same line
 address in ``mc_cmd`` order, including a write whose data has not yet
@@ -476,7 +479,11 @@ Writing ``KEY_CMD`` clears the slot's ``KEY_VALID`` bit, sets
 stored, the slot's bit is set, ``KEY_BUSY`` clears and ``IRQ_STATUS.KEY_DONE``
 is set. A load takes fewer than 200 cycles. A write to ``KEY_CMD`` while
 ``KEY_BUSY`` is 1 is answered with SLVERR and ignored. A key may be loaded
-while the block is enabled, into a slot not in use, to rotate keys.
+while the block is enabled, into a slot not in use, to rotate keys. A slot is
+not in use once no request sealed with it is outstanding and a reply sealed
+under the new ``TX_KEY_SLOT`` has arrived. A reply already chosen is sealed
+with the slot that was current when its keystream was computed, so reloading
+the old slot any earlier can lose that reply at the host.
 
 Any write to ``TX_KEY_SLOT``, ``TX_IV``, ``RX_IV``, ``RX_SLOT``, the sequence
 registers or ``KEY_CMD`` discards every keystream block computed ahead or in progress, so

@@ -205,6 +205,20 @@ to 5 are ``E(K, J0+i)``, together with the slot's ``H``. When a target changes,
 or on a flush, the buffer and any job in flight for it are discarded and the
 blocks are computed again.
 
+Protocol models
+---------------
+
+The link protocol and the receive commit pipeline were model-checked in
+Murphi before their RTL, at the smallest sizes at which requests collide.
+``make model`` runs both (it needs the Debian package ``rumur``). The
+decisions that the models forced, their counterexamples and what they leave
+out are in the "Decisions" section of the protocol models' own document
+(``model/murphi/README.rst``). Each counterexample is a testbench case:
+the replayed copy while staging is full (run ``replay``), completions just
+before and after the cut-off and a reply still leaving at the next cut-off
+(runs ``ordering`` and ``stalls``), and the host's rule for reloading an old
+key slot (run ``rotation``).
+
 Unit interfaces
 ---------------
 

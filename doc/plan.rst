@@ -212,8 +212,7 @@ The link protocol and the receive commit pipeline were model-checked in
 Murphi before their RTL, at the smallest sizes at which requests collide.
 ``make model`` runs both (it needs the Debian package ``rumur``). The
 decisions that the models forced, their counterexamples and what they leave
-out are in the "Decisions" section of the protocol models' own document
-(``model/murphi/README.rst``). Each counterexample is a testbench case:
+out are in the Protocol models document, section "Decisions". Each counterexample is a testbench case:
 the replayed copy while staging is full (run ``replay``), completions just
 before and after the cut-off and a reply still leaving at the next cut-off
 (runs ``ordering`` and ``stalls``), and the host's rule for reloading an old

@@ -263,10 +263,10 @@ module oce_endpoint_tb;
   logic [63:0] host_rx_seq;
   logic [3:0] host_rx_slot;
   logic [4:0] host_irq_enable;
-  logic [4:0] exp_irq;
-  int exp_drop;
-  int exp_replay;
-  int exp_stray;
+  logic [4:0] expected_irq;
+  int expected_drop;
+  int expected_replay;
+  int expected_stray;
   int disable_cycle;
 
   // Host sender state
@@ -287,7 +287,7 @@ module oce_endpoint_tb;
   bit req_chosen [256];
   int req_tag [256];
   int live_count;
-  int exp_cmd_queue [$];
+  int expected_commands [$];
   logic [511:0] host_mem [int unsigned];
 
   // Reorder entries seen on mc_cmd
@@ -666,6 +666,7 @@ module oce_endpoint_tb;
   bit dram_hold_reads;
   bit dram_hold_wdata;
   bit dram_cmd_stalls;
+  bit dram_cmd_hold;
   bit dram_wdata_stalls;
   bit dram_rdata_gaps;
   int dram_read_target [64];
@@ -691,6 +692,7 @@ module oce_endpoint_tb;
     dram_hold_reads = 1'b0;
     dram_hold_wdata = 1'b0;
     dram_cmd_stalls = 1'b0;
+    dram_cmd_hold = 1'b0;
     dram_wdata_stalls = 1'b0;
     dram_rdata_gaps = 1'b0;
     dram_wdata_release = -1;
@@ -735,7 +737,7 @@ module oce_endpoint_tb;
       dram_execute();
       dram_send_rdata();
 
-      mc_cmd_ready <= dram_cmd_stalls ? chance(60) : 1'b1;
+      mc_cmd_ready <= !dram_cmd_hold && (dram_cmd_stalls ? chance(60) : 1'b1);
       if (dram_hold_wdata || (dram_wdata_release >= 0 && cycle < dram_wdata_release)) begin
         mc_wdata_ready <= 1'b0;
       end else begin
@@ -770,8 +772,8 @@ module oce_endpoint_tb;
     end
 
     found = -1;
-    for (int n = 0; n < exp_cmd_queue.size(); n++) begin
-      if (req_bank[exp_cmd_queue[n]] == mc_cmd_data[33:32]) begin
+    for (int n = 0; n < expected_commands.size(); n++) begin
+      if (req_bank[expected_commands[n]] == mc_cmd_data[33:32]) begin
         found = n;
         break;
       end
@@ -780,8 +782,8 @@ module oce_endpoint_tb;
       fail($sformatf("unexpected command %h on mc_cmd: no passed request waits in bank group %0d", mc_cmd_data, mc_cmd_data[33:32]));
       return;
     end
-    id = exp_cmd_queue[found];
-    exp_cmd_queue.delete(found);
+    id = expected_commands[found];
+    expected_commands.delete(found);
     if (command.addr != req_addr[id] || command.write != req_write[id]) begin
       fail($sformatf("mc_cmd %h, expected request %0d: %s of %h in bank group %0d (memory interface, commit order in a bank group)",
                      mc_cmd_data, id, req_write[id] ? "write" : "read", req_addr[id], req_bank[id]));
@@ -947,8 +949,8 @@ module oce_endpoint_tb;
     response.line = random_line();
     response.start_at = cycle;
     dram_resp_queue.push_back(response);
-    exp_stray++;
-    exp_irq[IRQ_STRAY] = 1'b1;
+    expected_stray++;
+    expected_irq[IRQ_STRAY] = 1'b1;
   endtask
 
   // AXI4-Lite master, acting just after each axi_clk edge
@@ -1164,11 +1166,100 @@ module oce_endpoint_tb;
     axi_busy = 1'b0;
   endtask
 
+  // A write whose data comes first, with a read of another register beside it
+  task automatic axi_do_pair(input logic [11:0] write_addr, input logic [31:0] write_data, input logic [11:0] read_addr,
+                             output logic [1:0] write_resp, output logic [1:0] read_resp, output logic [31:0] read_data,
+                             output bit done);
+    int waited;
+    int address_delay;
+    int write_accepted;
+    int read_accepted;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit r_done;
+
+    axi_busy = 1'b1;
+    done = 1'b0;
+    axi_edge();
+    s_axil_wdata = write_data;
+    s_axil_wstrb = 4'hf;
+    s_axil_wvalid = 1'b1;
+    s_axil_awaddr = write_addr;
+    s_axil_awvalid = 1'b0;
+    s_axil_araddr = read_addr;
+    s_axil_arvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    address_delay = 3;
+    write_accepted = -1;
+    read_accepted = -1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+    r_done = 1'b0;
+    waited = 0;
+
+    while (!(b_done && r_done) && waited < 300 && axi_rst_n === 1'b1) begin
+      axi_edge();
+      waited++;
+      if (s_axil_awvalid && snap_awready === 1'b1) begin
+        aw_done = 1'b1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (s_axil_wvalid && snap_wready === 1'b1) begin
+        w_done = 1'b1;
+        s_axil_wvalid = 1'b0;
+      end
+      if (s_axil_arvalid && snap_arready === 1'b1) begin
+        s_axil_arvalid = 1'b0;
+        read_accepted = snap_cycle;
+      end
+      if (aw_done && w_done && write_accepted < 0) begin
+        write_accepted = snap_cycle;
+      end
+      if (write_accepted >= 0 && snap_cycle > write_accepted && snap_bvalid === 1'b1 && !b_done) begin
+        b_done = 1'b1;
+        write_resp = snap_bresp;
+        s_axil_bready = 1'b0;
+      end
+      if (read_accepted >= 0 && snap_cycle > read_accepted && snap_rvalid === 1'b1 && !r_done) begin
+        r_done = 1'b1;
+        read_resp = snap_rresp;
+        read_data = snap_rdata;
+        s_axil_rready = 1'b0;
+      end
+      if (!aw_done && !s_axil_awvalid) begin
+        if (address_delay == 0) begin
+          s_axil_awvalid = 1'b1;
+        end else begin
+          address_delay--;
+        end
+      end
+    end
+    if (!(b_done && r_done)) begin
+      fail($sformatf("write of %h with a read of %h beside it did not complete (write %b, read %b)", write_addr, read_addr,
+                     b_done, r_done));
+    end
+    done = b_done && r_done;
+
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
   // One process runs every AXI4-Lite access and its checks. Callers hand it their request and
   // wait, so that the access code is built once rather than at each of several hundred call sites.
   bit axi_request;
   bit axi_request_done;
   bit axi_request_write;
+  bit axi_request_pair;
+  logic [11:0] axi_pair_read_addr;
+  logic [1:0] axi_pair_read_resp;
+  logic [31:0] axi_pair_read_data;
   logic [11:0] axi_request_addr;
   logic [31:0] axi_request_data;
   logic [3:0] axi_request_strb;
@@ -1185,7 +1276,16 @@ module oce_endpoint_tb;
     forever begin
       wait (axi_request);
       axi_request = 1'b0;
-      if (axi_request_write) begin
+      if (axi_request_pair) begin
+        axi_do_pair(axi_request_addr, axi_request_data, axi_pair_read_addr, axi_request_resp, axi_pair_read_resp,
+                    axi_pair_read_data, axi_request_complete);
+        if (axi_request_complete && (axi_request_resp !== RESP_OKAY || axi_pair_read_resp !== RESP_OKAY
+            || (axi_pair_read_data & axi_expect_mask) !== (axi_expect_value & axi_expect_mask))) begin
+          fail($sformatf("write to %h answered %b beside a read of %h answered %b with %h, expected OKAY, OKAY and %h",
+                         axi_request_addr, axi_request_resp, axi_pair_read_addr, axi_pair_read_resp, axi_pair_read_data,
+                         axi_expect_value & axi_expect_mask));
+        end
+      end else if (axi_request_write) begin
         axi_do_write(axi_request_addr, axi_request_data, axi_request_strb, axi_request_resp, axi_request_complete);
         if (axi_request_complete && axi_expect_resp >= 0 && axi_request_resp !== 2'(axi_expect_resp)) begin
           fail($sformatf("write of %h to %h with strobes %h answered %b, expected %b (registers)", axi_request_data,
@@ -1211,6 +1311,7 @@ module oce_endpoint_tb;
                           input string name, output logic [31:0] data_out, output logic [1:0] resp, output bit done);
     wait (!axi_request && !axi_request_done);
     axi_request_write = write;
+    axi_request_pair = 1'b0;
     axi_request_addr = addr;
     axi_request_data = data;
     axi_request_strb = strb;
@@ -1223,6 +1324,21 @@ module oce_endpoint_tb;
     data_out = axi_request_data;
     resp = axi_request_resp;
     done = axi_request_complete;
+    axi_request_done = 1'b0;
+  endtask
+
+  // Write one register and read another at the same time
+  task automatic write_and_read(input logic [11:0] write_addr, input logic [31:0] write_data, input logic [11:0] read_addr,
+                                input logic [31:0] expected, input logic [31:0] mask);
+    wait (!axi_request && !axi_request_done);
+    axi_request_pair = 1'b1;
+    axi_request_addr = write_addr;
+    axi_request_data = write_data;
+    axi_pair_read_addr = read_addr;
+    axi_expect_value = expected;
+    axi_expect_mask = mask;
+    axi_request = 1'b1;
+    wait (axi_request_done);
     axi_request_done = 1'b0;
   endtask
 
@@ -1356,7 +1472,7 @@ module oce_endpoint_tb;
       fail($sformatf("KEY_VALID is %h after loading slot %0d", valid, slot));
     end
     host_key_valid[slot] = 1'b1;
-    exp_irq[IRQ_KEY_DONE] = 1'b1;
+    expected_irq[IRQ_KEY_DONE] = 1'b1;
   endtask
 
   // Shadow state after a clk domain reset
@@ -1372,12 +1488,12 @@ module oce_endpoint_tb;
     host_rx_seq = '0;
     host_rx_slot = '0;
     host_irq_enable = '0;
-    exp_irq = '0;
-    exp_drop = 0;
-    exp_replay = 0;
-    exp_stray = 0;
+    expected_irq = '0;
+    expected_drop = 0;
+    expected_replay = 0;
+    expected_stray = 0;
     send_seq = '0;
-    exp_cmd_queue.delete();
+    expected_commands.delete();
     for (int n = 0; n < 256; n++) begin
       req_live[n] = 1'b0;
       req_chosen[n] = 1'b0;
@@ -1700,11 +1816,11 @@ module oce_endpoint_tb;
     passes = host_enabled && host_key_valid[slot] && damage == DAMAGE_NONE && seq > host_rx_seq;
     if (host_enabled && !passes) begin
       if (damage != DAMAGE_SHORT && damage != DAMAGE_NO_LAST && seq <= host_rx_seq) begin
-        exp_replay++;
-        exp_irq[IRQ_REPLAY] = 1'b1;
+        expected_replay++;
+        expected_irq[IRQ_REPLAY] = 1'b1;
       end else begin
-        exp_drop++;
-        exp_irq[IRQ_DROP] = 1'b1;
+        expected_drop++;
+        expected_irq[IRQ_DROP] = 1'b1;
       end
     end
 
@@ -1722,7 +1838,7 @@ module oce_endpoint_tb;
       req_chosen[id] = 1'b0;
       req_tag[id] = -1;
       live_count++;
-      exp_cmd_queue.push_back(id);
+      expected_commands.push_back(id);
       if (opcode == OP_WRITE) begin
         req_line[id] = line;
         host_mem[addr] = line;
@@ -1782,15 +1898,21 @@ module oce_endpoint_tb;
   task automatic replay_packet(input int index);
     push_beats(sent_packet[index], 7, 6, 1'b0, 0);
     if (host_enabled) begin
-      exp_replay++;
-      exp_irq[IRQ_REPLAY] = 1'b1;
+      expected_replay++;
+      expected_irq[IRQ_REPLAY] = 1'b1;
     end
   endtask
 
   // Wait until the link receive queue is empty
   task automatic wait_rx_sent();
-    while (rx_queue.size() != 0 || link_rx_valid) begin
+    int start;
+
+    start = cycle;
+    while ((rx_queue.size() != 0 || link_rx_valid) && cycle - start < 150 * SLOT) begin
       @(posedge clk);
+    end
+    if (rx_queue.size() != 0) begin
+      fail($sformatf("%0d beats still wait on link_rx after %0d cycles", rx_queue.size(), 150 * SLOT));
     end
   endtask
 
@@ -1811,8 +1933,8 @@ module oce_endpoint_tb;
         end
       end
     end
-    if (exp_cmd_queue.size() != 0) begin
-      fail($sformatf("%0d passed requests never reached mc_cmd", exp_cmd_queue.size()));
+    if (expected_commands.size() != 0) begin
+      fail($sformatf("%0d passed requests never reached mc_cmd", expected_commands.size()));
     end
   endtask
 
@@ -1821,12 +1943,12 @@ module oce_endpoint_tb;
     logic [31:0] status;
 
     clk_edge(SLOT);
-    check_reg(REG_DROP_COUNT, 32'(exp_drop), 32'h0000_ffff, "DROP_COUNT");
-    check_reg(REG_REPLAY_COUNT, 32'(exp_replay), 32'h0000_ffff, "REPLAY_COUNT");
-    check_reg(REG_STRAY_COUNT, 32'(exp_stray), 32'h0000_ffff, "STRAY_COUNT");
+    check_reg(REG_DROP_COUNT, 32'(expected_drop), 32'h0000_ffff, "DROP_COUNT");
+    check_reg(REG_REPLAY_COUNT, 32'(expected_replay), 32'h0000_ffff, "REPLAY_COUNT");
+    check_reg(REG_STRAY_COUNT, 32'(expected_stray), 32'h0000_ffff, "STRAY_COUNT");
     read_reg(REG_IRQ_STATUS, status);
-    if (status[3:0] !== exp_irq[3:0] || (exp_irq[4] && status[4] !== 1'b1)) begin
-      fail($sformatf("IRQ_STATUS is %h, expected %h", status, exp_irq));
+    if (status[3:0] !== expected_irq[3:0] || (expected_irq[4] && status[4] !== 1'b1)) begin
+      fail($sformatf("IRQ_STATUS is %h, expected %h", status, expected_irq));
     end
     @(posedge clk);
     if (irq !== |(status[4:0] & host_irq_enable)) begin
@@ -1890,6 +2012,20 @@ module oce_endpoint_tb;
     end
     return boundary;
   endfunction
+
+  // Wait until every passed request has reached mc_cmd
+  task automatic wait_issued(input int limit);
+    int start;
+
+    wait_rx_sent();
+    start = cycle;
+    while (expected_commands.size() != 0 && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (expected_commands.size() != 0) begin
+      fail($sformatf("%0d passed requests still not on mc_cmd after %0d cycles", expected_commands.size(), limit));
+    end
+  endtask
 
   task automatic wait_tag(input int id);
     int start;
@@ -1996,7 +2132,7 @@ module oce_endpoint_tb;
     real tx_mean;
     int figure;
 
-    bring_up(4'd1, 4'd2);
+    bring_up(4'd9, 4'd2);
     dram_min_latency = 16;
     dram_max_latency = 140;
     for (int n = 0; n < 24; n++) begin
@@ -2040,7 +2176,9 @@ module oce_endpoint_tb;
   endtask
 
   task automatic run_stalls();
-    bring_up(4'd3, 4'd3);
+    int id;
+
+    bring_up(4'd12, 4'd12);
     rx_stalls = 1'b1;
     tx_stalls = 1'b1;
     dram_cmd_stalls = 1'b1;
@@ -2062,6 +2200,15 @@ module oce_endpoint_tb;
     end
     wait_rx_sent();
 
+    note("a burst of commands while mc_cmd_ready is held low");
+    dram_cmd_hold = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      send_random(0);
+    end
+    clk_edge(3 * SLOT);
+    dram_cmd_hold = 1'b0;
+    wait_rx_sent();
+
     note("link_tx_ready low for more than one slot");
     for (int n = 0; n < 8; n++) begin
       send_random(0);
@@ -2076,6 +2223,16 @@ module oce_endpoint_tb;
       send_random(random_range(0, 20));
     end
     drain(40 * SLOT);
+
+    note("every reorder entry holds a read");
+    dram_hold_reads = 1'b1;
+    for (int n = 0; n < 64; n++) begin
+      send_request(1'b0, pick_address(), 0, id);
+    end
+    wait_issued(100 * SLOT);
+    clk_edge(SLOT);
+    dram_hold_reads = 1'b0;
+    drain(80 * SLOT);
     check_counters();
     check_sequences();
   endtask
@@ -2117,7 +2274,7 @@ module oce_endpoint_tb;
     send_random(0);
 
     note("invalid key slot");
-    send_slot = 4'd7;
+    send_slot = 4'd14;
     send_damaged(DAMAGE_NONE);
     send_slot = 4'd1;
     send_random(0);
@@ -2126,10 +2283,10 @@ module oce_endpoint_tb;
 
     note("W1C of IRQ_STATUS");
     write_reg(REG_IRQ_STATUS, 32'h0000_0001);
-    exp_irq[IRQ_DROP] = 1'b0;
+    expected_irq[IRQ_DROP] = 1'b0;
     check_counters();
     write_reg(REG_IRQ_STATUS, 32'h0000_001f);
-    exp_irq = '0;
+    expected_irq = '0;
     check_counters();
 
     note("packets while disabled");
@@ -2148,18 +2305,22 @@ module oce_endpoint_tb;
     dram_hold_reads = 1'b1;
     dram_hold_wdata = 1'b1;
     for (int n = 0; n < 72; n++) begin
-      send_random(0);
+      send_request(1'b1, pick_address(), 0, id);
     end
     replay_packet(sent_packet.size() - 1);
     first_held = cycle;
     waited = 0;
-    while (rx_queue.size() > 7 && waited < 40 * SLOT) begin
+    while (rx_queue.size() > 7 && waited < 100 * SLOT) begin
       @(posedge clk);
       waited++;
     end
     clk_edge(2 * SLOT);
     if (link_rx_ready !== 1'b0) begin
       fail("link_rx_ready high with every reorder entry taken and eight packets staged (receive)");
+    end
+    if (rx_queue.size() > 7) begin
+      fail($sformatf("the block took %0d of 72 writes with the controller stopped, expected 64 entries and eight staged",
+                     72 - (rx_queue.size() - 7 + 6) / 7));
     end
     dram_hold_reads = 1'b0;
     dram_hold_wdata = 1'b0;
@@ -2171,7 +2332,7 @@ module oce_endpoint_tb;
   task automatic run_gaps();
     int id;
 
-    bring_up(4'd1, 4'd3);
+    bring_up(4'd3, 4'd11);
     for (int n = 0; n < 8; n++) begin
       address_pool.push_back(random_word());
     end
@@ -2198,9 +2359,19 @@ module oce_endpoint_tb;
       end
     end
 
+    note("sequence numbers across the 32-bit boundary and with high bits set");
+    send_seq = {send_seq[63:32], 32'hffff_fffd};
+    for (int k = 0; k < 4; k++) begin
+      send_random(0);
+    end
+    send_seq = {1'b0, random_word() >> 1, random_word()};
+    for (int k = 0; k < 3; k++) begin
+      send_random(0);
+    end
+
     note("back-to-back packets after a key slot change");
     for (int n = 0; n < 4; n++) begin
-      send_slot = (send_slot == 4'd1) ? 4'd3 : 4'd1;
+      send_slot = (send_slot == 4'd3) ? 4'd11 : 4'd3;
       for (int k = 0; k < 3; k++) begin
         send_random(0);
       end
@@ -2209,7 +2380,7 @@ module oce_endpoint_tb;
     note("gaps and slot changes at random");
     for (int n = 0; n < 12; n++) begin
       if (chance(40)) begin
-        send_slot = (send_slot == 4'd1) ? 4'd3 : 4'd1;
+        send_slot = (send_slot == 4'd3) ? 4'd11 : 4'd3;
       end
       if (chance(40)) begin
         send_seq = send_seq + 64'(random_range(1, 1000));
@@ -2229,7 +2400,7 @@ module oce_endpoint_tb;
     int id;
     logic [31:0] seq_lo;
 
-    bring_up(4'd1, 4'd1);
+    bring_up(4'd13, 4'd13);
     for (int n = 0; n < 8; n++) begin
       address_pool.push_back(random_word());
     end
@@ -2240,22 +2411,22 @@ module oce_endpoint_tb;
     for (int n = 0; n < 4; n++) begin
       send_random(0);
     end
-    load_key(4'd2, random_key());
+    load_key(4'd10, random_key());
     for (int n = 0; n < 3; n++) begin
       send_random(0);
     end
-    set_tx_slot(4'd2);
-    send_slot = 4'd2;
+    set_tx_slot(4'd10);
+    send_slot = 4'd10;
     for (int n = 0; n < 4; n++) begin
       send_random(SLOT / 2);
     end
     wait_rx_sent();
-    while (tx_slot_allowed != 16'h0004) begin
+    while (tx_slot_allowed != 16'h0400) begin
       @(posedge clk);
     end
     clk_edge(SLOT);
-    load_key(4'd1, random_key());
-    send_slot = 4'd1;
+    load_key(4'd13, random_key());
+    send_slot = 4'd13;
     for (int n = 0; n < 3; n++) begin
       send_random(0);
     end
@@ -2275,13 +2446,14 @@ module oce_endpoint_tb;
     write_protected(REG_TX_IV, random_word());
     write_protected(REG_RX_IV, random_word());
     write_protected(REG_TX_SEQ_LO, random_word());
-    write_protected(REG_TX_SEQ_HI, 32'(random_range(0, 3)));
+    write_protected(REG_TX_SEQ_HI, random_word() >> 1);
     write_protected(REG_RX_SEQ_LO, random_word());
+    write_protected(REG_RX_SEQ_HI, random_word() >> 1);
     send_seq = host_rx_seq;
-    load_key(4'd2, random_key());
-    load_key(4'd1, random_key());
-    set_tx_slot(4'd2);
-    tx_slot_allowed = 16'h0004;
+    load_key(4'd10, random_key());
+    load_key(4'd13, random_key());
+    set_tx_slot(4'd10);
+    tx_slot_allowed = 16'h0400;
     clk_edge(SLOT);
     set_enable(1'b1);
     for (int n = 0; n < 6; n++) begin
@@ -2292,9 +2464,9 @@ module oce_endpoint_tb;
     note("reload the slot in use while disabled");
     set_enable(1'b0);
     clk_edge(2 * SLOT);
-    load_key(4'd2, random_key());
+    load_key(4'd10, random_key());
     set_enable(1'b1);
-    send_slot = 4'd2;
+    send_slot = 4'd10;
     for (int n = 0; n < 4; n++) begin
       send_random(0);
     end
@@ -2309,7 +2481,7 @@ module oce_endpoint_tb;
     logic [31:0] addr;
     int boundary;
 
-    bring_up(4'd1, 4'd1);
+    bring_up(4'd15, 4'd15);
     dram_min_latency = 4;
     dram_max_latency = 120;
     for (int n = 0; n < 6; n++) begin
@@ -2412,6 +2584,14 @@ module oce_endpoint_tb;
     end
     drain(20 * SLOT);
 
+    note("a write with a read beside it");
+    for (int n = 0; n < 4; n++) begin
+      data = 32'(random_range(0, 31));
+      write_and_read(REG_IRQ_ENABLE, data, REG_TX_KEY_SLOT, {28'd0, host_tx_slot}, 32'h0000_000f);
+      host_irq_enable = data[4:0];
+      check_reg(REG_IRQ_ENABLE, data, 32'h0000_001f, "IRQ_ENABLE written beside a read");
+    end
+
     note("unmapped addresses and partial strobes");
     foreach (unmapped[n]) begin
       write_reg_resp(unmapped[n], random_word(), 4'hf, RESP_SLVERR);
@@ -2442,7 +2622,7 @@ module oce_endpoint_tb;
     key_value[9] = key;
     key_prep[9] = prepare_key(key);
     host_key_valid[9] = 1'b1;
-    exp_irq[IRQ_KEY_DONE] = 1'b1;
+    expected_irq[IRQ_KEY_DONE] = 1'b1;
 
     note("transmit stop at 2^64-1");
     set_enable(1'b0);
@@ -2457,7 +2637,7 @@ module oce_endpoint_tb;
       fail($sformatf("transmit reached sequence number %h, expected to stop at 2^64-1", host_tx_seq));
     end
     check_reg(REG_STATUS, 32'h1, 32'h0000_0001, "STATUS.TX_STOPPED");
-    exp_irq[IRQ_TX_STOP] = 1'b1;
+    expected_irq[IRQ_TX_STOP] = 1'b1;
     check_counters();
     if (irq !== 1'b1) begin
       fail("irq low with IRQ_STATUS.TX_STOP enabled");
@@ -2468,7 +2648,7 @@ module oce_endpoint_tb;
     write_protected(REG_TX_SEQ_HI, 32'h0);
     write_protected(REG_TX_SEQ_LO, 32'h10);
     write_reg(REG_IRQ_STATUS, 32'h0000_001f);
-    exp_irq = '0;
+    expected_irq = '0;
     load_key(4'd4, random_key());
     set_enable(1'b1);
     check_reg(REG_STATUS, 32'h0, 32'h0000_0001, "STATUS.TX_STOPPED after a new sequence number");
@@ -2488,7 +2668,7 @@ module oce_endpoint_tb;
     int waited;
     bit split;
 
-    bring_up(4'd1, 4'd2);
+    bring_up(4'd8, 4'd2);
     dram_min_latency = 10;
     dram_max_latency = 150;
     for (int n = 0; n < 8; n++) begin
@@ -2585,7 +2765,7 @@ module oce_endpoint_tb;
     end
 
     note("traffic after the reset");
-    bring_up(4'd3, 4'd3);
+    bring_up(4'd3, 4'd12);
     for (int n = 0; n < 6; n++) begin
       send_random(0);
     end
@@ -2648,7 +2828,7 @@ module oce_endpoint_tb;
     logic [1:0] resp;
     bit done;
 
-    bring_up(4'd1, 4'd1);
+    bring_up(4'd14, 4'd14);
     for (int n = 0; n < 6; n++) begin
       send_random(random_range(0, 40));
     end
@@ -2727,7 +2907,7 @@ module oce_endpoint_tb;
     end
 
     note("traffic after the sweep");
-    bring_up(4'd2, 4'd2);
+    bring_up(4'd9, 4'd9);
     for (int n = 0; n < 4; n++) begin
       send_random(0);
     end
@@ -2792,7 +2972,7 @@ module oce_endpoint_tb;
     check_reset_values();
 
     note("traffic after test mode");
-    bring_up(4'd3, 4'd3);
+    bring_up(4'd12, 4'd3);
     for (int n = 0; n < 4; n++) begin
       send_random(0);
     end

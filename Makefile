@@ -30,7 +30,7 @@ unit-test:
 
 # Testbench, coverage and mutants on the RTL
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 # Constraints and taps on the placed layout
 signoff-early: $(BUILD)/pnr/3_place.def
@@ -52,4 +52,7 @@ ci:
 -include tools/fourstate.mk
 -include tools/scan.mk
 -include tools/checks.mk
+-include tools/correlate.mk
+-include scripts/correlate.mk
+-include signoff/signoff.mk
 -include tb/bench.mk

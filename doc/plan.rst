@@ -527,6 +527,123 @@ are not 1. Pulses last one cycle. All units below run on ``clk`` with the
 to ``oce_axil_slave`` is a request and acknowledge pair that crosses from
 ``axi_clk`` to ``clk`` as ordinary synchronous paths.
 
+Clocks and resets
+-----------------
+
+There is one clock root, the ``clk`` port. ``oce_clock_divider`` makes
+``axi_clk`` with a clock gate whose enable is a toggle register that flips
+every cycle and is never held, so ``axi_clk`` runs through every reset and
+the ``axi_clk`` domain always samples its own reset. The constraints declare
+``axi_clk`` as a generated clock on the gate's output with edges 1, 2 and 5,
+and the clock tree balances its registers with the rest. Paths between
+``clk`` and ``axi_clk`` are ordinary synchronous paths with no multicycle
+exception. The toggle takes no reset. When a reset of both domains ends, a
+one-cycle pulse clears it, which gives it a known value even from an
+unknown start and lengthens at most one ``axi_clk`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 1.176 ns
+     - Everything but the AXI4-Lite slave
+   * - ``axi_clk``
+     - 2.352 ns
+     - ``oce_axil_slave``
+   * - ``scan_clk`` (shift mode)
+     - 10 ns
+     - Every scan flip-flop, on the ``clk`` port, with the divider's gate
+       held open by ``test_mode``
+
+Each reset goes through its own ``oce_reset_sync``: two stages with an
+asynchronous clear, which assert at once and release on ``clk``, then two
+plain ``clk`` flip-flops. Only the last drives the domain's synchronous
+reset, so an asynchronous assertion reaches every register on the same
+edge and a live domain never acts on half-reset state. The minimum reset
+length of 8 cycles covers the two plain stages, one ``axi_clk`` period
+lengthened to three cycles, and two ``axi_clk`` edges inside the reset.
+
+In test mode both synchronizers are held in reset and the domain resets
+follow the ``rst_n`` and ``axi_rst_n`` ports, gated by the test guard. The
+guard's flip-flop is cleared while ``test_mode`` is 0, so on the first edge
+after ``test_mode`` rises the domain resets are active and ``scan_en_int``
+(the scan enable of every scan flip-flop and clock gate) is held off. That
+edge clears every register, keys, ``H`` and keystream included, before any
+shift. The round units' key registers never load while ``test_mode`` is 1,
+so a capture cycle cannot take key words from the stores.
+
+Timing budget
+-------------
+
+At SS, 0.63 V and 100 C the period leaves about 935 ps for logic and wires
+after 35 ps of uncertainty, the 5% derate, the scan flip-flop's 109 ps
+clock-to-output and 33 ps of setup. The SRAMs' 218 ps clock-to-output,
+derated by 10% to 240 ps, is followed by a register before any logic, so the
+round keys reach the round units' key registers in a cycle of their own and
+never enter the round loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget and structure
+   * - AES round
+     - Round-key 0 XOR, S-box, MixColumns and round-key XOR in one cycle,
+       about 17 cells at the deepest
+   * - GHASH digit step
+     - Direction select, the AND plane of the digit against ``H`` times
+       ``x^j``, a 32-input XOR tree and the fold, about 14 cells
+   * - Sequence compare and increment
+     - 64 bits split into two registered 32-bit halves
+   * - Ready inputs
+     - ``link_tx_ready``, ``mc_cmd_ready`` and ``mc_wdata_ready`` drive the
+       load enable of their output registers, about 520 ps after the 590 ps
+       budget (470 ps on the link)
+   * - Oldest-eligible choice
+     - Snapshot at the cut-off, eight cycles of pipeline to the boundary
+
+Size and round units
+--------------------
+
+The first synthesis counted the cells at each ``ROUND_UNITS`` value, with
+the same constraints and libraries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``ROUND_UNITS``
+     - Cells
+     - Flip-flops
+     - Cell area (µm²)
+   * - 1
+     - 70,747
+     - 13,560
+     - 9,667
+   * - 2
+     - 80,192
+     - 14,250
+     - 10,746
+   * - 3
+     - 89,449
+     - 14,940
+     - 11,828
+
+One round unit comes nearest the 50,000 instances that the requirements
+estimate, but it gives a 192-cycle slot, and the specification's throughput
+goal is one packet every 96 cycles. The block is therefore built at the
+default of two round units. At two units it places 92,416 instances, taps
+and macros included, well above the estimate. The round units are not the
+cause: the reorder table (4,012 flip-flops, mostly the reply fields of its
+64 entries), the keystream engine's two packets of keystream (3,547) and the
+receive path's beat buffers (2,294) make up most of the flip-flops, and the
+outline is derived from the measured area.
+
 Floorplan
 ---------
 

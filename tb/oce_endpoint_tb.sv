@@ -330,7 +330,6 @@ module oce_endpoint_tb;
   bit rx_no_stall;
   int rx_stall_limit;
   int rx_ready_low;
-  int rx_beats_taken;
   int rx_stall_cycles;
 
   initial begin
@@ -343,7 +342,6 @@ module oce_endpoint_tb;
     rx_no_stall = 1'b0;
     rx_stall_limit = 0;
     rx_ready_low = 0;
-    rx_beats_taken = 0;
     rx_stall_cycles = 0;
   end
 
@@ -362,7 +360,6 @@ module oce_endpoint_tb;
 
       // Count a taken beat
       if (link_rx_valid && link_rx_ready === 1'b1) begin
-        rx_beats_taken++;
         if (link_rx_last && rx_current.real_request) begin
           rx_real_done.push_back(cycle);
         end
@@ -962,11 +959,6 @@ module oce_endpoint_tb;
   logic snap_rvalid;
   logic [1:0] snap_rresp;
   logic [31:0] snap_rdata;
-  logic snap_awvalid;
-  logic snap_wvalid;
-  logic snap_arvalid;
-  logic snap_bready;
-  logic snap_rready;
   int snap_cycle;
   bit axi_busy;
   bit snap_axi_busy;
@@ -1002,11 +994,6 @@ module oce_endpoint_tb;
     snap_rvalid <= s_axil_rvalid;
     snap_rresp <= s_axil_rresp;
     snap_rdata <= s_axil_rdata;
-    snap_awvalid <= s_axil_awvalid;
-    snap_wvalid <= s_axil_wvalid;
-    snap_arvalid <= s_axil_arvalid;
-    snap_bready <= s_axil_bready;
-    snap_rready <= s_axil_rready;
     snap_axi_busy <= axi_busy;
     snap_cycle <= cycle;
   end
@@ -2240,7 +2227,6 @@ module oce_endpoint_tb;
   task automatic run_replay();
     int id;
     int waited;
-    int first_held;
 
     bring_up(4'd1, 4'd2);
     set_irq_enable(5'h03);
@@ -2308,7 +2294,6 @@ module oce_endpoint_tb;
       send_request(1'b1, pick_address(), 0, id);
     end
     replay_packet(sent_packet.size() - 1);
-    first_held = cycle;
     waited = 0;
     while (rx_queue.size() > 7 && waited < 100 * SLOT) begin
       @(posedge clk);
@@ -2330,8 +2315,6 @@ module oce_endpoint_tb;
   endtask
 
   task automatic run_gaps();
-    int id;
-
     bring_up(4'd3, 4'd11);
     for (int n = 0; n < 8; n++) begin
       address_pool.push_back(random_word());
@@ -2778,7 +2761,6 @@ module oce_endpoint_tb;
     logic [31:0] data;
     logic [1:0] resp;
     bit done;
-    int sent;
 
     bring_up(4'd1, 4'd2);
     for (int n = 0; n < 8; n++) begin

@@ -212,22 +212,18 @@ for {set i 0} {$i < [llength $rules_lines]} {incr i} {
 # Read the kit's own layer values
 set kit_layer {}
 set kit_via {}
-set kit_wire {}
 foreach line [split [read_text $kit_rc_file] \n] {
     if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line match layer resistance capacitance]} {
         dict set kit_layer $layer [list $resistance $capacitance]
     } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line match via resistance]} {
         dict set kit_via $via $resistance
-    } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line match kind resistance capacitance]} {
-        dict set kit_wire $kind [list $resistance $capacitance]
     }
 }
 
 # Derive the layer values
 # Capacitance is taken at minimum spacing to both neighbours, between the layers next below and above, which is
 # the densest context in the rules. Minimum spacing equals the wire width on every ASAP7 layer. Where the kit's
-# correlated value is larger it stands, so the set-up only tightens. Correlation against extraction of the routed
-# block replaces these values.
+# correlated value is larger it stands. These values remain for M1, M8 and M9.
 set layer_rc {}
 for {set metal 1} {$metal <= 9} {incr metal} {
     if {$metal == 1} {
@@ -260,6 +256,23 @@ for {set metal 1} {$metal <= 9} {incr metal} {
     dict set layer_rc M$metal [list $resistance $capacitance]
 }
 
+# Correct the routing layers to extraction
+# Each pair is kohm and fF per um, as extracted from the routed block over all its nets and measured along the
+# centre line. The values above read 13 to 70% high in capacitance, because few wires have a neighbour at
+# minimum spacing on both sides, and the kit's resistance was 11 to 46% high on M2 to M4. The layer RC
+# correlation fails a layer that drifts more than 5% from extraction again.
+set extracted_rc {
+    M2 {0.03164 0.1727}
+    M3 {0.03217 0.1471}
+    M4 {0.01833 0.1669}
+    M5 {0.01916 0.1513}
+    M6 {0.01195 0.1748}
+    M7 {0.01257 0.1399}
+}
+dict for {layer values} $extracted_rc {
+    dict set layer_rc $layer $values
+}
+
 # Signal and clock wire estimates
 # Signals are estimated as the mean of M2 to M4, where most nets of this block route. The tree's wires are
 # estimated as M5, which holds only if the router gives the clock nets M5 and above.
@@ -271,11 +284,6 @@ foreach layer $signal_layers {
     lassign [dict get $layer_rc $layer] resistance capacitance
     set signal_resistance [expr {$signal_resistance + $resistance / [llength $signal_layers]}]
     set signal_capacitance [expr {$signal_capacitance + $capacitance / [llength $signal_layers]}]
-}
-lassign [dict get $kit_wire signal] kit_resistance kit_capacitance
-if {$signal_resistance < $kit_resistance || $signal_capacitance < $kit_capacitance} {
-    puts stderr "tech_setup: the signal wire estimate would fall below the kit's"
-    exit 1
 }
 
 # Stage setup margins in ps

@@ -155,7 +155,7 @@ from the second. The status column says whether the test or run exists now.
      - Raising ``test_mode`` and ``scan_en`` together shifts out the live round
        keys.
      - high
-     - The first edge in test mode clears every register with shifting held
+     - The first two edges in test mode clear every register with shifting held
        off (test guard), and key-store outputs are never captured in test mode.
      - Bench run ``testmode``. Scan flush on the routed netlist.
      - bench: exists; scan flush: routed netlist

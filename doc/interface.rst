@@ -527,8 +527,8 @@ Test mode
 ---------
 
 In test mode (``test_mode`` = 1) both reset synchronizers are held in reset,
-and the reset inputs reach the flip-flops directly. The first ``clk`` edge
-after ``test_mode`` rises clears every register, with scan shifting held off,
-so no key, ``H``, keystream or data can be shifted out. Key-store outputs are
+and the reset inputs reach the flip-flops directly. The first two ``clk``
+edges after ``test_mode`` rises clear every register, with scan shifting held
+off, so no key, ``H``, keystream or data can be shifted out. Key-store outputs are
 never captured while ``test_mode`` is 1. Leaving test mode always passes
 through a reset of both domains.

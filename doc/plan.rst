@@ -569,10 +569,12 @@ lengthened to three cycles, and two ``axi_clk`` edges inside the reset.
 
 In test mode both synchronizers are held in reset and the domain resets
 follow the ``rst_n`` and ``axi_rst_n`` ports, gated by the test guard. The
-guard's flip-flop is cleared while ``test_mode`` is 0, so on the first edge
-after ``test_mode`` rises the domain resets are active and ``scan_en_int``
-(the scan enable of every scan flip-flop and clock gate) is held off. That
-edge clears every register, keys, ``H`` and keystream included, before any
+guard's two flip-flops are cleared while ``test_mode`` is 0, so on the first
+two edges after ``test_mode`` rises the domain resets are active and
+``scan_en_int`` (the scan enable of every scan flip-flop and clock gate) is
+held off. ``test_mode`` has no timing to ``clk``, so the first stage may
+already take it at the edge at which it rises, and the second stage keeps
+one whole clearing edge. That edge clears every register, keys, ``H`` and keystream included, before any
 shift. The round units' key registers never load while ``test_mode`` is 1,
 so a capture cycle cannot take key words from the stores.
 

@@ -3,8 +3,10 @@ module oce_clock_divider (
     input  wire clk,
     input  wire test_mode,
     input  wire core_rst_n,
+    input  wire core_rst_n_sync,
     input  wire core_rst_n_early,
     input  wire axi_rst_n,
+    input  wire axi_rst_n_sync,
     input  wire axi_rst_n_early,
     output wire axi_clk,
     output reg  axi_clk_phase
@@ -13,10 +15,11 @@ module oce_clock_divider (
     reg  toggle;
     wire phase_set;
 
-    // Set the phase once per joint reset, in the cycle in which the first
-    // of the two domains begins to leave it. The toggle is then known even
-    // from an unknown start, and only one axi_clk period is lengthened.
-    assign phase_set = ~core_rst_n & ~axi_rst_n & (core_rst_n_early | axi_rst_n_early);
+    // Set the phase once per joint reset, two cycles before the first of
+    // the two domains leaves it, so that axi_clk_phase is known from the
+    // first cycle after the reset even from an unknown start. Only one
+    // axi_clk period is lengthened.
+    assign phase_set = ~core_rst_n & ~axi_rst_n & ((core_rst_n_sync & ~core_rst_n_early) | (axi_rst_n_sync & ~axi_rst_n_early));
 
     // The toggle and the phase take no reset, so axi_clk runs through
     // every reset and the axi_clk domain always samples its own.

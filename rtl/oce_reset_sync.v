@@ -5,6 +5,7 @@ module oce_reset_sync (
     input  wire test_mode,
     input  wire armed,
     output wire rst_n,
+    output wire rst_n_sync,
     output wire rst_n_early
 );
 
@@ -37,6 +38,7 @@ module oce_reset_sync (
 
     // Bypass in test mode, forced active until the guard arms
     assign rst_n = test_mode ? (arst_n & armed) : domain_n;
+    assign rst_n_sync = sync_n;
     assign rst_n_early = early_n;
 
 endmodule

@@ -3,20 +3,30 @@ module oce_test_guard (
     input  wire clk,
     input  wire test_mode,
     input  wire scan_en,
-    output reg  armed,
+    output wire armed,
     output wire scan_en_int
 );
 
-    // Arm on the first edge in test mode
+    reg enter;
+    reg ready;
+
+    // Arm on the second edge in test mode. test_mode is a static pin with
+    // no timing to clk, so the first stage may already take it on the edge
+    // at which it rises, and the second stage leaves one whole edge with
+    // the resets forced and shifting held off.
     always @(posedge clk or negedge test_mode) begin
         if (!test_mode) begin
-            armed <= 1'b0;
+            enter <= 1'b0;
+            ready <= 1'b0;
         end else begin
-            armed <= 1'b1;
+            enter <= 1'b1;
+            ready <= enter;
         end
     end
 
+    assign armed = ready;
+
     // Hold shifting off until the clearing edge
-    assign scan_en_int = scan_en & armed;
+    assign scan_en_int = scan_en & ready;
 
 endmodule

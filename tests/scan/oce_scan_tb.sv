@@ -100,12 +100,12 @@ module oce_scan_tb;
         repeat (2) @(negedge clk);
 
         // Enter test mode with the scan enable already asserted
-        // The first edge in test mode only arms the guard, because the internal scan enable stays low until then.
+        // The first two edges in test mode only arm the guard, because the internal scan enable stays low until then.
         test_mode = 1'b1;
         scan_en = 1'b1;
         rst_n = 1'b1;
         axi_rst_n = 1'b1;
-        @(negedge clk);
+        repeat (2) @(negedge clk);
         $display("scan-flush: guard armed, shifting %0d bits into each chain", shifts);
 
         // Shift and compare

@@ -12,6 +12,8 @@ module oce_clocking_tb;
     wire scan_en_int;
     wire core_rst_n;
     wire core_rst_n_early;
+    wire core_rst_n_sync;
+    wire axi_domain_rst_n_sync;
     wire axi_domain_rst_n;
     wire axi_domain_rst_n_early;
     wire axi_clk;
@@ -34,6 +36,7 @@ module oce_clocking_tb;
         .test_mode   (test_mode),
         .armed       (armed),
         .rst_n       (core_rst_n),
+        .rst_n_sync  (core_rst_n_sync),
         .rst_n_early (core_rst_n_early)
     );
 
@@ -43,6 +46,7 @@ module oce_clocking_tb;
         .test_mode   (test_mode),
         .armed       (armed),
         .rst_n       (axi_domain_rst_n),
+        .rst_n_sync  (axi_domain_rst_n_sync),
         .rst_n_early (axi_domain_rst_n_early)
     );
 
@@ -50,8 +54,10 @@ module oce_clocking_tb;
         .clk              (clk),
         .test_mode        (test_mode),
         .core_rst_n       (core_rst_n),
+        .core_rst_n_sync  (core_rst_n_sync),
         .core_rst_n_early (core_rst_n_early),
         .axi_rst_n        (axi_domain_rst_n),
+        .axi_rst_n_sync   (axi_domain_rst_n_sync),
         .axi_rst_n_early  (axi_domain_rst_n_early),
         .axi_clk          (axi_clk),
         .axi_clk_phase    (axi_clk_phase)
@@ -237,18 +243,23 @@ module oce_clocking_tb;
         $display("joint resets lengthened %0d axi_clk periods in 24 rounds", long_periods);
 
         // Enter test mode
-        $display("test mode: clear on the first edge, then shift");
+        $display("test mode: clear on the first two edges, then shift");
         @(negedge clk);
         scan_en = 1'b1;
         test_mode = 1'b1;
         #0.1;
         if (core_rst_n !== 1'b0 || axi_domain_rst_n !== 1'b0 || scan_en_int !== 1'b0) begin
-            fail("test mode did not force both resets periods_before the first edge");
+            fail("test mode did not force both resets before the first edge");
+        end
+        @(posedge clk);
+        #0.1;
+        if (core_rst_n !== 1'b0 || axi_domain_rst_n !== 1'b0 || scan_en_int !== 1'b0) begin
+            fail("test mode armed on the first edge, which may be the edge at which test_mode rose");
         end
         @(posedge clk);
         #0.1;
         if (core_rst_n !== 1'b1 || axi_domain_rst_n !== 1'b1 || scan_en_int !== 1'b1) begin
-            fail("test mode did not arm after the first edge");
+            fail("test mode did not arm after the second edge");
         end
         repeat (3) begin
             @(posedge clk);

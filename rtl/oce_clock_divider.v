@@ -17,9 +17,10 @@ module oce_clock_divider (
 
     // Set the phase once per joint reset, two cycles before the first of
     // the two domains leaves it, so that axi_clk_phase is known from the
-    // first cycle after the reset even from an unknown start. Only one
-    // axi_clk period is lengthened.
-    assign phase_set = ~core_rst_n & ~axi_rst_n & ((core_rst_n_sync & ~core_rst_n_early) | (axi_rst_n_sync & ~axi_rst_n_early));
+    // first cycle after the reset even from an unknown start. The second
+    // domain to leave sets nothing, or overlapping releases would force
+    // the toggle twice and lengthen a period to four cycles.
+    assign phase_set = ~core_rst_n & ~axi_rst_n & ~core_rst_n_early & ~axi_rst_n_early & (core_rst_n_sync | axi_rst_n_sync);
 
     // The toggle and the phase take no reset, so axi_clk runs through
     // every reset and the axi_clk domain always samples its own.

@@ -5,12 +5,12 @@ ROUND_UNITS ?= 2
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG = signoff/oce_endpoint.toml
 
-.PHONY: all help model model-test unit-test signoff-function signoff-early ci
+.PHONY: all help model model-test signoff-function signoff-early ci
 
 all: help
 
 help:
-	@echo "design:    model-test unit-test bench fourstate model"
+	@echo "design:    model-test unit-test bench bench-fourstate fourstate model"
 	@echo "layout:    tech synth eqcheck floorplan place check-floorplan place-image cts route final views"
 	@echo "checks:    scan-flush clock-report slvt-share signoff-function signoff-early signoff"
 	@echo "ci:        everything that runs at every landing"
@@ -22,11 +22,6 @@ model:
 # Reference model against the published vectors
 model-test:
 	python3 model/test_oce_gcm.py
-
-# Unit testbenches
-unit-test:
-	@set -e; for list in tests/unit/*_tb.f; do tests/unit/run.sh $$(basename $$list .f); done
-	tests/unit/run_crypto_pkg.sh
 
 # Testbench, coverage and mutants on the RTL
 signoff-function:
@@ -40,6 +35,8 @@ signoff-early: $(BUILD)/pnr/3_place.def
 ci:
 	$(MAKE) model-test
 	$(MAKE) unit-test
+	$(MAKE) fourstate
+	$(MAKE) bench-fourstate
 	$(MAKE) signoff-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -47,6 +44,7 @@ ci:
 	$(MAKE) signoff-early
 
 -include tools/tools.mk
+-include tools/unit.mk
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/fourstate.mk

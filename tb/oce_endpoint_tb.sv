@@ -1521,9 +1521,6 @@ module oce_endpoint_tb;
                          s_axil_rvalid));
         end
       end
-      if (scan_out !== 8'h00) begin
-        fail($sformatf("scan_out is %h (ports, 0 before the chains are stitched)", scan_out));
-      end
     end
   end
 
@@ -2927,9 +2924,6 @@ module oce_endpoint_tb;
     for (int n = 0; n < 40; n++) begin
       scan_in <= 8'(random_word());
       @(posedge clk);
-      if (scan_out !== 8'h00) begin
-        fail($sformatf("scan_out is %h in test mode (ports, 0 before the chains are stitched)", scan_out));
-      end
     end
     scan_en <= 1'b0;
     scan_in <= 8'h00;

@@ -287,13 +287,19 @@ foreach layer $signal_layers {
 }
 
 # Stage setup margins in ps
-# Placement times ideal clocks on estimated wires, so its margin covers the skew that the tree adds beyond the
-# uncertainty (about 25 ps) and the detours that routing adds to about 300 ps of wire delay on a full path (about
-# 35 ps). The tree stage keeps the wire part. Global routing is within about 10 ps of extraction. All three are
-# set again from the slack shift to extracted sign-off on the 1,000 worst endpoints.
-set setup_margin_place 60
-set setup_margin_cts 40
-set setup_margin_grt 10
+# Each margin is the mean slack shift from its stage to extracted sign-off on the 1,000 worst sign-off endpoints,
+# plus as many sigmas as the later repairs leave uncovered, rounded up to 5 ps. The shifts were measured with the
+# corrected layer values and margins of 60, 40 and 10 ps. Larger margins shrink the shifts, so the stage slack
+# correlation checks the margins again on each routed layout.
+# The placement margin is spent at the floorplan, whose repair times the netlist with ideal clocks and no wires.
+# Two repairs follow it, so it covers the mean shift of that view (100.2 ps) and none of its spread (93.8 ps).
+set setup_margin_place 105
+# The tree stage times propagated clocks on placement estimates, and global routing repairs once more, so this
+# margin covers the mean shift (32.6 ps) and one sigma (36.2 ps).
+set setup_margin_cts 70
+# Nothing repairs setup after global routing, so this margin covers the mean shift (-13.1 ps) and three sigmas
+# (19.7 ps).
+set setup_margin_grt 50
 
 # Write the outputs
 file mkdir $out_dir

@@ -49,9 +49,9 @@ if {$stage eq "compare"} {
     set margins [dict create floorplan $setup_margin_place place {} cts $setup_margin_cts grt $setup_margin_grt]
 
     # Sigmas that each margin must cover above the mean shift
-    # Misses left after the floorplan and the clock tree are repaired again later, so one sigma serves there.
-    # Nothing repairs setup after global routing, so its margin covers three.
-    set coverage [dict create floorplan 1 place {} cts 1 grt 3]
+    # Two repairs follow the floorplan and one follows the clock tree, so the spread left there is repaired later.
+    # Nothing repairs setup after global routing, so its margin covers three sigmas.
+    set coverage [dict create floorplan 0 place {} cts 1 grt 3]
 
     # Take the worst endpoints at sign-off
     set signoff [lsort -real -index 1 -stride 2 [dict get $slacks signoff]]

@@ -19,12 +19,14 @@ add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.0 -pitch 10.8 -offset 
 
 # Join the layers
 # M6 and M8 run the same way, so M6 reaches the mesh through via stacks where it crosses M9. The generator's
-# own cut pitch breaks the V6 spacing rule, so the stacks and the M8 to M9 vias get 0.114 um. The mesh
-# straps stay under 1 um wide, because wider M8 takes 1 um of spacing and then blocks the stacks beside it.
+# own cut pitch breaks the V6 spacing rule, so the stacks and the M8 to M9 vias get 0.114 um. Its wide V6
+# cuts (0.288 um long, 0.034 um apart) break the same rule, so the stacks use plain cuts. Five columns of
+# cuts keep the stack's M7 pad under the 0.64 um width limit of M7. The mesh straps stay under 1 um wide,
+# because wider M8 takes 1 um of spacing and then blocks the stacks beside it.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -dont_use_vias {M7_M6wide.*} -max_columns 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Build the macro grid

@@ -518,7 +518,9 @@ either performed whole or not at all. Packet traffic goes on.
 
 When both resets are asserted together, the ``axi_clk`` phase is set again
 in the cycle in which the first of them begins to end, which lengthens at
-most one ``axi_clk`` period to three ``clk`` cycles. A master must follow
+most one ``axi_clk`` period to three ``clk`` cycles. If the first release
+falls between ``clk`` edges 0 and 1, ``axi_clk`` rises at edge 5 and at every
+second edge after it, and not at edge 4. A master must follow
 ``axi_clk_phase`` after every reset.
 
 An access can start in the first ``axi_clk`` cycle after a reset ends.

@@ -287,18 +287,17 @@ foreach layer $signal_layers {
 }
 
 # Stage setup margins in ps
-# Each margin is the mean slack shift from its stage to extracted sign-off on the 1,000 worst sign-off endpoints,
-# plus as many sigmas as the later repairs leave uncovered, rounded up to 5 ps. The shifts were measured with the
-# corrected layer values and margins of 60, 40 and 10 ps. Larger margins shrink the shifts, so the stage slack
-# correlation checks the margins again on each routed layout.
+# Each margin covers the slack shift from its stage to extracted sign-off on the 1,000 worst sign-off endpoints:
+# the mean shift plus as many sigmas as the later repairs leave uncovered, rounded up to 5 ps. The shift moves by
+# tens of ps from one layout to the next, so each margin takes the largest figure of four flow runs with the
+# corrected layer values and margins between 60, 40 and 10 ps and 105, 70 and 50 ps.
 # The placement margin is spent at the floorplan, whose repair times the netlist with ideal clocks and no wires.
-# Two repairs follow it, so it covers the mean shift of that view (100.2 ps) and none of its spread (93.8 ps).
+# Two repairs follow it, so it covers the mean shift of that view alone (45 to 100 ps).
 set setup_margin_place 105
 # The tree stage times propagated clocks on placement estimates, and global routing repairs once more, so this
-# margin covers the mean shift (32.6 ps) and one sigma (36.2 ps).
-set setup_margin_cts 70
-# Nothing repairs setup after global routing, so this margin covers the mean shift (-13.1 ps) and three sigmas
-# (19.7 ps).
+# margin covers the mean shift and one sigma (14 to 86 ps).
+set setup_margin_cts 90
+# Nothing repairs setup after global routing, so this margin covers the mean shift and three sigmas (9 to 46 ps).
 set setup_margin_grt 50
 
 # Write the outputs

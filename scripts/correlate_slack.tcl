@@ -49,8 +49,8 @@ if {$stage eq "compare"} {
     set margins [dict create floorplan $setup_margin_place place {} cts $setup_margin_cts grt $setup_margin_grt]
 
     # Sigmas that each margin must cover above the mean shift
-    # Two repairs follow the floorplan and one follows the clock tree, so the spread left there is repaired later.
-    # Nothing repairs setup after global routing, so its margin covers three sigmas.
+    # The spread that a margin leaves is repaired at a later stage: twice after the floorplan and once after the
+    # clock tree. Nothing repairs setup after global routing, so its margin covers three sigmas.
     set coverage [dict create floorplan 0 place {} cts 1 grt 3]
 
     # Take the worst endpoints at sign-off

@@ -70,7 +70,6 @@ extract_parasitics -ext_model_file $rules_file -max_res 0 -no_merge_via_res
 # the centre line, as the wire estimates do, so the resistance of the line ends counts into the figure.
 set totals {}
 set nets 0
-set skipped 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} {
         continue

@@ -297,9 +297,10 @@ left one gcell edge over capacity by one track, at x 64.4 µm, y 116.9 µm.
 That layout was routed on by hand past the flow's check, only to measure
 it.
 
-About 11 mm of the 18.6 mm of clock wire in the run of record lies on M2
-and M3, at 1.7 times the resistance per µm of M5, where the set-up
-estimates the clock tree's wires. The clock estimate was not changed.
+The set-up estimates the clock tree's wires as M5. In the run of record
+the trunks (81 nets, 4.0 mm) run on M5 to M7 as intended, but the leaf nets
+that reach the registers (327 nets, 14.6 mm) run 92% on M2 to M4, at up to
+1.7 times the resistance per µm of M5. The clock estimate was not changed.
 
 The stock detailed placement step reads the kit's own layer values, so the
 worst slack printed in its log is on those values and not on the set-up's.

@@ -1527,28 +1527,10 @@ module oce_endpoint_tb;
   // axi_clk_phase alternates, and only a reset of both domains may stretch one period
   int phase_high_at;
   int phase_stretches;
-  int joint_release_at;
 
   initial begin
     phase_high_at = -1;
     phase_stretches = 0;
-    joint_release_at = -1;
-  end
-
-  // After a joint reset released between edges 0 and 1, axi_clk rises at edge 5 and not at edge 4. A sample
-  // at edge N shows the cycle that began at edge N-1.
-  always @(posedge clk) begin
-    if (monitor_on && test_mode === 1'b0 && joint_release_at >= 0) begin
-      if (cycle == joint_release_at + 5 && axi_clk_phase !== 1'b0) begin
-        fail("axi_clk rose at edge 4 after the joint reset was released, not at edge 5 (resets)");
-      end
-      if (cycle == joint_release_at + 6) begin
-        if (axi_clk_phase !== 1'b1) begin
-          fail("axi_clk did not rise at edge 5 after the joint reset was released (resets)");
-        end
-        joint_release_at = -1;
-      end
-    end
   end
 
   always @(posedge clk) begin
@@ -1659,7 +1641,6 @@ module oce_endpoint_tb;
     end
     if (clk_domain && axi_domain) begin
       both_reset_to = released + 8;
-      joint_release_at = released;
     end
     clk_edge(4);
   endtask

@@ -5,7 +5,12 @@ The plan was reviewed against the requirements before design work began, and
 reviewed again later by reading the plan alone. Each row gives a case that
 broke the plan, its severity, the change that closes it, and the test or run
 that covers it. Rows 1 to 12 come from the first review and rows 13 to 17
-from the second. The status column says whether the test or run exists now.
+from the second. The status column says whether the test or run exists.
+
+Row 16 was found open once more on the RTL: with ``test_mode`` changing at a
+clock edge the guard armed on that same edge, so no clearing edge came and
+the transmit path kept its state through test mode. The guard now arms on
+the second edge.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +30,8 @@ from the second. The status column says whether the test or run exists now.
      - Ready inputs drive the load enable of their interface's output
        registers. Skid buffers stand only where the block drives ready.
      - Bench run ``stalls`` (random stalls on every interface, each beat
-       exactly once). Placed timing of the ready paths.
-     - bench: exists; timing: placement run
+       exactly once). Placed and routed timing of the ready paths.
+     - exists
    * - 2
      - A header with an unpredicted number or slot is found late, so the
        first ciphertext beats are decrypted with the wrong keystream while
@@ -55,7 +60,8 @@ from the second. The status column says whether the test or run exists now.
        two key registers, and the plan gives a conflict-free read table for
        one, two and three units.
      - RTL assertion in the keystream engine that no store is accessed twice
-       in a cycle, run in every bench run. Elaboration at one and three units.
+       in a cycle, run in every bench run. The keystream unit testbench at
+       one, two and three units, and synthesis at each.
      - exists
    * - 5
      - A slot-long oldest-complete search passes an entry just before it
@@ -72,9 +78,9 @@ from the second. The status column says whether the test or run exists now.
      - high
      - Counter and IV writes clear every key slot. Transmit stops at
        ``2^64 - 1``. Both reset synchronizers are held in reset in test mode.
-     - Bench runs ``counters`` and ``testmode``. Scan flush followed by a
-       functional start.
-     - bench: exists; scan flush: routed netlist
+     - Bench runs ``counters`` and ``testmode``. Scan flush through every
+       chain of the routed netlist (``make scan-flush``).
+     - exists. A functional start after a flush was run on the RTL only.
    * - 7
      - A toggle register held in reset stops ``axi_clk``, so the ``axi_clk``
        domain never sees its synchronous reset.
@@ -157,8 +163,9 @@ from the second. The status column says whether the test or run exists now.
      - high
      - The first two edges in test mode clear every register with shifting held
        off (test guard), and key-store outputs are never captured in test mode.
-     - Bench run ``testmode``. Scan flush on the routed netlist.
-     - bench: exists; scan flush: routed netlist
+     - Bench run ``testmode``, the clock unit testbench (no shift before the
+       second edge) and the scan flush on the routed netlist.
+     - exists
    * - 17
      - A write and a later read of the same line can be reordered by the
        controller, which returns the old line.

@@ -15,7 +15,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.0 -pitch 10.8 -offset 2.0
+# The M9 offset puts the last pair over the east column of command queues, which at an offset of 2.0 um drew
+# their current 6 um along M6 to the nearest M9 strap and dropped 2.3% of VSS at sign-off.
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.0 -pitch 10.8 -offset 6.9
 
 # Join the layers
 # M6 and M8 run the same way, so M6 reaches the mesh through via stacks where it crosses M9. The generator's
@@ -32,7 +34,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Build the macro grid
 # The macros' supply pins are M4 rails across their whole width. M5 straps over each macro join them to the
 # core grid's M6. The grid's halo stays inside the rows' halo, or the rails beside a macro lose their vias.
+# The straps are 2.7 um apart, because a register file's current flows along its thin rails to the nearest
+# strap, and at 5.4 um the register files had the worst drop of the block.
 define_pdn_grid -name memories -macro -default -voltage_domains CORE -halo 0.54
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -75,3 +75,11 @@ decided something has its own record.
      - 0
      - 0
      - 12,728
+   * - Grid with the M9 offset and 2.7 µm macro straps
+     - GDS
+     - 54.7
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 12,844

@@ -2,7 +2,8 @@
 
 # Clock tree
 # The tree is built of the strong clock buffers of the technology set-up, so that its wires can run long on M5.
-# The skew bound keeps the port registers within sign-off's 30 ps of the mean arrival.
+# The skew bound of 25 ps keeps the port registers well inside the 58.8 ps (5% of the period) that sign-off
+# allows around their mean arrival.
 CLOCK_TREE_BUFFERS = $(filter BUFx12% BUFx16%,$(TECH_CLOCK_BUFFERS))
 export CTS_ARGS = -buf_list {$(CLOCK_TREE_BUFFERS)} -root_buf $(lastword $(CLOCK_TREE_BUFFERS)) \
 	-sink_clustering_enable -repair_clock_nets -max_skew 25

@@ -495,8 +495,8 @@ Resets
 
 Both resets are asserted asynchronously and must be held low for at least 8
 cycles of ``clk`` with ``clk`` running. A reset asserted between ``clk`` edges 0
-and 1 clears the registers at edge 3. A reset released between edges 0 and 1
-ends after edge 4, and edge 5 is the first functional edge. Each port of a domain in reset accepts no transfer: its readies and
+and 1 clears the registers at edge 4. A reset released between edges 0 and 1
+ends after edge 5, and edge 6 is the first functional edge. Each port of a domain in reset accepts no transfer: its readies and
 valids are 0.
 
 A reset of the ``clk`` domain (``rst_n``) clears the datapath, the queues, the
@@ -519,8 +519,8 @@ either performed whole or not at all. Packet traffic goes on.
 When both resets are asserted together, the ``axi_clk`` phase is set again
 in the cycle in which the first of them begins to end, which lengthens at
 most one ``axi_clk`` period to three ``clk`` cycles. If the first release
-falls between ``clk`` edges 0 and 1, ``axi_clk`` rises at edge 5 and at every
-second edge after it, and not at edge 4. A master must follow
+falls between ``clk`` edges 0 and 1, ``axi_clk`` rises at edge 6 and at every
+second edge after it, and not at edge 5. A master must follow
 ``axi_clk_phase`` after every reset.
 
 An access can start in the first ``axi_clk`` cycle after a reset ends.

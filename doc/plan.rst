@@ -537,9 +537,9 @@ the ``axi_clk`` domain always samples its own reset. The constraints declare
 ``axi_clk`` as a generated clock on the gate's output with edges 1, 2 and 5,
 and the clock tree balances its registers with the rest. Paths between
 ``clk`` and ``axi_clk`` are ordinary synchronous paths with no multicycle
-exception. The toggle takes no reset. When a reset of both domains ends, a
-one-cycle pulse clears it, which gives it a known value even from an
-unknown start and lengthens at most one ``axi_clk`` period.
+exception. The toggle takes no reset. Two cycles before a reset of both
+domains ends, a one-cycle pulse clears it, which gives it a known value even
+from an unknown start and lengthens at most one ``axi_clk`` period.
 
 .. list-table::
    :header-rows: 1
@@ -560,12 +560,17 @@ unknown start and lengthens at most one ``axi_clk`` period.
        held open by ``test_mode``
 
 Each reset goes through its own ``oce_reset_sync``: two stages with an
-asynchronous clear, which assert at once and release on ``clk``, then two
+asynchronous clear, which assert at once and release on ``clk``, then three
 plain ``clk`` flip-flops. Only the last drives the domain's synchronous
 reset, so an asynchronous assertion reaches every register on the same
-edge and a live domain never acts on half-reset state. The minimum reset
-length of 8 cycles covers the two plain stages, one ``axi_clk`` period
-lengthened to three cycles, and two ``axi_clk`` edges inside the reset.
+edge and a live domain never acts on half-reset state. The clock divider
+reads the first two plain stages, which release two cycles and one cycle
+ahead of the domain, and sets the ``axi_clk`` phase in between, so that
+``axi_clk_phase`` is known from the first cycle after the reset even from an
+unknown start. Nothing but the next stage reads an asynchronous stage. The
+minimum reset length of 8 cycles covers the three plain stages, one
+``axi_clk`` period lengthened to three cycles, and two ``axi_clk`` edges
+inside the reset.
 
 In test mode both synchronizers are held in reset and the domain resets
 follow the ``rst_n`` and ``axi_rst_n`` ports, gated by the test guard. The

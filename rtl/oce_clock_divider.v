@@ -3,11 +3,11 @@ module oce_clock_divider (
     input  wire clk,
     input  wire test_mode,
     input  wire core_rst_n,
-    input  wire core_rst_n_sync,
     input  wire core_rst_n_early,
+    input  wire core_rst_n_late,
     input  wire axi_rst_n,
-    input  wire axi_rst_n_sync,
     input  wire axi_rst_n_early,
+    input  wire axi_rst_n_late,
     output wire axi_clk,
     output reg  axi_clk_phase
 );
@@ -20,7 +20,7 @@ module oce_clock_divider (
     // first cycle after the reset even from an unknown start. The second
     // domain to leave sets nothing, or overlapping releases would force
     // the toggle twice and lengthen a period to four cycles.
-    assign phase_set = ~core_rst_n & ~axi_rst_n & ~core_rst_n_early & ~axi_rst_n_early & (core_rst_n_sync | axi_rst_n_sync);
+    assign phase_set = ~core_rst_n & ~axi_rst_n & ~core_rst_n_late & ~axi_rst_n_late & (core_rst_n_early | axi_rst_n_early);
 
     // The toggle and the phase take no reset, so axi_clk runs through
     // every reset and the axi_clk domain always samples its own.

@@ -61,10 +61,10 @@ module oce_endpoint #(
     // Clocks, resets and test
     wire axi_clk;
     wire core_rst_n;
-    wire core_rst_n_sync;
+    wire core_rst_n_late;
     wire core_rst_n_early;
     wire axi_domain_rst_n;
-    wire axi_domain_rst_n_sync;
+    wire axi_domain_rst_n_late;
     wire axi_domain_rst_n_early;
     wire armed;
     wire scan_en_int;
@@ -246,7 +246,7 @@ module oce_endpoint #(
         .test_mode   (test_mode),
         .armed       (armed),
         .rst_n       (core_rst_n),
-        .rst_n_sync  (core_rst_n_sync),
+        .rst_n_late  (core_rst_n_late),
         .rst_n_early (core_rst_n_early)
     );
 
@@ -256,7 +256,7 @@ module oce_endpoint #(
         .test_mode   (test_mode),
         .armed       (armed),
         .rst_n       (axi_domain_rst_n),
-        .rst_n_sync  (axi_domain_rst_n_sync),
+        .rst_n_late  (axi_domain_rst_n_late),
         .rst_n_early (axi_domain_rst_n_early)
     );
 
@@ -264,10 +264,10 @@ module oce_endpoint #(
         .clk              (clk),
         .test_mode        (test_mode),
         .core_rst_n       (core_rst_n),
-        .core_rst_n_sync  (core_rst_n_sync),
+        .core_rst_n_late  (core_rst_n_late),
         .core_rst_n_early (core_rst_n_early),
         .axi_rst_n        (axi_domain_rst_n),
-        .axi_rst_n_sync   (axi_domain_rst_n_sync),
+        .axi_rst_n_late   (axi_domain_rst_n_late),
         .axi_rst_n_early  (axi_domain_rst_n_early),
         .axi_clk          (axi_clk),
         .axi_clk_phase    (axi_clk_phase)

@@ -5,14 +5,15 @@ module oce_reset_sync (
     input  wire test_mode,
     input  wire armed,
     output wire rst_n,
-    output wire rst_n_sync,
-    output wire rst_n_early
+    output wire rst_n_early,
+    output wire rst_n_late
 );
 
     wire clear_n;
     reg  meta_n;
     reg  sync_n;
     reg  early_n;
+    reg  late_n;
     reg  domain_n;
 
     // Hold the chain in reset throughout test mode
@@ -29,16 +30,19 @@ module oce_reset_sync (
         end
     end
 
-    // The two plain stages also resynchronize the assertion, so every
-    // synchronous-reset flip-flop sees it on the same edge.
+    // The three plain stages also resynchronize the assertion, so every
+    // synchronous-reset flip-flop sees it on the same edge. The clock
+    // divider reads the first two, which leave the reset two cycles and
+    // one cycle ahead of the domain.
     always @(posedge clk) begin
         early_n <= sync_n;
-        domain_n <= early_n;
+        late_n <= early_n;
+        domain_n <= late_n;
     end
 
     // Bypass in test mode, forced active until the guard arms
     assign rst_n = test_mode ? (arst_n & armed) : domain_n;
-    assign rst_n_sync = sync_n;
     assign rst_n_early = early_n;
+    assign rst_n_late = late_n;
 
 endmodule

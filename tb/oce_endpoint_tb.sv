@@ -1355,7 +1355,7 @@ module oce_endpoint_tb;
       fail($sformatf("AXI4-Lite %s response %b", kind, resp));
     end
     axi_response_seen = edge_cycle;
-    if (clk_assert_edge >= 0 && accepted >= clk_assert_edge + 2 && accepted <= clk_reset_to && resp !== RESP_SLVERR) begin
+    if (clk_assert_edge >= 0 && accepted >= clk_assert_edge + 3 && accepted <= clk_reset_to && resp !== RESP_SLVERR) begin
       fail($sformatf("AXI4-Lite %s accepted at cycle %0d during the clk domain reset from %0d answered %b, expected SLVERR (resets)",
                      kind, accepted, clk_assert_edge, resp));
     end
@@ -1613,14 +1613,14 @@ module oce_endpoint_tb;
     if (clk_domain) begin
       rst_n <= 1'b0;
       clk_assert_edge = asserted;
-      clk_reset_from = asserted + 4;
+      clk_reset_from = asserted + 5;
       clk_reset_to = 32'h7fff_ffff;
       forget_clk_domain();
     end
     if (axi_domain) begin
       axi_rst_n <= 1'b0;
       axi_assert_edge = asserted;
-      axi_reset_from = asserted + 6;
+      axi_reset_from = asserted + 7;
       axi_reset_to = 32'h7fff_ffff;
     end
     if (clk_domain && axi_domain) begin
@@ -1633,14 +1633,14 @@ module oce_endpoint_tb;
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
     if (clk_domain) begin
-      clk_reset_to = released + 4;
+      clk_reset_to = released + 5;
       sync_memory();
     end
     if (axi_domain) begin
-      axi_reset_to = released + 4;
+      axi_reset_to = released + 5;
     end
     if (clk_domain && axi_domain) begin
-      both_reset_to = released + 8;
+      both_reset_to = released + 9;
     end
     clk_edge(4);
   endtask
@@ -2669,7 +2669,7 @@ module oce_endpoint_tb;
     fork
       pulse_reset(1'b1, 1'b0, RESET_CYCLES + random_range(0, 4));
       begin
-        clk_edge(4);
+        clk_edge(5);
         axi_read(REG_CTRL, data, resp, done);
         if (!done || resp !== RESP_OKAY || data[0] !== 1'b0) begin
           fail($sformatf("read of CTRL held across a clk domain reset gave %b %h, expected OKAY and 0", resp, data));

@@ -187,7 +187,7 @@ module oce_fourstate_tb;
     clk_edge(RESET_CYCLES);
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
-    clk_edge(4);
+    clk_edge(5);
   endtask
 
   // Read one register, following axi_clk_phase and judging each handshake by the values before the edge

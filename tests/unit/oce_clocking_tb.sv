@@ -12,8 +12,8 @@ module oce_clocking_tb;
     wire scan_en_int;
     wire core_rst_n;
     wire core_rst_n_early;
-    wire core_rst_n_sync;
-    wire axi_domain_rst_n_sync;
+    wire core_rst_n_late;
+    wire axi_domain_rst_n_late;
     wire axi_domain_rst_n;
     wire axi_domain_rst_n_early;
     wire axi_clk;
@@ -36,7 +36,7 @@ module oce_clocking_tb;
         .test_mode   (test_mode),
         .armed       (armed),
         .rst_n       (core_rst_n),
-        .rst_n_sync  (core_rst_n_sync),
+        .rst_n_late  (core_rst_n_late),
         .rst_n_early (core_rst_n_early)
     );
 
@@ -46,7 +46,7 @@ module oce_clocking_tb;
         .test_mode   (test_mode),
         .armed       (armed),
         .rst_n       (axi_domain_rst_n),
-        .rst_n_sync  (axi_domain_rst_n_sync),
+        .rst_n_late  (axi_domain_rst_n_late),
         .rst_n_early (axi_domain_rst_n_early)
     );
 
@@ -54,10 +54,10 @@ module oce_clocking_tb;
         .clk              (clk),
         .test_mode        (test_mode),
         .core_rst_n       (core_rst_n),
-        .core_rst_n_sync  (core_rst_n_sync),
+        .core_rst_n_late  (core_rst_n_late),
         .core_rst_n_early (core_rst_n_early),
         .axi_rst_n        (axi_domain_rst_n),
-        .axi_rst_n_sync   (axi_domain_rst_n_sync),
+        .axi_rst_n_late   (axi_domain_rst_n_late),
         .axi_rst_n_early  (axi_domain_rst_n_early),
         .axi_clk          (axi_clk),
         .axi_clk_phase    (axi_clk_phase)
@@ -138,8 +138,8 @@ module oce_clocking_tb;
         rst_n = 1'b1;
         axi_rst_n = 1'b1;
         fork
-            expect_reset_edges("core", 1'b1, 4);
-            expect_reset_edges("axi", 1'b1, 4);
+            expect_reset_edges("core", 1'b1, 5);
+            expect_reset_edges("axi", 1'b1, 5);
         join
         repeat (4) @(posedge clk);
         if ($isunknown({axi_clk_phase, core_rst_n, axi_domain_rst_n})) begin
@@ -158,14 +158,14 @@ module oce_clocking_tb;
             periods_before = long_periods;
             jitter();
             rst_n = 1'b0;
-            expect_reset_edges("core", 1'b0, 2);
+            expect_reset_edges("core", 1'b0, 3);
             if (axi_domain_rst_n !== 1'b1) begin
                 fail("axi_clk domain reset by rst_n");
             end
             repeat ($urandom_range(6, 20)) @(posedge clk);
             jitter();
             rst_n = 1'b1;
-            expect_reset_edges("core", 1'b1, 4);
+            expect_reset_edges("core", 1'b1, 5);
             if (long_periods != periods_before) begin
                 fail("axi_clk phase moved in a clk-domain reset alone");
             end
@@ -173,14 +173,14 @@ module oce_clocking_tb;
             $display("round %0d: axi_clk-domain reset alone", round);
             jitter();
             axi_rst_n = 1'b0;
-            expect_reset_edges("axi", 1'b0, 2);
+            expect_reset_edges("axi", 1'b0, 3);
             if (core_rst_n !== 1'b1) begin
                 fail("clk domain reset by axi_rst_n");
             end
             repeat ($urandom_range(6, 20)) @(posedge clk);
             jitter();
             axi_rst_n = 1'b1;
-            expect_reset_edges("axi", 1'b1, 4);
+            expect_reset_edges("axi", 1'b1, 5);
             if (long_periods != periods_before) begin
                 fail("axi_clk phase moved in an axi_clk-domain reset alone");
             end
@@ -284,8 +284,8 @@ module oce_clocking_tb;
             fail("leaving test mode did not pass through reset");
         end
         fork
-            expect_reset_edges("core", 1'b1, 4);
-            expect_reset_edges("axi", 1'b1, 4);
+            expect_reset_edges("core", 1'b1, 5);
+            expect_reset_edges("axi", 1'b1, 5);
         join
         repeat (10) @(posedge clk);
 

@@ -41,8 +41,8 @@ module oce_regs_tb;
     wire         scan_en_int;
     wire         core_rst_n;
     wire         core_rst_n_early;
-    wire         core_rst_n_sync;
-    wire         axi_domain_rst_n_sync;
+    wire         core_rst_n_late;
+    wire         axi_domain_rst_n_late;
     wire         axi_domain_rst_n;
     wire         axi_domain_rst_n_early;
     wire         axi_clk;
@@ -89,7 +89,7 @@ module oce_regs_tb;
         .test_mode   (1'b0),
         .armed       (armed),
         .rst_n       (core_rst_n),
-        .rst_n_sync  (core_rst_n_sync),
+        .rst_n_late  (core_rst_n_late),
         .rst_n_early (core_rst_n_early)
     );
 
@@ -99,7 +99,7 @@ module oce_regs_tb;
         .test_mode   (1'b0),
         .armed       (armed),
         .rst_n       (axi_domain_rst_n),
-        .rst_n_sync  (axi_domain_rst_n_sync),
+        .rst_n_late  (axi_domain_rst_n_late),
         .rst_n_early (axi_domain_rst_n_early)
     );
 
@@ -107,10 +107,10 @@ module oce_regs_tb;
         .clk              (clk),
         .test_mode        (1'b0),
         .core_rst_n       (core_rst_n),
-        .core_rst_n_sync  (core_rst_n_sync),
+        .core_rst_n_late  (core_rst_n_late),
         .core_rst_n_early (core_rst_n_early),
         .axi_rst_n        (axi_domain_rst_n),
-        .axi_rst_n_sync   (axi_domain_rst_n_sync),
+        .axi_rst_n_late   (axi_domain_rst_n_late),
         .axi_rst_n_early  (axi_domain_rst_n_early),
         .axi_clk          (axi_clk),
         .axi_clk_phase    (axi_clk_phase)

@@ -67,8 +67,10 @@ export PDN_TCL = $(OCE_ROOT)/flow/pdn.tcl
 
 # Placement
 # Port buffers are RVT, so the SLVT share is left to timing repair. The scan ports get the same buffer
-# when the chains are stitched.
-export PLACE_DENSITY = 0.60
+# when the chains are stitched. A target density of 0.60 left one gcell edge over capacity by one track beside
+# the key stores' and staging buffers' pin edges after the reset synchronizers grew by two flip-flops, and
+# 0.56 routes with no overflow.
+export PLACE_DENSITY = 0.56
 export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER_CELL)
 export GPL_TIMING_DRIVEN = 1

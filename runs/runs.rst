@@ -83,3 +83,11 @@ decided something has its own record.
      - 0
      - 0
      - 12,844
+   * - Second full sign-off
+     - GDS
+     - 90.6
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - 12,836

@@ -85,9 +85,9 @@ decided something has its own record.
      - 12,844
    * - Second full sign-off
      - GDS
-     - 90.6
+     - 76.4
      - 0
-     - 12.9
+     - 13.3
      - 0
      - 0
      - 12,836

@@ -806,7 +806,7 @@ Power grid
    * - M5
      - 0.12
      - 2.7
-     - Straps, and straps at 5.4 µm over each macro to its M4 supply rails
+     - Straps, and straps at 2.7 µm over each macro to its M4 supply rails
    * - M6
      - 0.288
      - 5.4
@@ -817,13 +817,16 @@ Power grid
      - Mesh
    * - M9
      - 0.8
-     - 10.8
-     - Mesh, and the block's supply pins
+     - 10.8, offset 6.9
+     - Mesh, and the block's supply pins. The offset puts the last pair over
+       the east column of command queues.
 
 M6 and M8 both run horizontally, so M6 reaches the mesh through via stacks
 where it crosses M9. Those stacks and the vias between M8 and M9 use a cut
 pitch of 0.114 µm, because the grid generator's own pitch breaks the V6
-spacing rule. The mesh straps stay under 1 µm wide. M8 wider than that
+spacing rule. Its wide V6 cuts break the same rule, so the stacks use plain
+cuts in at most five columns, which also keeps each stack's M7 pad under the
+0.64 µm width limit of M7. The mesh straps stay under 1 µm wide. M8 wider than that
 takes 1 µm of spacing along long runs, and the generator then drops most
 stacks beside it.
 
@@ -865,7 +868,38 @@ they are estimates.
      - 0.76%
 
 The drop grows in proportion to the power, so the chosen grid stays under
-the 2% limit up to about 240 mW.
+the 2% limit up to about 240 mW. Sign-off's own analysis, with the
+workload's activity, read 2.34% on VSS at ``u_cmdq2`` with the M9 offset at
+2.0 µm and macro straps every 5.4 µm, because no M9 pair stood over the east
+column of command queues. With the offset of 6.9 µm and macro straps every
+2.7 µm it read 1.15% on VDD and 1.06% on VSS (second full sign-off record).
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+One tree of BUFx12 and BUFx16f cells is built from ``clk`` with a skew bound
+of 25 ps. Both clock gates (the divider's and the key-word registers') sit
+inside it, so ``axi_clk`` and the gated registers are balanced with the
+rest. The 16 SRAM clock pins are taken off the clock net before the tree is
+built, because the builder would otherwise put them on a macro tree of
+their own clocked well before the registers. Afterwards each SRAM gets its
+own BUFx12, driven from the net that drives its nearest register leaf, so
+that it stands at the depth of the registers. An SRAM clock pin takes 25 fF,
+about 40 flip-flop clock pins, and hanging the pins straight on the leaves
+raised the clock-pin slew to 85.5 ps at the typical corner against the
+limit of 60 ps.
+
+After the tree the constraints are read again with the tree built, timing
+is repaired with the clock tree margin, and the cells are legalized. Signal
+nets route on M2 to M7 and clock trunks on M5 to M7. Global routing keeps
+the stock reserve of 0.25 on every layer but M4 (0.15) and M6 (none),
+because M4 and M6 run east to west into the pin edges of the staging
+buffers and the key stores, where the stock reserve overflowed by up to 23
+tracks. The placement's target density of 0.56 spreads the cells enough that
+no gcell edge is over capacity. The flow stops on any global routing
+overflow and any detailed routing violation. The stage margins are derived
+in the correlation record (``make correlate-slack``): 105 ps at the
+floorplan, 90 ps after the tree and 50 ps at global route.
 
 Scan
 ~~~~

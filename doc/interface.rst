@@ -529,7 +529,7 @@ Test mode
 ---------
 
 In test mode (``test_mode`` = 1) both reset synchronizers are held in reset,
-and the reset inputs reach the flip-flops directly. The first two ``clk``
+and the reset inputs have no effect. The first two ``clk``
 edges after ``test_mode`` rises clear every register, with scan shifting held
 off, so no key, ``H``, keystream or data can be shifted out. Key-store outputs are
 never captured while ``test_mode`` is 1. Leaving test mode always passes

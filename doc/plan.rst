@@ -573,7 +573,9 @@ minimum reset length of 8 cycles covers the three plain stages, one
 inside the reset.
 
 In test mode both synchronizers are held in reset and the domain resets
-follow the ``rst_n`` and ``axi_rst_n`` ports, gated by the test guard. The
+follow the test guard alone. The reset ports are left out of that path, so
+that in functional mode no path from a raw reset reaches a register outside
+its synchronizer, whatever form synthesis gives the test-mode select. The
 guard's two flip-flops are cleared while ``test_mode`` is 0, so on the first
 two edges after ``test_mode`` rises the domain resets are active and
 ``scan_en_int`` (the scan enable of every scan flip-flop and clock gate) is

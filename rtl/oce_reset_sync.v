@@ -40,8 +40,10 @@ module oce_reset_sync (
         domain_n <= late_n;
     end
 
-    // Bypass in test mode, forced active until the guard arms
-    assign rst_n = test_mode ? (arst_n & armed) : domain_n;
+    // Follow the test guard alone in test mode. The reset port stays out of
+    // this mux, so that no path from the raw reset reaches a register
+    // outside the synchronizer in functional mode.
+    assign rst_n = test_mode ? armed : domain_n;
     assign rst_n_early = early_n;
     assign rst_n_late = late_n;
 

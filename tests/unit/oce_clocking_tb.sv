@@ -270,8 +270,8 @@ module oce_clocking_tb;
         end
         rst_n = 1'b0;
         #0.1;
-        if (core_rst_n !== 1'b0 || axi_domain_rst_n !== 1'b1) begin
-            fail("reset ports do not reach the domains directly in test mode");
+        if (core_rst_n !== 1'b1 || axi_domain_rst_n !== 1'b1) begin
+            fail("a reset port reached a domain in test mode, where only the test guard resets");
         end
         rst_n = 1'b1;
 

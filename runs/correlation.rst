@@ -7,7 +7,7 @@ time against a margin: at the floorplan (the placement margin), after the
 clock tree and after global routing. This record compares the layer values
 with OpenRCX extraction of the routed block, and the slack that each stage
 saw with the slack after extraction, and derives the margins from that
-comparison. The run of record is commit ``b8a954d``, exported clean into a
+comparison. The run of record is commit ``5277e04``, exported clean into a
 build folder of its own and run with ``make tech synth final``, then
 ``make correlate-rc correlate-rc-negative correlate-slack
 correlate-slack-negative``.
@@ -134,7 +134,7 @@ gave:
      - 0.1455
      - -3.9%
 
-The errors of the first values are from the layout of commit ``3a9a178``.
+The errors of the first values are from the layout of commit ``1c9cc06``.
 ``make correlate-rc-negative`` raises the M4 capacitance by 10% in a copy of
 the layer file, and the check failed on it as it should:
 
@@ -228,42 +228,42 @@ margin to 90 ps.
      - Cell area (µm²)
      - SLVT
    * - First
-     - ``3a9a178``
+     - ``1c9cc06``
      - 60, 40, 10
      - 76.4, 23.9, 0
      - 77.1
      - 12,728
      - 2.8%
    * - Extracted
-     - ``b2f78b9``
+     - ``5c61dac``
      - 60, 40, 10
      - 100.2, 68.8, 46.0
      - 53.1
      - not measured
      - not measured
    * - Extracted
-     - ``b2f78b9``
+     - ``5c61dac``
      - 105, 70, 50
      - 49.5, 14.0, 9.2
      - 99.7
      - 12,673
      - 3.1%
    * - Extracted
-     - ``f7a3fc4``
+     - ``b2c37f1``
      - 80, 50, 30
      - 45.3, 43.0, 10.6
      - 54.2
      - 12,688
      - 2.4%
    * - Extracted
-     - ``f4ba7d3``
+     - ``d62275e``
      - 105, 70, 50
      - 83.1, 86.4, 10.3
      - 83.0
      - 12,787
      - 1.2%
    * - Extracted
-     - ``b8a954d``
+     - ``5277e04``
      - 105, 90, 50
      - 51.3, 64.8, 9.8
      - 83.7
@@ -274,7 +274,7 @@ The sign-off WNS is that of the slack session above, setup at the slow
 corner in the functional mode. On the run of record, ``signoff run --only
 slack`` read 83.742 ps for that item, and the session 83.74 ps at the same
 endpoint (``u_key_schedule.window[21]``). Cell area leaves out macros, taps,
-fill and decap. The runs at ``b2f78b9`` and ``f7a3fc4`` carried their margins as
+fill and decap. The runs at ``5c61dac`` and ``b2c37f1`` carried their margins as
 local changes to the set-up. With the first layer values, global route was
 52 ps pessimistic on average and the placement estimate 29 ps pessimistic,
 so the flow over-repaired. The cell area of every run lies within 1% of

@@ -42,11 +42,12 @@ export POST_FLOORPLAN_TCL = $(OCE_ROOT)/flow/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 0
 
 # Scan
-# The chains are stitched after global placement. The test guard stays out of them, and no chain ends inside
-# a reset synchronizer.
+# The chains are stitched after global placement. The test guard and the reset synchronizers stay out of them.
+# A scanned synchronizer stage would hold shifted data as test mode ends, so the domain would run for up to
+# three cycles on scrambled state before the reset from the held synchronizer reached it.
 export SCAN_CHAINS = 8
 export SCAN_ENABLE_NET = scan_en_int
-export SCAN_EXCLUDE = u_test_guard.*
+export SCAN_EXCLUDE = u_test_guard.* u_core_reset.* u_axi_reset.*
 export SCAN_NO_TAIL = u_core_reset.* u_axi_reset.*
 
 # Macros

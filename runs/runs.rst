@@ -91,3 +91,67 @@ decided something has its own record.
      - 0
      - 0
      - 12,836
+   * - Layer RC corrected to extraction, margins 60/40/10
+     - GDS
+     - 45.2
+     - 0
+     - 13.9
+     - 1 edge
+     - 0
+     - not measured
+   * - Margins 105/70/50 (local edit)
+     - GDS
+     - 83.9
+     - 0
+     - 13.8
+     - 0
+     - 0
+     - 12,673
+   * - Margins 80/50/30 (local edit)
+     - GDS
+     - 42.5
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 12,688
+   * - Margins 105/70/50, commit d62275e
+     - GDS
+     - 63.7
+     - 0
+     - 13.6
+     - 0
+     - 0
+     - 12,787
+   * - Margins 105/90/50, commit 5277e04
+     - GDS
+     - 68.9
+     - 0
+     - 13.7
+     - 0
+     - 0
+     - 12,781
+   * - Five-stage reset synchronizers, density 0.60
+     - Global route
+     - not read
+     - not read
+     - not read
+     - 1 edge
+     - not run
+     - not counted
+   * - Five-stage reset synchronizers, density 0.56, commit 9d9e6c5
+     - GDS
+     - 69.9 at global route
+     - 0
+     - 15.0
+     - 0
+     - 0
+     - not counted
+   * - Final sign-off, synchronizers out of the chains, commit fbcb958
+     - Sign-off
+     - 84.4
+     - 0
+     - 12.8
+     - 0
+     - 0
+     - 12,683

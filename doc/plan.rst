@@ -653,6 +653,13 @@ cause: the reorder table (4,012 flip-flops, mostly the reply fields of its
 receive path's beat buffers (2,294) make up most of the flip-flops, and the
 outline is derived from the measured area.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9d9e6c5, and the outline with it: a die of
+275.508 x 139.86 µm around a core of 271.188 x 135.54 µm. Later RTL changes
+need a reason from a report, a review or a failing test.
+
 Floorplan
 ---------
 

@@ -7,7 +7,7 @@ SYNTH_THREADS ?= 4
 TECH_DIR = $(BUILD)/tech
 SYNTH_DIR = $(BUILD)/synth
 EQCHECK_DIR = $(BUILD)/eqcheck
-EQCHECK_NETLIST ?= $(SYNTH_DIR)/oce_endpoint.v
+EQUIV_NETLIST ?= $(SYNTH_DIR)/oce_endpoint.v
 
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -20,7 +20,7 @@ EQCHECK_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA
 	$(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(KIT_LIB)/$(macro).lib)
 quoted_libs = $(subst ' ','$(comma) ',$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))
 
-.PHONY: tech synth eqcheck
+.PHONY: tech synth equiv
 
 tech: $(TECH_DIR)/tech.tcl
 
@@ -38,13 +38,13 @@ $(SYNTH_DIR)/oce_endpoint.v: $(RTL_FILES) constraints/oce_endpoint.sdc tools/syn
 # The checker refuses inputs in its working folder and paths through links, so it runs in the real folder with
 # its inputs one level down. The scan outputs are taken off both sides, because the chains are stitched in the
 # layout, and tap, fill and decap cells, which have no Liberty view, are taken off a layout netlist.
-eqcheck: $(EQCHECK_NETLIST)
+equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top oce_endpoint -G ROUND_UNITS=$(ROUND_UNITS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
 		--remove-port scan_out --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
 	perl -0pe 's/(module\s+oce_endpoint\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/; s/^\s*(TAPCELL|FILLER|DECAP)\w*\s+[^;]*;\n//mg' \
-		$(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/net.v
+		$(EQUIV_NETLIST) > $(EQCHECK_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	sed -e "s|LIBERTY_FILES|$(quoted_libs)|" tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml

@@ -11,7 +11,7 @@ all: help
 
 help:
 	@echo "design:    model-test unit-test bench bench-fourstate fourstate model"
-	@echo "layout:    tech synth eqcheck floorplan place check-floorplan place-image cts route final views"
+	@echo "layout:    tech synth equiv floorplan place check-floorplan place-image cts route final views"
 	@echo "checks:    scan-flush clock-report slvt-share signoff-function signoff-early signoff"
 	@echo "ci:        everything that runs at every landing"
 
@@ -40,7 +40,7 @@ ci:
 	$(MAKE) signoff-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/pnr/3_place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place.v
 	$(MAKE) signoff-early
 
 -include tools/tools.mk

@@ -1,7 +1,7 @@
 # Nelson-OCE endpoint build
 
 BUILD ?= build
-ROUND_UNITS ?= 2
+ROUND_UNITS ?= 1
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG = signoff/oce_endpoint.toml
 

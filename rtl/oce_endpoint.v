@@ -1,6 +1,6 @@
 // Nelson-OCE endpoint
 module oce_endpoint #(
-    parameter ROUND_UNITS = 2
+    parameter ROUND_UNITS = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,

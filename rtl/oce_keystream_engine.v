@@ -1,6 +1,6 @@
 // Keystream engine
 module oce_keystream_engine #(
-    parameter ROUND_UNITS = 2
+    parameter ROUND_UNITS = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,

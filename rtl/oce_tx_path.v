@@ -1,6 +1,6 @@
 // Transmit path
 module oce_tx_path #(
-    parameter ROUND_UNITS = 2
+    parameter ROUND_UNITS = 1
 ) (
     input  wire         clk,
     input  wire         rst_n,

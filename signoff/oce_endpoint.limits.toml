@@ -73,7 +73,12 @@ macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_64x256 = 2.5
 macro_mw.fakeregfile_64x64 = 1.0
 
-# Throughput at the default of two round units
+# Throughput at one round unit, a 192-cycle slot
 [[goal]]
 figure = "bench_packet_cycles"
-max = 96
+max = 192
+
+# Outline at 52% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 37400

@@ -1,7 +1,7 @@
 # Synthesis and equivalence check with gatesyn and eqcheck
 
 BUILD ?= build
-ROUND_UNITS ?= 2
+ROUND_UNITS ?= 1
 SYNTH_THREADS ?= 4
 
 TECH_DIR = $(BUILD)/tech

@@ -34,10 +34,11 @@ export SYNTH_NETLIST_FILES ?= $(OCE_BUILD)/synth/oce_endpoint.v
 export SDC_FILE ?= $(OCE_ROOT)/constraints/oce_endpoint.sdc
 
 # Floorplan
-# The core is 2:1 at 52% utilization of cells and macros after the scan swap. Its sides are whole sites
-# (0.054 um) and rows (0.27 um), and a margin of 2.16 um to the die keeps the edge pins clear of the rows.
-export CORE_AREA ?= 2.16 2.16 273.348 137.70
-export DIE_AREA ?= 0 0 275.508 139.86
+# The core and the die are both 2:1, the core at 52% utilization of cells and macros after the scan swap.
+# The core's sides are whole sites (0.054 um) and rows (0.27 um). A margin of 2.16 um above and below keeps
+# the edge pins clear of the rows, and the east and west margins are twice that to keep the die 2:1.
+export CORE_AREA ?= 4.32 2.16 266.76 133.38
+export DIE_AREA ?= 0 0 271.08 135.54
 export POST_FLOORPLAN_TCL = $(OCE_ROOT)/flow/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 0
 

@@ -91,6 +91,26 @@ if {abs($aspect - 2.0) <= 0.01} {
     fail [format "core aspect %.3f, not 2:1" $aspect]
 }
 
+# Check the die and the core's grid
+# The die is the outline that the chip sees, so it must be exactly 2:1, and the core must start on whole
+# sites and rows inside it.
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+if {[$die dx] == 2 * [$die dy]} {
+    pass [format "die %.3f x %.3f um, exactly 2:1, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+} else {
+    fail [format "die %.3f x %.3f um, aspect %.4f, not exactly 2:1" $die_width $die_height [expr {$die_width / $die_height}]]
+}
+set site_grid [expr {round(0.054 * $dbu)}]
+set row_grid [expr {round(0.27 * $dbu)}]
+set core_dx [expr {[$core xMin] - [$die xMin]}]
+set core_dy [expr {[$core yMin] - [$die yMin]}]
+if {$core_dx % $site_grid == 0 && $core_dy % $row_grid == 0 && [$core dx] % $site_grid == 0 && [$core dy] % $row_grid == 0} {
+    pass "core on the site and row grid inside the die"
+} else {
+    fail "core is off the 0.054 um site or 0.27 um row grid inside the die"
+}
+
 # Check the starting utilization
 # Before placement the cells are the scan netlist's own, so cells and macros over the core give the
 # utilization that sized the outline. It must stay within two points of 52%.

@@ -16,6 +16,12 @@ create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} $div
 set_clock_uncertainty -setup 35 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
+# Clock-path slew
+# The flip-flops' clock pins are characterized from 5 to 320 ps of slew and the SRAMs' from 9 to 227 ps. The
+# limit is the flip-flop tables' 80 ps breakpoint, above which their clock-to-output and checks are read
+# between points 80 ps apart, and it lies well inside the SRAMs' range.
+set_max_transition -clock_path 80 [get_clocks {clk axi_clk}]
+
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

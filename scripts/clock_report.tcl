@@ -186,6 +186,10 @@ foreach clock [all_clocks] {
     set limit_text [expr {$limit eq "" ? "no clock-path limit set" : "limit $limit ps"}]
     puts [format "%s %s: %d tree pins, worst slew %.1f ps at %s, %s" \
               $prefix $clock_name [llength $tree_pins] $worst_slew $worst_pin $limit_text]
+    if {$limit eq ""} {
+        puts "$prefix $clock_name FAIL the constraints set no clock-path slew limit"
+        incr failures
+    }
     if {[llength $over] > 0} {
         foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 9] {
             puts [format "%s %s: slew %.1f ps at %s" $prefix $clock_name [lindex $entry 1] [lindex $entry 0]]

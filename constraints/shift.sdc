@@ -10,6 +10,10 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# Clock-path slew
+# The same tree carries scan_clk, so it keeps the functional mode's 80 ps limit.
+set_max_transition -clock_path 80 [get_clocks scan_clk]
+
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

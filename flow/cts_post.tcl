@@ -32,17 +32,16 @@ foreach root [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 1}]] {
 }
 puts "cts_post: found [dict size $leaf_nets] leaf nets on the register tree"
 
-# Give each SRAM a buffer beside the nearest leaf
+# Give each SRAM clock pin a buffer beside the nearest leaf
 # The clock pins of an SRAM take 25 fF each, which slowed the leaf they first shared past the 60 ps clock
-# slew limit. The SRAM's own buffer hangs on the net that drives that leaf, so it stands at the registers' depth.
-set macro_pins {}
+# slew limit, and a register file's two pins on one buffer reached 84.5 ps at the slow corner, over the
+# constraints' 80 ps. Each pin therefore gets its own buffer, hung on the net that drives the nearest leaf, so
+# it stands at the registers' depth.
 foreach entry $::sram_clock_pins {
     lassign $entry iterm root
-    dict lappend macro_pins [[$iterm getInst] getName] $entry
-}
-dict for {macro entries} $macro_pins {
-    lassign [lindex $entries 0] first_pin root
-    set pin_box [$first_pin getBBox]
+    set macro [[$iterm getInst] getName]
+    set pin [[$iterm getMTerm] getName]
+    set pin_box [$iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best_driver {}
@@ -62,19 +61,13 @@ dict for {macro entries} $macro_pins {
     if {$best_driver eq ""} {
         error "cts_post: no leaf of $root near $macro"
     }
-    set parent [[$best_driver findITerm A] getNet]
-    set load_pins {}
-    foreach entry $entries {
-        set iterm [lindex $entry 0]
-        $iterm connect $parent
-        lappend load_pins $macro/[[$iterm getMTerm] getName]
-    }
+    $iterm connect [[$best_driver findITerm A] getNet]
     lassign [$best_driver getLocation] x y
-    insert_buffer -buffer_cell $::env(OCE_CLOCK_LEAF_BUFFER) -load_pins $load_pins \
+    insert_buffer -buffer_cell $::env(OCE_CLOCK_LEAF_BUFFER) -load_pins [list $macro/$pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${macro}_clock -net_name ${macro}_clock
-    puts [format "cts_post: %s on its own buffer from %s, %.1f um from the pins" $macro [$parent getName] \
-        [expr {double($best_distance) / $dbu}]]
+        -buffer_name ${macro}_${pin}_clock -net_name ${macro}_${pin}_clock
+    puts [format "cts_post: %s/%s on its own buffer from %s, %.1f um from the pin" $macro $pin \
+        [[[$best_driver findITerm A] getNet] getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # Buffer a clock gate that drives its registers alone

@@ -5,8 +5,8 @@ Nelson-OCE endpoint design plan
 It sits between a link adapter, which abuts its south edge, and a DRAM
 controller, and seals every link packet with AES-256-GCM. Each direction
 carries exactly one packet per slot, real or dummy. The block is laid out flat
-as a single level with ten SRAM macros and about 50,000 placed instances, and
-closes at 850 MHz at SS, 0.63 V, 100 C. The ports, packet format, registers
+as a single level with ten SRAM macros and about 81,000 placed instances at
+one round unit, and closes at 850 MHz at SS, 0.63 V, 100 C. The ports, packet format, registers
 and resets are specified in the Nelson-OCE endpoint interface document, which
 you should read first.
 
@@ -194,7 +194,7 @@ cycles belong to the previous block's frame):
 Unit ``u`` starts at frame phase ``u``, so its reads land at frame phase
 ``(cycle + u) mod 14`` in store ``k mod 2``. No store is read twice in a
 cycle for one, two or three units, and a testbench assertion checks it.
-The free cycles (six of 14 a store at two units, two at three) carry the key
+The free cycles (ten of 14 a store at one unit, six at two, two at three) carry the key
 schedule's writes and the reads of ``H``.
 
 Each unit's job is chosen three cycles before its first read. A job is a
@@ -225,7 +225,7 @@ Signal names are the port names of each module. Widths are given where they
 are not 1. Pulses last one cycle. All units below run on ``clk`` with the
 ``clk`` domain reset ``rst_n``, except where stated.
 
-``oce_keystream_engine`` (parameter ``ROUND_UNITS``)
+``oce_keystream_engine`` (parameter ``ROUND_UNITS``, default 1)
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +492,7 @@ are not 1. Pulses last one cycle. All units below run on ``clk`` with the
      - 
      - The macro port: ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``, ``rdata[127:0]``
 
-``oce_tx_path`` (parameter ``ROUND_UNITS``)
+``oce_tx_path`` (parameter ``ROUND_UNITS``, default 1, which sets the slot to 192 cycles)
 
 .. list-table::
    :header-rows: 1
@@ -643,28 +643,65 @@ the same constraints and libraries:
      - 14,940
      - 11,828
 
-One round unit comes nearest the 50,000 instances that the requirements
-estimate, but it gives a 192-cycle slot, and the specification's throughput
-goal is one packet every 96 cycles. The block is therefore built at the
-default of two round units. At two units it places 92,416 instances, taps
-and macros included, well above the estimate. The round units are not the
-cause: the reorder table (4,012 flip-flops, mostly the reply fields of its
-64 entries), the keystream engine's two packets of keystream (3,547) and the
-receive path's beat buffers (2,294) make up most of the flip-flops, and the
-outline is derived from the measured area.
+The block is built at one round unit, the default, because it comes nearest
+the requirements' estimate of about 50,000 placed instances. One unit gives
+a slot of 192 cycles, which is the specification's throughput goal. Two
+units (96 cycles) and three (64 cycles) stay supported by the RTL, the unit
+tests and synthesis for a later speed grade.
+
+The planned size is corrected to what one unit measures. The frozen RTL
+synthesizes to 70,253 cells with 13,434 flip-flops, and the placed block
+holds 80,994 instances, taps and macros included (``make place`` at commit
+``1559dcf``). The estimate was missed in the flip-flops, which the planning
+put at 7,700. The round units hold few of them. Three storage structures
+hold two thirds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Unit
+     - Flip-flops
+     - Held there
+   * - ``oce_reorder``
+     - 4,012
+     - The reply fields of the 64 reorder entries
+   * - ``oce_keystream_engine``
+     - 2,887
+     - One packet of keystream ahead for each direction, and the round
+       unit's state and key registers
+   * - ``oce_rx_path``
+     - 2,294
+     - The beat skid buffer and the four-beat ciphertext buffer
+   * - ``oce_tx_path``
+     - 1,020
+     - The staged header and beats of the next packet
+   * - ``oce_write_buffer``
+     - 834
+     - The write order and its entries' state
+   * - Others
+     - 2,387
+     - GHASH, registers, queues, commit, key schedule, AXI4-Lite and resets
+
+The counts are the registers of the synthesized netlist by the instance
+that holds them.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9d9e6c5, and the outline with it: a die of
-275.508 x 139.86 µm around a core of 271.188 x 135.54 µm. Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL is frozen at commit ``b6a70be``, which makes one round unit the
+default. It was frozen at two units before, and is frozen again because the
+review of the change to one round unit (rows C1 to C3 of the design review
+table) found the bench, the equivalence check and the outline tied to two
+units. The outline is frozen with it: a die of 271.08 x 135.54 µm around a
+core of 262.44 x 131.22 µm. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 Floorplan
 ---------
 
-The block is one flat level on a core of 271.188 x 135.54 µm, twice as wide
-as tall, in a die of 275.508 x 139.86 µm. You build the floorplan with
+The block is one flat level on a core of 262.44 x 131.22 µm in a die of
+271.08 x 135.54 µm, both twice as wide as tall. You build the floorplan with
 ``make floorplan`` and the placement with ``make place``. They run the
 layout scripts in ``flow/`` on the synthesized netlist and write
 ``build/pnr/2_floorplan.def`` and ``build/pnr/3_place.def``. The tools
@@ -679,7 +716,9 @@ Outline
 ~~~~~~~
 
 The outline is sized for 52% utilization of standard cells and macros at the
-floorplan, after the scan swap, from the first synthesis at two round units.
+floorplan, after the scan swap, from the synthesis at one round unit. The
+die is the outline that the chip sees in the LEF, so the die itself is 2:1,
+and the core sits inside it on the site and row grid.
 
 .. list-table::
    :header-rows: 1
@@ -688,32 +727,39 @@ floorplan, after the scan swap, from the first synthesis at two round units.
    * - Figure
      - Value
    * - Synthesized cells
-     - 80,192, of which 14,250 are flip-flops
+     - 70,253, of which 13,434 are flip-flops
    * - Cell area after the scan swap
-     - 11,795 µm²
+     - 10,585 µm²
    * - Macro area
      - 7,326 µm²
    * - Core area at 52%
-     - (11,795 + 7,326) / 0.52 = 36,771 µm²
+     - (10,585 + 7,326) / 0.52 = 34,444 µm²
    * - Core at 2:1
-     - 271.2 x 135.6 µm, rounded down to 5,022 sites of 0.054 µm and 502
-       rows of 0.27 µm: 271.188 x 135.54 µm, 52.0% utilization
+     - 131.23 µm tall, rounded to 486 rows of 0.27 µm: 131.22 µm, and
+       twice that wide, 4,860 sites of 0.054 µm: 262.44 µm. 34,437 µm²,
+       52.0% utilization
    * - Die
-     - The core with 2.16 µm on every side: 275.508 x 139.86 µm
+     - 2.16 µm above and below the core, which keeps the edge pins clear of
+       the rows, and 4.32 µm east and west, which keeps the die 2:1:
+       271.08 x 135.54 µm, 36,742 µm²
 
-The planning estimate of 7,700 flip-flops and 7,200 µm² of cells (a core of
-about 236 x 118 µm) was low. The reorder table alone holds 4,012 flip-flops
-and the keystream engine 3,706. When the floorplan utilization leaves 50% to
-54%, the floorplan check fails and you must derive the outline again.
+The die area lies under the specification's outline goal of 37,400 µm². The
+cell area and utilization are those that ``make floorplan`` reports at
+commit ``17a8442``. When the floorplan utilization leaves 50% to 54%, the
+floorplan check fails and you must derive the outline again.
 
 Macros
 ~~~~~~
 
-The macro script finds each macro as ``u_NAME/u_mem`` and places it relative
-to the core edges and to the other macros. All fakeram pins lie on the
-macro's left edge, so R0 faces them west and MY faces them east. Every macro
-stands on the 0.054 µm site grid in x and on the 0.048 µm M4 track grid in
-y, so that its pins meet M4 tracks.
+The macros are placed from the data flow at one round unit. The key stores
+feed the single round unit and the key schedule between them, the data
+buffers stand at the memory buses on the south edge, and the command queues
+stand east, next to the commit and issue logic. The macro script finds each
+macro as ``u_NAME/u_mem`` and places it relative to the core edges and to
+the other macros. All fakeram pins lie on the macro's left edge, so R0 faces
+them west and MY faces them east. Every macro stands on the 0.054 µm site
+grid in x and on the 0.048 µm M4 track grid in y, so that its pins meet M4
+tracks.
 
 .. list-table::
    :header-rows: 1
@@ -725,38 +771,43 @@ y, so that its pins meet M4 tracks.
      - Place
    * - ``u_keys0``
      - MY
-     - 2.160, 90.864
-     - Against the north and west edges, pins toward the round units
+     - 4.320, 86.544
+     - Against the north and west edges, pins toward the round unit
    * - ``u_keys1``
      - R0
-     - 78.894, 90.864
-     - Against the north edge, closing a key band 110 µm wide
+     - 71.064, 86.544
+     - Against the north edge, closing a key band 100 µm wide
    * - ``u_stage0``
      - MY
-     - 39.258, 58.560
+     - 36.450, 54.240
      - Under the middle of the key band, pins toward ``u_stage1``
    * - ``u_stage1``
      - R0
-     - 66.636, 58.560
+     - 63.774, 54.240
      - Across a 19 µm channel from ``u_stage0``
    * - ``u_rob``
      - R0
-     - 163.188, 2.160
+     - 156.600, 2.160
      - Against the south edge at the east end of the read-data pins, pins
        toward the read-data intake
    * - ``u_wdb``
      - MY
-     - 198.882, 16.224
+     - 192.294, 16.224
      - Over the write-data pins with a 14 µm channel to the edge, pins
        toward the commit and issue logic
    * - ``u_cmdq0``, ``u_cmdq1``
      - MY
-     - 234.576, 16.224 and 45.312
+     - 227.988, 16.224 and 45.312
      - West column, pins east into a 22 µm channel
    * - ``u_cmdq2``, ``u_cmdq3``
      - R0
-     - 264.978, 16.224 and 45.312
+     - 258.390, 16.224 and 45.312
      - East column against the east edge, pins west into the channel
+
+At two round units the key band was 110 µm wide, for two units between the
+stores. One unit needs less of it, so the band is 100 µm, which still
+leaves a channel of 33.5 µm between the two stores' pin edges for their
+256-bit read buses.
 
 Rows stop 2.16 µm short of each macro's sides and 1.08 µm short of its top
 and bottom, and no cell stands in those keep-outs. Macros side by side keep
@@ -797,6 +848,12 @@ All signal pins are on M5 at the die edge. No south pin lies under
        data channels
      - 0.48 µm
 
+The pin script spreads each south group over the stretch that the macros
+leave, in whole M5 tracks of 0.048 µm. On the one-unit die the 399 west
+pins have 153.36 µm between the die corner and ``u_rob``, just enough for
+eight tracks (153.22 µm in all), and the 197 east pins have 94.52 µm, which
+gives nine. The floorplan log of ``make floorplan`` prints both pitches.
+
 Power grid
 ~~~~~~~~~~
 
@@ -828,7 +885,8 @@ Power grid
      - 0.8
      - 10.8, offset 6.9
      - Mesh, and the block's supply pins. The offset puts the last pair over
-       the east column of command queues.
+       the east column of command queues (at 259.62 to 262.22 µm from the
+       die's west edge, over the column at 258.39 to 266.75 µm).
 
 M6 and M8 both run horizontally, so M6 reaches the mesh through via stacks
 where it crosses M9. Those stacks and the vias between M8 and M9 use a cut
@@ -891,12 +949,24 @@ of 25 ps. Both clock gates (the divider's and the key-word registers') sit
 inside it, so ``axi_clk`` and the gated registers are balanced with the
 rest. The 16 SRAM clock pins are taken off the clock net before the tree is
 built, because the builder would otherwise put them on a macro tree of
-their own clocked well before the registers. Afterwards each SRAM gets its
-own BUFx12, driven from the net that drives its nearest register leaf, so
-that it stands at the depth of the registers. An SRAM clock pin takes 25 fF,
-about 40 flip-flop clock pins, and hanging the pins straight on the leaves
-raised the clock-pin slew to 85.5 ps at the typical corner against the
-limit of 60 ps.
+their own clocked well before the registers. Afterwards each SRAM clock pin
+gets its own BUFx12, driven from the net that drives its nearest register
+leaf, so that it stands at the depth of the registers. An SRAM clock pin
+takes 25 fF, about 40 flip-flop clock pins. Hanging the pins straight on the
+leaves raised the clock-pin slew to 85.5 ps at the typical corner, and a
+register file's two pins on one buffer read 84.5 ps at the slow corner.
+
+The constraints limit the slew on every clock path to 80 ps in both modes
+(``set_max_transition -clock_path``). The flip-flops' clock pins are
+characterized from 5 to 320 ps of input slew, with table points at 40, 80
+and 160 ps, and the SRAMs' clock pins from 9 to 227 ps. Up to 80 ps the
+flip-flops' clock-to-output, setup and hold are read between table points at
+most 40 ps apart, and the SRAMs stay far inside their range. The limit is
+also under 7% of the period, which keeps the clock's duty and the gated
+branches' edges sharp. ``make clock-report`` reads the slew at every pin of
+the tree (buffers, clock gates and the register and SRAM clock pins) at
+both corners in both modes, and fails where one is over the limit or where
+the constraints set none.
 
 After the tree the constraints are read again with the tree built, timing
 is repaired with the clock tree margin, and the cells are legalized. Signal
@@ -915,15 +985,16 @@ Scan
 
 After the floorplan, every ``DFFHQNxN`` becomes its scan twin ``SDFHxN``,
 with its scan enable on the net that drives the clock gates' test inputs
-(``scan_en_int`` from the test guard). The test guard's flip-flop and the
-asynchronous stages of the reset synchronizers have no scan twin and stay
-out of the chains, which leaves 5 plain flip-flops and 14,245 scan ones.
+(``scan_en_int`` from the test guard). The test guard and the reset
+synchronizers stay out of the chains, since a scanned synchronizer stage
+would hold shifted data as test mode ends. That leaves 12 plain flip-flops
+and 13,422 scan ones at one round unit.
 
 After global placement the scan flip-flops are split into eight strips of
 equal count from west to east. Each chain runs up its strip in bands
 10.8 µm tall, turning at each band, from the south edge to the north edge
-where the scan pins stand. Chains are 1,780 or 1,781 long. A chain never
-ends inside ``u_core_reset`` or ``u_axi_reset``. ``SDFHxN`` has only a QN
+where the scan pins stand. Chains are 1,677 or 1,678 long. No chain holds
+``u_core_reset`` or ``u_axi_reset``. ``SDFHxN`` has only a QN
 output, so each stage inverts the shifted data. Each ``scan_in`` and
 ``scan_out`` port gets its own ``BUFx4_ASAP7_75t_R`` beside the pin, the
 buffer that the other ports get.
@@ -945,8 +1016,9 @@ rules below.
    * - Item
      - Rule
    * - Outline
-     - Core aspect 2.00 within 0.01. Floorplan utilization of cells and
-       macros 52% within two points.
+     - Core aspect 2.00 within 0.01. Die exactly 2:1, with the core on the
+       0.054 µm site and 0.27 µm row grid inside it. Floorplan utilization
+       of cells and macros 52% within two points.
    * - Macros
      - All ten present, R0 or MY, fixed, on the manufacturing grid and the
        M4 tracks, inside the core, apart, and side by side at least 14 µm of

@@ -2,10 +2,13 @@ Nelson-OCE endpoint design review
 =================================
 
 The plan was reviewed against the requirements before design work began, and
-reviewed again later by reading the plan alone. Each row gives a case that
-broke the plan, its severity, the change that closes it, and the test or run
-that covers it. Rows 1 to 12 come from the first review and rows 13 to 17
-from the second. The status column says whether the test or run exists.
+reviewed again later by reading the plan alone. When the block moved to one
+round unit, the change was reviewed by working cases at one unit. Each row
+gives a case that broke the plan, its severity, the change that closes it,
+and the test or run that covers it. Rows 1 to 12 come from the first review,
+rows 13 to 17 from the second, and rows C1 to C3 from the review of the
+change to one round unit. The status column says whether the test or run
+exists.
 
 Row 16 was found open once more on the RTL: with ``test_mode`` changing at a
 clock edge the guard armed on that same edge, so no clearing edge came and
@@ -175,4 +178,42 @@ the second edge.
        write data follows write-command order.
      - Bench run ``ordering`` with a controller model that reorders
        everything else.
+     - exists
+   * - C1
+     - The bench, coverage, mutants and the RTL side of the equivalence check
+       see only the RTL's parameter default. With two units as that default
+       and one passed to synthesis, the endpoint bench never runs one unit,
+       and the final netlist (slot counter wrapping at 191) fails
+       equivalence against the RTL (95). The keystream unit test checks
+       sustained traffic only at two units.
+     - high
+     - One unit is the default in the RTL, the Makefile and the synthesis
+       script, and the documents say so. The keystream unit test checks
+       sustained traffic at one unit too.
+     - CI at one unit, the equivalence check of the placed netlist
+       (``make equiv``), and the keystream unit test at each unit count.
+     - exists
+   * - C2
+     - The testbench times every run on a 96-cycle slot. At one unit
+       ``replay`` waits too little for 72 writes, ``gaps`` expects idle
+       dummies 96 cycles apart to pass without a stall, the reply-order check
+       puts the boundary 96 cycles off, and ``workload`` reads 192 against a
+       96-cycle goal.
+     - high
+     - The testbench takes the slot length from the block and checks that
+       consecutive transmitted packets start exactly one slot apart. The
+       goal is 192 at one unit.
+     - Every bench run at one unit, ``FIGURE packet_cycles 192``.
+     - exists
+   * - C3
+     - The outline frozen at two units is 48.9% full at one unit, so the
+       floorplan check fails, its die of 38,532 µm² is over the outline goal,
+       and the die is 1.97:1 because only its core is 2:1.
+     - high
+     - The outline is derived again from the one-unit synthesis at 52%, with
+       the die itself 2:1 (271.08 x 135.54 µm, 36,742 µm²), and the RTL is
+       frozen again. The macros, pins and grid are placed again from the new
+       edges.
+     - The floorplan check (utilization, die aspect and core grid, seen to
+       fail on the 1.97:1 die), placement and the full sign-off at one unit.
      - exists

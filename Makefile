@@ -11,7 +11,7 @@ all: help
 
 help:
 	@echo "design:    model-test unit-test bench bench-fourstate fourstate model"
-	@echo "layout:    tech synth equiv floorplan place check-floorplan place-image cts route final views"
+	@echo "layout:    tech synth equiv floorplan place check-floorplan place-image cts route final views handoff"
 	@echo "checks:    scan-flush clock-report slvt-share signoff-function signoff-early signoff"
 	@echo "ci:        everything that runs at every landing"
 
@@ -52,5 +52,6 @@ ci:
 -include tools/checks.mk
 -include tools/correlate.mk
 -include scripts/correlate.mk
+-include scripts/handoff.mk
 -include signoff/signoff.mk
 -include tb/bench.mk

@@ -435,6 +435,34 @@ proc check_budgets {lib_path arrival_path budgets clocks loads held} {
     return [list $checked $worst $arrival]
 }
 
+# Read the package back
+# Each mode's SDC and the SPEF are read with the package's netlist in a timer session of one corner, with the
+# kit's libraries alone, as the integrator will. Any warning from the SDC or the SPEF fails the read.
+proc read_back {out_dir} {
+    set script [file normalize scripts/handoff_read.tcl]
+    foreach mode $::modes {
+        foreach corner {SS FF} {
+            set ::env(HANDOFF_DIR) [file normalize $out_dir]
+            set ::env(HANDOFF_MODE) $mode
+            set ::env(HANDOFF_CORNER) $corner
+            catch {exec sta -no_init -no_splash -exit $script 2>@1} output
+            set lines [split $output \n]
+            set start [lsearch -glob $lines "handoff_read: reading*"]
+            set done [lsearch -glob $lines "handoff_read: read * cells*"]
+            if {$start < 0 || $done < 0} {
+                fail "the $mode SDC did not read back at $corner: [lindex $lines end]"
+                continue
+            }
+            set problems [lsearch -all -inline -regexp [lrange $lines $start end] {Warning|Error}]
+            if {[llength $problems]} {
+                fail "the $mode SDC or the SPEF read back at $corner with [llength $problems] warnings, first: [lindex $problems 0]"
+                continue
+            }
+            puts "handoff: oce_endpoint_$mode.sdc and oce_endpoint.spef read back at $corner: [string range [lindex $lines $done] 14 end]"
+        }
+    }
+}
+
 # LEF
 # The abstract must give the die outline, a supply pin for each rail, obstructions, and every port of the
 # timing view.
@@ -555,8 +583,7 @@ proc write_tech {tech_dir out_dir} {
 # Commit and sign-off record
 proc git_state {} {
     set commit [string trim [exec git rev-parse HEAD]]
-    set changes [split [string trim [exec git status --porcelain]] \n]
-    set changes [lsearch -all -inline -not -exact $changes ""]
+    set changes [lsearch -all -inline -not -exact [split [exec git status --porcelain] \n] ""]
     return [list $commit $changes]
 }
 
@@ -617,6 +644,9 @@ proc build {build_dir out_dir} {
             [file join $views_dir oce_endpoint_$corner.arrival] $budgets $clocks $loads $held]
     }
 
+    # Read the constraints and parasitics back with the netlist
+    read_back $out_dir
+
     # Check the abstract against the die and the timing view
     set die [def_die [file join $build_dir pnr 6_final.def]]
     if {$die eq ""} {
@@ -670,7 +700,7 @@ proc write_manifest {out_dir die budgets held results} {
     if {[llength $changes]} {
         append text "Tree         dirty, [llength $changes] paths differ from the commit:\n"
         foreach change $changes {
-            append text "               $change\n"
+            append text "             $change\n"
         }
     } else {
         append text "Tree         clean\n"
@@ -700,11 +730,11 @@ proc write_manifest {out_dir die budgets held results} {
     dict for {corner result} $results {
         lassign $result checked worst arrival
         append text "$corner corner: $checked ports, mean clock arrival [join [lmap {clock value} $arrival {format "%s %s ps" $clock $value}] {, }]\n"
-        append text [format "  %-20s %-8s %9s %9s  %s\n" Interface Budget Setup Hold "Worst port (setup)"]
+        append text [format "  %-18s %6s %8s %-18s %8s %s\n" Interface Budget Setup "" Hold ""]
         dict for {group sides} $worst {
-            lassign [dict get $sides setup] setup port budget
-            lassign [dict get $sides hold] hold
-            append text [format "  %-20s %-8s %9.1f %9.1f  %s\n" $group $budget $setup $hold $port]
+            lassign [dict get $sides setup] setup setup_port budget
+            lassign [dict get $sides hold] hold hold_port
+            append text [format "  %-18s %6s %8.1f %-18s %8.1f %s\n" $group $budget $setup $setup_port $hold $hold_port]
         }
         append text "\n"
     }

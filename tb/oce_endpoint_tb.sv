@@ -6,8 +6,6 @@ module oce_endpoint_tb;
 
   import oce_crypto_pkg::*;
 
-  localparam int SLOT = 96;
-  localparam int TX_START = SLOT - 24;
   localparam int ELIGIBLE_LEAD = 8;
   localparam int KEY_LOAD_CYCLES = 200;
   localparam int RESET_CYCLES = 8;
@@ -151,6 +149,10 @@ module oce_endpoint_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // Slot length, taken from the spacing of the first packets after the first enable
+  int slot_cycles;
+  int emit_offset;
 
   // Run control
   string test_name;
@@ -411,6 +413,8 @@ module oce_endpoint_tb;
   int tx_beat;
   int tx_start;
   int tx_last_start;
+  int tx_last_end;
+  int tx_cause_at;
   int tx_phase;
   bit tx_phase_known;
   logic [127:0] tx_held_data;
@@ -426,6 +430,8 @@ module oce_endpoint_tb;
     tx_beat = 0;
     tx_start = 0;
     tx_last_start = -1;
+    tx_last_end = -1;
+    tx_cause_at = -1;
     tx_phase = 0;
     tx_phase_known = 1'b0;
     tx_packets = 0;
@@ -449,6 +455,7 @@ module oce_endpoint_tb;
       tx_beat = 0;
       tx_phase_known = 1'b0;
       tx_last_start = -1;
+      tx_last_end = -1;
     end else begin
       if (link_tx_valid !== 1'b0 && link_tx_valid !== 1'b1) begin
         fail("link_tx_valid is unknown");
@@ -479,6 +486,7 @@ module oce_endpoint_tb;
           if (tx_beat == 7) begin
             tx_in_packet = 1'b0;
             tx_beat = 0;
+            tx_last_end = cycle;
             check_tx_packet(tx_start, tx_packet);
           end
         end else begin
@@ -490,17 +498,53 @@ module oce_endpoint_tb;
     end
   end
 
-  // Check the start of a packet against the slot grid
-  function automatic void tx_packet_started();
-    if (!tx_phase_known) begin
-      tx_phase = tx_start % SLOT;
-      tx_phase_known = 1'b1;
-    end else if (tx_start % SLOT != tx_phase) begin
-      fail($sformatf("packet started %0d cycles off the slot grid (transmit, beat 0 at cycle S-24 of its slot)",
-                     (tx_start - tx_phase) % SLOT));
+  // Take the slot length from the first two packets after the first enable
+  function automatic void measure_slot();
+    int spacing;
+
+    if (tx_last_start >= 0) begin
+      spacing = tx_start - tx_last_start;
+      if (spacing == 64 || spacing == 96 || spacing == 192) begin
+        slot_cycles = spacing;
+        emit_offset = spacing - 24;
+        tx_phase = tx_start % spacing;
+        tx_phase_known = 1'b1;
+      end else begin
+        fail($sformatf("the first two packets after the enable started %0d cycles apart, expected 64, 96 or 192 (transmit, one packet a slot)",
+                       spacing));
+      end
     end
-    if (tx_last_start >= 0 && tx_start - tx_last_start > SLOT) begin
-      tx_skipped_slots += (tx_start - tx_last_start) / SLOT - 1;
+    tx_last_start = tx_start;
+  endfunction
+
+  // Check the start of a packet against the slot grid and the previous packet
+  function automatic void tx_packet_started();
+    int spacing;
+    int previous_boundary;
+
+    if (slot_cycles == 0) begin
+      measure_slot();
+      return;
+    end
+    if (!tx_phase_known) begin
+      tx_phase = tx_start % slot_cycles;
+      tx_phase_known = 1'b1;
+    end else if (tx_start % slot_cycles != tx_phase) begin
+      fail($sformatf("packet started %0d cycles off the slot grid (transmit, beat 0 at cycle S-24 of its slot)",
+                     (tx_start - tx_phase) % slot_cycles));
+    end
+
+    // A slot may stay empty only after a disable, a keystream discard or a late previous packet
+    if (tx_last_start >= 0) begin
+      spacing = tx_start - tx_last_start;
+      previous_boundary = tx_last_start - emit_offset - 1;
+      if (spacing > slot_cycles) begin
+        tx_skipped_slots += spacing / slot_cycles - 1;
+        if (tx_cause_at < previous_boundary - 2 && tx_last_end < previous_boundary + slot_cycles - 3) begin
+          fail($sformatf("packet started %0d cycles after the previous one with nothing to delay it, expected exactly one slot of %0d (transmit)",
+                         spacing, slot_cycles));
+        end
+      end
     end
     tx_last_start = tx_start;
   endfunction
@@ -521,7 +565,7 @@ module oce_endpoint_tb;
     tx_packets++;
     seq = header_seq(packet[127:0]);
     slot = header_slot(packet[127:0]);
-    boundary = start - TX_START - 1;
+    boundary = start - emit_offset - 1;
 
     if (header_version(packet[127:0]) != 4'd1 || packet[127:72] != '0) begin
       fail($sformatf("transmitted header %h has a bad version or nonzero bytes 9-15 (packet format)", packet[127:0]));
@@ -1090,7 +1134,15 @@ module oce_endpoint_tb;
     s_axil_wvalid = 1'b0;
     s_axil_bready = 1'b0;
     axi_busy = 1'b0;
+    if (delays_transmit(addr)) begin
+      tx_cause_at = cycle;
+    end
   endtask
+
+  // Writes that stop transmit or discard its keystream, so that a slot may stay empty
+  function automatic bit delays_transmit(input logic [11:0] addr);
+    return addr == REG_CTRL || addr == REG_KEY_CMD || (addr >= REG_TX_IV && addr <= REG_RX_SLOT && addr != REG_KEY_VALID);
+  endfunction
 
   task automatic axi_do_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp, output bit done);
     int waited;
@@ -1892,11 +1944,11 @@ module oce_endpoint_tb;
     int start;
 
     start = cycle;
-    while ((rx_queue.size() != 0 || link_rx_valid) && cycle - start < 150 * SLOT) begin
+    while ((rx_queue.size() != 0 || link_rx_valid) && cycle - start < 150 * slot_cycles) begin
       @(posedge clk);
     end
     if (rx_queue.size() != 0) begin
-      fail($sformatf("%0d beats still wait on link_rx after %0d cycles", rx_queue.size(), 150 * SLOT));
+      fail($sformatf("%0d beats still wait on link_rx after %0d cycles", rx_queue.size(), 150 * slot_cycles));
     end
   endtask
 
@@ -1926,7 +1978,7 @@ module oce_endpoint_tb;
   task automatic check_counters_body();
     logic [31:0] status;
 
-    clk_edge(SLOT);
+    clk_edge(slot_cycles);
     check_reg(REG_DROP_COUNT, 32'(expected_drop), 32'h0000_ffff, "DROP_COUNT");
     check_reg(REG_REPLAY_COUNT, 32'(expected_replay), 32'h0000_ffff, "REPLAY_COUNT");
     check_reg(REG_STRAY_COUNT, 32'(expected_stray), 32'h0000_ffff, "STRAY_COUNT");
@@ -1943,7 +1995,7 @@ module oce_endpoint_tb;
   // Stop transmit and compare both sequence registers
   task automatic check_sequences_body();
     set_enable(1'b0);
-    clk_edge(2 * SLOT);
+    clk_edge(2 * slot_cycles);
     check_reg(REG_TX_SEQ_LO, host_tx_seq[31:0], 32'hffff_ffff, "TX_SEQ_LO");
     check_reg(REG_TX_SEQ_HI, host_tx_seq[63:32], 32'hffff_ffff, "TX_SEQ_HI");
     check_reg(REG_RX_SEQ_LO, host_rx_seq[31:0], 32'hffff_ffff, "RX_SEQ_LO");
@@ -1953,6 +2005,8 @@ module oce_endpoint_tb;
 
   // Keys, IVs and enable for traffic
   task automatic bring_up_body(input logic [3:0] slot_a, input logic [3:0] slot_b);
+    int start;
+
     write_protected(REG_TX_IV, random_word());
     write_protected(REG_RX_IV, random_word());
     load_key_body(slot_a, random_key());
@@ -1964,6 +2018,19 @@ module oce_endpoint_tb;
     send_slot = slot_a;
     send_seq = host_rx_seq;
     set_enable(1'b1);
+
+    // Wait for the slot length on the first enable
+    if (slot_cycles == 0) begin
+      start = cycle;
+      while (slot_cycles == 0 && cycle - start < 4 * 192) begin
+        @(posedge clk);
+      end
+      if (slot_cycles == 0) begin
+        fail("no slot length from the packets after the first enable (transmit, one packet a slot)");
+        finish_bench();
+      end
+      note($sformatf("slot of %0d cycles", slot_cycles));
+    end
   endtask
 
   // Every register at its reset value
@@ -1990,9 +2057,9 @@ module oce_endpoint_tb;
   function automatic int next_boundary(input int margin);
     int boundary;
 
-    boundary = tx_phase - TX_START - 1;
+    boundary = tx_phase - emit_offset - 1;
     while (boundary < cycle + margin) begin
-      boundary += SLOT;
+      boundary += slot_cycles;
     end
     return boundary;
   endfunction
@@ -2122,14 +2189,14 @@ module oce_endpoint_tb;
     for (int n = 0; n < 24; n++) begin
       address_pool.push_back(random_word());
     end
-    clk_edge(SLOT);
+    clk_edge(slot_cycles);
 
     // Queue three requests at once so that replies wait in every slot, then offer one a slot
     count = 40;
     note($sformatf("sending %0d requests, one a slot", count));
     start = cycle;
     for (int n = 0; n < count; n++) begin
-      while (n >= 3 && cycle < start + n * SLOT) begin
+      while (n >= 3 && cycle < start + n * slot_cycles) begin
         @(posedge clk);
       end
       send_random(0);
@@ -2137,7 +2204,7 @@ module oce_endpoint_tb;
         stalls_at_start = rx_stall_cycles;
       end
     end
-    drain(30 * SLOT);
+    drain(30 * slot_cycles);
     note($sformatf("link_rx_ready low under a waiting beat for %0d cycles after the first eight requests",
                    rx_stall_cycles - stalls_at_start));
 
@@ -2179,7 +2246,7 @@ module oce_endpoint_tb;
     for (int n = 0; n < 24; n++) begin
       send_random(random_range(0, 40));
       if (chance(50)) begin
-        clk_edge(random_range(0, SLOT));
+        clk_edge(random_range(0, slot_cycles));
       end
     end
     wait_rx_sent();
@@ -2189,7 +2256,7 @@ module oce_endpoint_tb;
     for (int n = 0; n < 8; n++) begin
       send_random(0);
     end
-    clk_edge(3 * SLOT);
+    clk_edge(3 * slot_cycles);
     dram_cmd_hold = 1'b0;
     wait_rx_sent();
 
@@ -2200,23 +2267,23 @@ module oce_endpoint_tb;
     tx_stalls = 1'b0;
     @(negedge link_tx_valid);
     tx_hold = 1'b1;
-    clk_edge(SLOT + SLOT / 2 + random_range(0, SLOT));
+    clk_edge(slot_cycles + slot_cycles / 2 + random_range(0, slot_cycles));
     tx_hold = 1'b0;
     tx_stalls = 1'b1;
     for (int n = 0; n < 8; n++) begin
       send_random(random_range(0, 20));
     end
-    drain(40 * SLOT);
+    drain(40 * slot_cycles);
 
     note("every reorder entry holds a read");
     dram_hold_reads = 1'b1;
     for (int n = 0; n < 64; n++) begin
       send_request(1'b0, pick_address(), 0, id);
     end
-    wait_issued(100 * SLOT);
-    clk_edge(SLOT);
+    wait_issued(100 * slot_cycles);
+    clk_edge(slot_cycles);
     dram_hold_reads = 1'b0;
-    drain(80 * SLOT);
+    drain(80 * slot_cycles);
     check_counters();
     check_sequences();
   endtask
@@ -2238,7 +2305,7 @@ module oce_endpoint_tb;
     send_random(0);
     replay_packet(sent_packet.size() - 1);
     replay_packet(0);
-    drain(20 * SLOT);
+    drain(20 * slot_cycles);
     check_counters();
 
     note("damaged packets");
@@ -2261,7 +2328,7 @@ module oce_endpoint_tb;
     send_damaged(DAMAGE_NONE);
     send_slot = 4'd1;
     send_random(0);
-    drain(20 * SLOT);
+    drain(20 * slot_cycles);
     check_counters();
 
     note("W1C of IRQ_STATUS");
@@ -2274,7 +2341,7 @@ module oce_endpoint_tb;
 
     note("packets while disabled");
     set_enable(1'b0);
-    clk_edge(2 * SLOT);
+    clk_edge(2 * slot_cycles);
     send_random(0);
     send_damaged(DAMAGE_SHORT);
     send_damaged(DAMAGE_TAG);
@@ -2292,11 +2359,11 @@ module oce_endpoint_tb;
     end
     replay_packet(sent_packet.size() - 1);
     waited = 0;
-    while (rx_queue.size() > 7 && waited < 100 * SLOT) begin
+    while (rx_queue.size() > 7 && waited < 100 * slot_cycles) begin
       @(posedge clk);
       waited++;
     end
-    clk_edge(2 * SLOT);
+    clk_edge(2 * slot_cycles);
     if (link_rx_ready !== 1'b0) begin
       fail("link_rx_ready high with every reorder entry taken and eight packets staged (receive)");
     end
@@ -2306,7 +2373,7 @@ module oce_endpoint_tb;
     end
     dram_hold_reads = 1'b0;
     dram_hold_wdata = 1'b0;
-    drain(90 * SLOT);
+    drain(90 * slot_cycles);
     check_counters();
     check_sequences();
   endtask
@@ -2316,16 +2383,16 @@ module oce_endpoint_tb;
     for (int n = 0; n < 8; n++) begin
       address_pool.push_back(random_word());
     end
-    rx_stall_limit = SLOT;
+    rx_stall_limit = slot_cycles;
 
     note("idle dummies");
     send_dummy(0);
     wait_rx_sent();
-    clk_edge(SLOT);
+    clk_edge(slot_cycles);
     rx_no_stall = 1'b1;
     for (int n = 0; n < 6; n++) begin
       send_dummy(0);
-      clk_edge(SLOT);
+      clk_edge(slot_cycles);
     end
     wait_rx_sent();
     clk_edge(4);
@@ -2371,7 +2438,7 @@ module oce_endpoint_tb;
         send_random(0);
       end
     end
-    drain(40 * SLOT);
+    drain(40 * slot_cycles);
     check_counters();
     check_sequences();
   endtask
@@ -2398,19 +2465,19 @@ module oce_endpoint_tb;
     set_tx_slot(4'd10);
     send_slot = 4'd10;
     for (int n = 0; n < 4; n++) begin
-      send_random(SLOT / 2);
+      send_random(slot_cycles / 2);
     end
     wait_rx_sent();
     while (tx_slot_allowed != 16'h0400) begin
       @(posedge clk);
     end
-    clk_edge(SLOT);
+    clk_edge(slot_cycles);
     load_key(4'd13, random_key());
     send_slot = 4'd13;
     for (int n = 0; n < 3; n++) begin
       send_random(0);
     end
-    drain(30 * SLOT);
+    drain(30 * slot_cycles);
 
     note("disable with a command passed, then new IVs, sequence numbers and keys");
     dram_hold_reads = 1'b1;
@@ -2421,7 +2488,7 @@ module oce_endpoint_tb;
       read_reg(REG_RX_SEQ_LO, seq_lo);
     end while (seq_lo != host_rx_seq[31:0]);
     set_enable(1'b0);
-    clk_edge(2 * SLOT);
+    clk_edge(2 * slot_cycles);
     dram_hold_reads = 1'b0;
     write_protected(REG_TX_IV, random_word());
     write_protected(REG_RX_IV, random_word());
@@ -2434,23 +2501,23 @@ module oce_endpoint_tb;
     load_key(4'd13, random_key());
     set_tx_slot(4'd10);
     tx_slot_allowed = 16'h0400;
-    clk_edge(SLOT);
+    clk_edge(slot_cycles);
     set_enable(1'b1);
     for (int n = 0; n < 6; n++) begin
-      send_random(SLOT / 4);
+      send_random(slot_cycles / 4);
     end
-    drain(30 * SLOT);
+    drain(30 * slot_cycles);
 
     note("reload the slot in use while disabled");
     set_enable(1'b0);
-    clk_edge(2 * SLOT);
+    clk_edge(2 * slot_cycles);
     load_key(4'd10, random_key());
     set_enable(1'b1);
     send_slot = 4'd10;
     for (int n = 0; n < 4; n++) begin
       send_random(0);
     end
-    drain(30 * SLOT);
+    drain(30 * slot_cycles);
     check_counters();
     check_sequences();
   endtask
@@ -2478,7 +2545,7 @@ module oce_endpoint_tb;
       end
       send_random(0);
     end
-    drain(40 * SLOT);
+    drain(40 * slot_cycles);
 
     note("completions a few cycles either side of the cut-off");
     dram_hold_reads = 1'b1;
@@ -2491,19 +2558,19 @@ module oce_endpoint_tb;
       boundary = next_boundary(40);
       dram_read_target[req_tag[id_a]] = boundary - ELIGIBLE_LEAD + offset;
       dram_read_target[req_tag[id_b]] = boundary - ELIGIBLE_LEAD - 12 - random_range(0, 4);
-      clk_edge(boundary + 2 * SLOT - cycle);
+      clk_edge(boundary + 2 * slot_cycles - cycle);
     end
 
     note("write completions at the cut-off");
     dram_hold_reads = 1'b0;
     for (int offset = -2; offset <= 2; offset++) begin
-      boundary = next_boundary(2 * SLOT);
+      boundary = next_boundary(2 * slot_cycles);
       dram_wdata_release = boundary - ELIGIBLE_LEAD + offset - 4;
       send_request(1'b1, random_word(), 0, id_a);
-      clk_edge(boundary + 2 * SLOT - cycle);
+      clk_edge(boundary + 2 * slot_cycles - cycle);
     end
     dram_wdata_release = -1;
-    drain(30 * SLOT);
+    drain(30 * slot_cycles);
     note($sformatf("%0d requests were complete within three cycles of a cut-off", near_cutoff));
     check_counters();
     check_sequences();
@@ -2562,7 +2629,7 @@ module oce_endpoint_tb;
     for (int n = 0; n < 4; n++) begin
       send_random(0);
     end
-    drain(20 * SLOT);
+    drain(20 * slot_cycles);
 
     note("a write with a read beside it");
     for (int n = 0; n < 4; n++) begin
@@ -2606,13 +2673,13 @@ module oce_endpoint_tb;
 
     note("transmit stop at 2^64-1");
     set_enable(1'b0);
-    clk_edge(2 * SLOT);
+    clk_edge(2 * slot_cycles);
     write_protected(REG_TX_SEQ_HI, 32'hffff_ffff);
     write_protected(REG_TX_SEQ_LO, 32'hffff_fffc);
     load_key(4'd4, random_key());
     set_irq_enable(5'h04);
     set_enable(1'b1);
-    clk_edge(6 * SLOT);
+    clk_edge(6 * slot_cycles);
     if (host_tx_seq != 64'hffff_ffff_ffff_ffff) begin
       fail($sformatf("transmit reached sequence number %h, expected to stop at 2^64-1", host_tx_seq));
     end
@@ -2635,7 +2702,7 @@ module oce_endpoint_tb;
     for (int n = 0; n < 3; n++) begin
       send_random(0);
     end
-    drain(20 * SLOT);
+    drain(20 * slot_cycles);
     check_counters();
     check_sequences();
   endtask
@@ -2657,7 +2724,7 @@ module oce_endpoint_tb;
     for (int n = 0; n < 10; n++) begin
       send_random(random_range(0, 30));
     end
-    clk_edge(random_range(2, 4) * SLOT + random_range(0, SLOT));
+    clk_edge(random_range(2, 4) * slot_cycles + random_range(0, slot_cycles));
     stray_tag = -1;
     for (int n = 0; n < 64; n++) begin
       if (tag_busy[n]) begin
@@ -2687,7 +2754,7 @@ module oce_endpoint_tb;
 
     note("stray read data after the reset");
     inject_stray(stray_tag < 0 ? 6'd5 : 6'(stray_tag));
-    clk_edge(SLOT);
+    clk_edge(slot_cycles);
     check_counters();
 
     note("transfer accepted as the reset asserts");
@@ -2749,7 +2816,7 @@ module oce_endpoint_tb;
     for (int n = 0; n < 6; n++) begin
       send_random(0);
     end
-    drain(30 * SLOT);
+    drain(30 * slot_cycles);
     check_counters();
     check_sequences();
   endtask
@@ -2767,13 +2834,13 @@ module oce_endpoint_tb;
     fork
       begin
         for (int n = 0; n < 16; n++) begin
-          send_random(random_range(0, SLOT));
-          clk_edge(random_range(0, SLOT / 2));
+          send_random(random_range(0, slot_cycles));
+          clk_edge(random_range(0, slot_cycles / 2));
         end
       end
       begin
         for (int round = 0; round < 3; round++) begin
-          clk_edge(random_range(SLOT, 3 * SLOT));
+          clk_edge(random_range(slot_cycles, 3 * slot_cycles));
           note("axi_rst_n alone in mid-traffic");
           fork
             begin
@@ -2797,7 +2864,7 @@ module oce_endpoint_tb;
         end
       end
     join
-    drain(30 * SLOT);
+    drain(30 * slot_cycles);
     check_counters();
     check_sequences();
   endtask
@@ -2811,11 +2878,11 @@ module oce_endpoint_tb;
     for (int n = 0; n < 6; n++) begin
       send_random(random_range(0, 40));
     end
-    drain(30 * SLOT);
+    drain(30 * slot_cycles);
     for (int n = 0; n < 6; n++) begin
       send_random(random_range(0, 40));
     end
-    clk_edge(random_range(SLOT, 3 * SLOT));
+    clk_edge(random_range(slot_cycles, 3 * slot_cycles));
 
     note("both resets together at the minimum length in mid-traffic");
     pulse_reset(1'b1, 1'b1, RESET_CYCLES);
@@ -2830,7 +2897,7 @@ module oce_endpoint_tb;
     for (int n = 0; n < 6; n++) begin
       send_random(0);
     end
-    drain(30 * SLOT);
+    drain(30 * slot_cycles);
     check_counters();
     check_sequences();
   endtask
@@ -2890,7 +2957,7 @@ module oce_endpoint_tb;
     for (int n = 0; n < 4; n++) begin
       send_random(0);
     end
-    drain(20 * SLOT);
+    drain(20 * slot_cycles);
     check_counters();
   endtask
 
@@ -2911,7 +2978,7 @@ module oce_endpoint_tb;
       send_random(0);
     end
     send_damaged(DAMAGE_TAG);
-    drain(20 * SLOT);
+    drain(20 * slot_cycles);
     check_counters();
 
     note("enter test mode and shift");
@@ -2952,7 +3019,7 @@ module oce_endpoint_tb;
     for (int n = 0; n < 4; n++) begin
       send_random(0);
     end
-    drain(20 * SLOT);
+    drain(20 * slot_cycles);
     check_counters();
   endtask
 
@@ -2977,6 +3044,8 @@ module oce_endpoint_tb;
     axi_assert_edge = -1;
     axi_write_accepted = 0;
     axi_response_seen = 0;
+    slot_cycles = 0;
+    emit_offset = 0;
     commit_count = 0;
     next_id = 0;
     send_slot = 4'd0;

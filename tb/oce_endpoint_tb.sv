@@ -1611,6 +1611,30 @@ module oce_endpoint_tb;
     end
   end
 
+  // After a joint reset released between edges 0 and 1, axi_clk rises at edge 6 and not at edge 5. A sample
+  // at edge N shows the cycle that began at edge N-1.
+  int joint_release_at;
+  int joint_release_last;
+
+  initial begin
+    joint_release_at = -1;
+    joint_release_last = -1;
+  end
+
+  always @(posedge clk) begin
+    if (test_mode === 1'b0 && joint_release_at >= 0) begin
+      if (cycle == joint_release_at + 6 && axi_clk_phase !== 1'b0) begin
+        fail("axi_clk rose at edge 5 after the joint reset was released, expected edge 6 (resets)");
+      end
+      if (cycle == joint_release_at + 7) begin
+        if (axi_clk_phase !== 1'b1) begin
+          fail("axi_clk did not rise at edge 6 after the joint reset was released (resets)");
+        end
+        joint_release_at = -1;
+      end
+    end
+  end
+
   // The slave's outputs change only at axi_clk edges
   logic [40:0] axi_outputs_last;
   bit axi_outputs_known;
@@ -1661,7 +1685,10 @@ module oce_endpoint_tb;
     int asserted;
     int released;
 
+    // Drive the resets on the falling edge, so that no simulator can take a change at the rising edge it
+    // stands on. Edge 0 is the rising edge before the change.
     asserted = cycle;
+    @(negedge clk);
     if (clk_domain) begin
       rst_n <= 1'b0;
       clk_assert_edge = asserted;
@@ -1682,6 +1709,7 @@ module oce_endpoint_tb;
     end
     clk_edge(length);
     released = cycle;
+    @(negedge clk);
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
     if (clk_domain) begin
@@ -1693,6 +1721,8 @@ module oce_endpoint_tb;
     end
     if (clk_domain && axi_domain) begin
       both_reset_to = released + 9;
+      joint_release_at = released;
+      joint_release_last = released;
     end
     clk_edge(4);
   endtask
@@ -2899,6 +2929,22 @@ module oce_endpoint_tb;
     end
     drain(30 * slot_cycles);
     check_counters();
+
+    // Release the next joint reset on the other parity of clk. A divider whose toggle only runs free then
+    // misses the first axi_clk edge after one of the two releases, whatever its start state.
+    note("both resets again, released on the other clk parity");
+    @(posedge clk);
+    while ((cycle + RESET_CYCLES) % 2 == joint_release_last % 2) begin
+      @(posedge clk);
+    end
+    reset_now(1'b1, 1'b1, RESET_CYCLES);
+    check_reset_values();
+    bring_up(4'd7, 4'd7);
+    for (int n = 0; n < 4; n++) begin
+      send_random(0);
+    end
+    drain(30 * slot_cycles);
+    check_counters();
     check_sequences();
   endtask
 
@@ -2984,6 +3030,7 @@ module oce_endpoint_tb;
     note("enter test mode and shift");
     @(posedge clk);
     monitor_on = 1'b0;
+    @(negedge clk);
     test_mode <= 1'b1;
     clk_edge(2);
     clock_period = 10.0;
@@ -3000,7 +3047,6 @@ module oce_endpoint_tb;
 
     note("leave test mode");
     @(posedge clk);
-    test_mode <= 1'b0;
     forget_clk_domain();
     sync_memory();
     both_reset_from = cycle;
@@ -3010,6 +3056,8 @@ module oce_endpoint_tb;
     axi_reset_from = cycle + 3;
     axi_reset_to = cycle + 4;
     phase_stretches = 0;
+    @(negedge clk);
+    test_mode <= 1'b0;
     monitor_on = 1'b1;
     clk_edge(6);
     check_reset_values();

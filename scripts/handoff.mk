@@ -12,32 +12,57 @@ handoff: views
 	tclsh scripts/handoff.tcl build $(BUILD) $(HANDOFF_DIR)
 
 # Show that the checks fail on bad input
-# Each bad copy is made from the package's own functional SDC and views, which must pass unchanged first.
+# Each bad copy is made from the package's own files, which must pass unchanged first. The budget case asks
+# 1,100 ps of the cycle for link_rx_valid, the abstract case gives the LEF a die 1 um wider, and the read-back
+# case names a port that the netlist lacks.
+NEGATIVE_SDC = $(HANDOFF_NEGATIVE_DIR)/good.sdc
+NEGATIVE_CHECK = tclsh $(CURDIR)/scripts/handoff.tcl
+
 handoff-negative:
-	@test -s $(HANDOFF_DIR)/oce_endpoint_func.sdc || { echo "handoff-negative: FAIL run make handoff first"; exit 1; }
+	@test -s $(HANDOFF_DIR)/MANIFEST.txt || { echo "handoff-negative: FAIL run make handoff first"; exit 1; }
 	rm -rf $(HANDOFF_NEGATIVE_DIR)
-	mkdir -p $(HANDOFF_NEGATIVE_DIR)/views $(HANDOFF_NEGATIVE_DIR)/bad_views
-	cp $(HANDOFF_DIR)/oce_endpoint_func.sdc $(HANDOFF_NEGATIVE_DIR)/good.sdc
-	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/oce_endpoint_func.sdc; } > $(HANDOFF_NEGATIVE_DIR)/sourced.sdc
-	{ cat $(HANDOFF_DIR)/oce_endpoint_func.sdc; echo 'set_output_delay 470 {*}[at_mean_arrival clk] -max [get_ports {irq}]'; } \
+	mkdir -p $(HANDOFF_NEGATIVE_DIR)/views $(HANDOFF_NEGATIVE_DIR)/bad_views $(HANDOFF_NEGATIVE_DIR)/bad_read
+	cp $(HANDOFF_DIR)/oce_endpoint_func.sdc $(NEGATIVE_SDC)
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(NEGATIVE_SDC); } > $(HANDOFF_NEGATIVE_DIR)/sourced.sdc
+	{ cat $(NEGATIVE_SDC); echo 'set_output_delay 470 {*}[at_mean_arrival clk] -max [get_ports {irq}]'; } \
 		> $(HANDOFF_NEGATIVE_DIR)/helper.sdc
-	{ cat $(HANDOFF_DIR)/oce_endpoint_func.sdc; echo '# read from $(abspath $(BUILD))/pnr/6_final.odb'; } \
-		> $(HANDOFF_NEGATIVE_DIR)/build_path.sdc
+	{ cat $(NEGATIVE_SDC); echo '# read from $(abspath $(BUILD))/pnr/6_final.odb'; } > $(HANDOFF_NEGATIVE_DIR)/build_path.sdc
+	sed -e '/-max .*get_ports {link_rx_valid}/s/^set_input_delay [0-9.]*/set_input_delay 1100.0000/' $(NEGATIVE_SDC) \
+		> $(HANDOFF_NEGATIVE_DIR)/budget.sdc
+	sed -e 's/^  SIZE \([0-9.]*\) BY/  SIZE 272.08 BY/' $(HANDOFF_DIR)/oce_endpoint.lef > $(HANDOFF_NEGATIVE_DIR)/wide.lef
 	for view in $(HANDOFF_VIEWS); do \
 		ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_NEGATIVE_DIR)/views/$$view; \
 		ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_NEGATIVE_DIR)/bad_views/$$view; done
 	rm $(HANDOFF_NEGATIVE_DIR)/bad_views/oce_endpoint.lef $(HANDOFF_NEGATIVE_DIR)/bad_views/oce_endpoint_fast.lib
 	touch $(HANDOFF_NEGATIVE_DIR)/bad_views/oce_endpoint_fast.lib
+	for view in oce_endpoint.v oce_endpoint.spef oce_endpoint_shift.sdc; do \
+		ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_NEGATIVE_DIR)/bad_read/$$view; done
+	{ cat $(NEGATIVE_SDC); echo 'set_load -pin_load 10.0000 [get_ports {link_spare}]'; } \
+		> $(HANDOFF_NEGATIVE_DIR)/bad_read/oce_endpoint_func.sdc
 	@cd $(HANDOFF_NEGATIVE_DIR) && \
-	tclsh $(CURDIR)/scripts/handoff.tcl check-sdc good.sdc > good.log && \
-		tclsh $(CURDIR)/scripts/handoff.tcl check-views views > views.log || \
-		{ echo "handoff-negative: FAIL the unchanged SDC or views do not pass"; cat good.log views.log; exit 1; }; \
-	echo "handoff-negative: the unchanged SDC and views pass"; \
+	$(NEGATIVE_CHECK) check-sdc good.sdc > good.log && \
+		$(NEGATIVE_CHECK) check-views views > views.log && \
+		$(NEGATIVE_CHECK) check-budgets views/oce_endpoint_slow.lib $(abspath $(VIEWS_DIR))/oce_endpoint_slow.arrival good.sdc \
+			> budget_good.log && \
+		$(NEGATIVE_CHECK) check-lef views/oce_endpoint.lef $(abspath $(PNR_DIR))/6_final.def views/oce_endpoint_slow.lib \
+			> lef_good.log || \
+		{ echo "handoff-negative: FAIL the unchanged files do not pass"; cat good.log views.log budget_good.log lef_good.log; exit 1; }; \
+	echo "handoff-negative: the unchanged SDC, views, budgets and abstract pass"; \
 	for case in sourced helper build_path; do \
-		if tclsh $(CURDIR)/scripts/handoff.tcl check-sdc $$case.sdc > $$case.log; then \
+		if $(NEGATIVE_CHECK) check-sdc $$case.sdc > $$case.log; then \
 			echo "handoff-negative: FAIL $$case.sdc passed"; exit 1; fi; \
 		echo "handoff-negative: $$case.sdc is refused:"; grep 'FAIL' $$case.log | sed 's/^/    /'; done; \
-	if tclsh $(CURDIR)/scripts/handoff.tcl check-views bad_views > bad_views.log; then \
+	if $(NEGATIVE_CHECK) check-views bad_views > bad_views.log; then \
 		echo "handoff-negative: FAIL a missing and an empty view passed"; exit 1; fi; \
-	echo "handoff-negative: the views with a missing and an empty file are refused:"; grep 'FAIL' bad_views.log | sed 's/^/    /'
+	echo "handoff-negative: the views with a missing and an empty file are refused:"; grep 'FAIL' bad_views.log | sed 's/^/    /'; \
+	if $(NEGATIVE_CHECK) check-budgets views/oce_endpoint_slow.lib $(abspath $(VIEWS_DIR))/oce_endpoint_slow.arrival budget.sdc \
+			> budget.log; then \
+		echo "handoff-negative: FAIL a missed budget passed"; exit 1; fi; \
+	echo "handoff-negative: the slow view against a 1,100 ps budget is refused:"; grep 'FAIL' budget.log | sed 's/^/    /'; \
+	if $(NEGATIVE_CHECK) check-lef wide.lef $(abspath $(PNR_DIR))/6_final.def views/oce_endpoint_slow.lib > lef.log; then \
+		echo "handoff-negative: FAIL a LEF of the wrong size passed"; exit 1; fi; \
+	echo "handoff-negative: the LEF of the wrong size is refused:"; grep 'FAIL' lef.log | sed 's/^/    /'; \
+	if $(NEGATIVE_CHECK) read-back bad_read > bad_read.log; then \
+		echo "handoff-negative: FAIL an SDC naming a missing port read back"; exit 1; fi; \
+	echo "handoff-negative: the SDC naming a missing port does not read back:"; grep 'FAIL' bad_read.log | sed 's/^/    /'
 	@echo "handoff-negative: PASS, every bad input was refused"

@@ -2,9 +2,13 @@
 
 set usage "usage: tclsh scripts/handoff.tcl build BUILD_DIR HANDOFF_DIR
        tclsh scripts/handoff.tcl check-views VIEWS_DIR
-       tclsh scripts/handoff.tcl check-sdc FILE..."
+       tclsh scripts/handoff.tcl check-sdc FILE...
+       tclsh scripts/handoff.tcl check-budgets LIBERTY ARRIVAL FUNC_SDC
+       tclsh scripts/handoff.tcl check-lef LEF DEF LIBERTY
+       tclsh scripts/handoff.tcl read-back HANDOFF_DIR"
 
 set design oce_endpoint
+set script_dir [file dirname [file normalize [info script]]]
 set view_files {
     oce_endpoint.gds oce_endpoint.lef oce_endpoint_slow.lib oce_endpoint_fast.lib oce_endpoint.v
     oce_endpoint.spef oce_endpoint_func.sdc oce_endpoint_shift.sdc
@@ -435,18 +439,35 @@ proc check_budgets {lib_path arrival_path budgets clocks loads held} {
     return [list $checked $worst $arrival]
 }
 
+# Return the ports that a recorded SDC holds by case analysis
+proc held_ports {record} {
+    set held {}
+    foreach entry $record {
+        lassign $entry command arguments
+        if {$command eq "set_case_analysis"} {
+            lappend held {*}[lindex $arguments 1]
+        }
+    }
+    return $held
+}
+
+proc check_view_budgets {lib_path arrival_path record} {
+    return [check_budgets $lib_path $arrival_path [sdc_budgets $record] [sdc_clocks $record] [sdc_loads $record] \
+        [held_ports $record]]
+}
+
 # Read the package back
 # Each mode's SDC and the SPEF are read with the package's netlist in a timer session of one corner, with the
 # kit's libraries alone, as the integrator will. Any warning from the SDC or the SPEF fails the read.
 proc read_back {out_dir} {
-    set script [file normalize scripts/handoff_read.tcl]
+    set script [file join $::script_dir handoff_read.tcl]
     foreach mode $::modes {
         foreach corner {SS FF} {
             set ::env(HANDOFF_DIR) [file normalize $out_dir]
             set ::env(HANDOFF_MODE) $mode
             set ::env(HANDOFF_CORNER) $corner
             catch {exec sta -no_init -no_splash -exit $script 2>@1} output
-            set lines [split $output \n]
+            set lines [lsearch -all -inline -not -exact [split $output \n] "child process exited abnormally"]
             set start [lsearch -glob $lines "handoff_read: reading*"]
             set done [lsearch -glob $lines "handoff_read: read * cells*"]
             if {$start < 0 || $done < 0} {
@@ -455,7 +476,7 @@ proc read_back {out_dir} {
             }
             set problems [lsearch -all -inline -regexp [lrange $lines $start end] {Warning|Error}]
             if {[llength $problems]} {
-                fail "the $mode SDC or the SPEF read back at $corner with [llength $problems] warnings, first: [lindex $problems 0]"
+                fail "the $mode SDC or the SPEF read back at $corner with warnings ([llength $problems]), the first: [lindex $problems 0]"
                 continue
             }
             puts "handoff: oce_endpoint_$mode.sdc and oce_endpoint.spef read back at $corner: [string range [lindex $lines $done] 14 end]"
@@ -511,6 +532,17 @@ proc def_die {def_path} {
         }
     }
     close $channel
+    return $die
+}
+
+proc check_abstract {lef_path def_path lib_path} {
+    set die [def_die $def_path]
+    if {$die eq ""} {
+        fail "no die area in [file tail $def_path]"
+        return {0 0}
+    }
+    lassign [read_liberty $lib_path] templates lib_pins
+    check_lef $lef_path $die [dict keys $lib_pins]
     return $die
 }
 
@@ -629,33 +661,18 @@ proc build {build_dir out_dir} {
     }
 
     # Hold the timing views to the port budgets of the functional mode
-    set budgets [sdc_budgets $record(func)]
-    set clocks [sdc_clocks $record(func)]
-    set loads [sdc_loads $record(func)]
-    set held {}
-    foreach entry $record(func) {
-        lassign $entry command arguments
-        if {$command eq "set_case_analysis"} {
-            lappend held {*}[lindex $arguments 1]
-        }
-    }
     foreach corner $::corners {
-        set result($corner) [check_budgets [file join $out_dir oce_endpoint_$corner.lib] \
-            [file join $views_dir oce_endpoint_$corner.arrival] $budgets $clocks $loads $held]
+        set result($corner) [check_view_budgets [file join $out_dir oce_endpoint_$corner.lib] \
+            [file join $views_dir oce_endpoint_$corner.arrival] $record(func)]
     }
+    set held [held_ports $record(func)]
 
     # Read the constraints and parasitics back with the netlist
     read_back $out_dir
 
     # Check the abstract against the die and the timing view
-    set die [def_die [file join $build_dir pnr 6_final.def]]
-    if {$die eq ""} {
-        fail "no die area in 6_final.def"
-        set die {0 0}
-    }
-    lassign [read_liberty [file join $out_dir oce_endpoint_slow.lib]] templates lib_pins
-    set port_names [dict keys $lib_pins]
-    check_lef [file join $out_dir oce_endpoint.lef] $die $port_names
+    set die [check_abstract [file join $out_dir oce_endpoint.lef] [file join $build_dir pnr 6_final.def] \
+        [file join $out_dir oce_endpoint_slow.lib]]
 
     # Check the netlist and parasitics name the block
     if {![regexp "module $::design\\s*\\(" [read_file [file join $out_dir oce_endpoint.v]]]} {
@@ -683,11 +700,11 @@ proc build {build_dir out_dir} {
     if {[llength $::failures]} {
         return
     }
-    write_manifest $out_dir $die $budgets $held [array get result]
+    write_manifest $out_dir $die $held [array get result]
 }
 
 # Manifest
-proc write_manifest {out_dir die budgets held results} {
+proc write_manifest {out_dir die held results} {
     lassign [git_state] commit changes
     lassign [signoff_record runs/signoff.csv] runs figures
     lassign $die width height
@@ -785,6 +802,31 @@ switch -- $command {
         foreach path [lrange $argv 1 end] {
             check_sdc $path
         }
+    }
+    check-budgets {
+        if {[llength $argv] != 4} {
+            puts stderr $usage
+            exit 2
+        }
+        lassign $argv command lib_path arrival_path sdc_path
+        set record [check_sdc $sdc_path]
+        if {![llength $failures]} {
+            check_view_budgets $lib_path $arrival_path $record
+        }
+    }
+    check-lef {
+        if {[llength $argv] != 4} {
+            puts stderr $usage
+            exit 2
+        }
+        check_abstract {*}[lrange $argv 1 end]
+    }
+    read-back {
+        if {[llength $argv] != 2} {
+            puts stderr $usage
+            exit 2
+        }
+        read_back [lindex $argv 1]
     }
     default {
         puts stderr $usage

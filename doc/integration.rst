@@ -1,64 +1,409 @@
 Nelson-OCE endpoint integration notes
 =====================================
 
-The endpoint is delivered as one hardened block with its GDS, LEF, Liberty
-for the slow and fast corners, netlist, SPEF and SDC, built by ``make views``.
-This note lists what the chip around it must provide. The behaviour at the
-ports is specified in the Nelson-OCE endpoint interface document.
+``oce_endpoint`` is delivered as one hardened ASAP7 block. It sits between a
+link adapter, which abuts its south edge, and a DRAM controller, and runs on a
+single 850 MHz clock. The chip carries two of them, one for each host-link
+channel. This guide tells you what the chip must provide around the block and
+what you can expect from it. The behaviour at the ports is specified in the
+Nelson-OCE endpoint interface document, and the floorplan, clocking and scan
+are derived in the Nelson-OCE endpoint design plan.
 
-Neighbours
-----------
+Figures that come from the layout are taken from the one-unit layout that
+``make final`` built, and each names the step that printed it. That layout
+is not yet signed off. The sign-off recorded in the runs table is of the
+earlier layout at two round units, on a larger die, so every figure below
+that names a step is refreshed once the one-unit layout is signed off.
 
-The link adapter abuts the south edge, and its pins must follow the block's
-pin order (link receive and transmit bytes interleaved, then read data, write
-data and command). The DRAM controller's buses also land on the south edge.
-Port budgets assume that both neighbours launch and capture on ``clk`` from
-the same clock tree, with 470 ps of the cycle inside the block for the link
-and 590 ps for the controller.
-
-The link adapter and the DRAM controller must be reset together with
-``rst_n``. The block clears its reorder table and staging in that reset, so a
-controller that kept an old read would return it to a new owner of the same
-tag. The controller must also follow the ordering rule for commands to one
-line given in the interface document.
-
-Clocks and resets
------------------
+Outline and placement
+---------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 35 65
 
-   * - Signal
-     - Requirement
-   * - ``clk``
-     - 850 MHz from the chip's clock tree. The block's own tree starts at the
-       pin, and its insertion delay is given in the Liberty view.
-   * - ``axi_clk_phase``
-     - The configuration master's clock divider must follow it after every
-       reset. The master's ``axi_clk`` rising edges are the ``clk`` edges at
-       which this output becomes 1.
-   * - ``rst_n``, ``axi_rst_n``
-     - Asynchronous, active low, at least 8 ``clk`` cycles with ``clk``
-       running. They may be asserted alone or together.
-   * - ``test_mode``, ``scan_en``
-     - Tied to 0 in functional use. Raising ``test_mode`` clears every
-       register on the next edge, and leaving it resets both domains.
+   * - Item
+     - Value
+   * - Die (the LEF outline)
+     - 271.08 x 135.54 µm, exactly 2:1, 36,742 µm²
+   * - Core inside the die
+     - 4.32 to 266.76 µm in x, 2.16 to 133.38 µm in y
+   * - Signal pins
+     - M5, 0.024 x 0.084 µm, at the south and north die edges
+   * - Supply pins
+     - M9 straps, see `Power`_
+   * - Obstructions
+     - M1 to M9 over the whole die
+
+Nothing of the chip may be routed over the block, because its abstract
+obstructs every metal layer. Place the block with its south edge against the
+link adapter's north edge. Its origin must lie on a multiple of 0.048 µm in
+x, so that the M5 pins meet the chip's M5 tracks. A block mirrored about the
+y axis (MY) also keeps its pins on the tracks, because the die width less
+twice the track offset is a whole number of M5 pitches. Rotations by 90°
+turn the M5 pins and M9 straps across the chip's preferred directions and
+must not be used.
+
+On the south edge the link pins run from 1.068 to 101.292 µm, the read-data
+pins from 101.676 to 153.900 µm, and the write-data and command pins from
+175.500 to 260.172 µm. The link adapter abuts the first stretch. The DRAM
+controller's buses must reach the other two from the south, so the adapter
+must leave them free. No pin stands between 153.9 and 175.5 µm, where the
+reorder data buffer sits against the edge.
+
+Pin order
+~~~~~~~~~
+
+Bits run in ascending order and positions are the pin centres from the die's
+west edge (the DEF of ``make final``, placed by the floorplan step, whose log
+prints both south pitches).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - Edge
+     - Pins, west to east
+     - From, to (µm)
+     - Pitch (µm)
+   * - South
+     - ``link_rx_valid``, ``link_rx_last``, ``link_rx_ready``,
+       ``link_tx_valid``, ``link_tx_last``, ``link_tx_ready``, then the link
+       bytes interleaved as the adapter's pins run: ``link_rx_data[7:0]``,
+       ``link_tx_data[7:0]``, ``link_rx_data[15:8]`` and so on to
+       ``link_tx_data[127:120]``
+     - 1.068, 101.292
+     - 0.384
+   * - South
+     - ``mc_rdata_valid``, ``mc_rdata_last``, ``mc_rdata_ready``,
+       ``mc_rdata_tag[5:0]``, ``mc_rdata[127:0]``
+     - 101.676, 153.900
+     - 0.384
+   * - South
+     - ``mc_wdata_valid``, ``mc_wdata_last``, ``mc_wdata_ready``,
+       ``mc_wdata[127:0]``, ``mc_cmd_valid``, ``mc_cmd_ready``,
+       ``mc_cmd_data[63:0]``
+     - 175.500, 260.172
+     - 0.432
+   * - North
+     - ``axi_clk_phase``, ``axi_rst_n``, ``irq``, ``rst_n``, ``scan_en``,
+       ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``,
+       ``test_mode``
+     - 124.956, 135.036
+     - 0.48
+   * - North
+     - ``clk``
+     - 135.516
+     - 
+   * - North
+     - ``s_axil_*`` in the order of the write address, write data, write
+       response, read address and read data channels
+     - 135.996, 186.396
+     - 0.48
+
+``clk`` stands on the M5 track nearest the middle of the edge, so the gaps
+on either side of it are 0.528 and 0.432 µm.
+
+Port timing
+-----------
+
+Every output comes from a flip-flop and every input goes into one, except
+that a ready input also enables the output registers of its interface. The
+budgets are the part of the cycle that the outside may take. They count from
+the mean clock arrival at the block's port registers, not from the ``clk``
+pin, and they assume the drivers and loads below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 13 13 26
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Hold (min delay)
+   * - ``link_*``
+     - clk
+     - 470 ps
+     - 470 ps
+     - 0 ps
+   * - ``mc_*``
+     - clk
+     - 590 ps
+     - 590 ps
+     - 0 ps
+   * - ``s_axil_*``
+     - axi_clk
+     - 1,180 ps
+     - 1,180 ps
+     - 0 ps
+   * - ``irq``, ``axi_clk_phase``
+     - clk
+     - 
+     - 470 ps
+     - 0 ps
+   * - ``scan_out[7:0]`` in functional mode
+     - clk
+     - 
+     - 470 ps
+     - 0 ps
+   * - Every port in shift mode
+     - scan_clk
+     - 2,500 ps
+     - 2,500 ps
+     - 0 ps
+
+Each input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and each output
+to drive 10 fF. The Liberty views give the delays for other drivers and
+loads. ``rst_n`` and ``axi_rst_n`` have no budget. They are bounded inside the
+block to one ``clk`` period from the pin to the first synchronizer stage.
+
+The neighbours meet these budgets only if their interface registers are
+clocked at the same time as the block's port registers. The block's own tree
+adds its insertion delay after the ``clk`` pin. The ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs of the Liberty views give it to your clock
+tree builder. The mean arrival at the block's registers, measured when the
+views were written (``make views`` on the one-unit layout, with an ideal edge
+at the pin), is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - ``clk``
+     - ``axi_clk``
+   * - Slow (SS, 0.63 V, 100 C)
+     - 288.8 ps
+     - 290.2 ps
+   * - Fast (FF)
+     - 164.3 ps
+     - 162.8 ps
+
+``make handoff`` holds every port of the Liberty views to its budget, and
+the manifest gives the least margin of each interface. On the one-unit
+layout the least setup margin in the slow view was 130.0 ps
+(``mc_rdata_valid``) and the least hold margin in the fast view 13.6 ps
+(``link_rx_data[36]``). The views carry no common path
+pessimism removal, so these margins are smaller than the slacks that sign-off
+reports.
+
+Clock
+-----
+
+The chip provides one clock, ``clk``, at 850 MHz (1,176 ps), with 35 ps of
+setup and 8 ps of hold uncertainty allowed for. The block makes ``axi_clk``
+itself, by gating ``clk`` on alternate cycles, and both clocks are balanced
+in the block's one tree. ``axi_clk`` is high for the first half of one
+``clk`` cycle in two.
+
+The AXI4-Lite master must run on rising edges of ``clk`` at which
+``axi_clk`` rises. The registered output ``axi_clk_phase`` is high in every
+``clk`` cycle that begins with such an edge, and the master's clock divider
+must follow it after every reset. The Liberty views relate the ``s_axil_*``
+arcs to the ``clk`` pin, because ``axi_clk`` is made inside. At the chip you
+must therefore time the paths to and from ``s_axil_*`` as two-cycle paths of
+``clk`` (``set_multicycle_path -setup 2`` and ``-hold 1``), which is correct
+only when the master follows ``axi_clk_phase``.
+
+In shift mode the same pin carries ``scan_clk`` at 100 MHz.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. They are released
+through synchronizers clocked by ``clk``, so the chip may release them at any
+time, but a reset pin must never glitch, because any low pulse starts a
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Rule
+   * - ``rst_n``
+     - Held low for at least 8 ``clk`` cycles with ``clk`` running. It clears
+       the ``clk`` domain: datapath, queues, reorder table, registers and the
+       key-slot valid bits. The link adapter and the DRAM controller of the
+       same channel must be reset with it, because no transaction on
+       ``link_*`` or ``mc_*`` survives it.
+   * - ``axi_rst_n``
+     - Held low for at least 8 ``clk`` cycles with ``clk`` running. It clears
+       only the AXI4-Lite protocol state, and packet traffic goes on.
+
+A reset released between ``clk`` edges 0 and 1 ends after edge 5, and edge 6
+is the first functional edge. When both resets are asserted together, the
+``axi_clk`` phase is set again as the first of them ends, which can lengthen
+one ``axi_clk`` period to three ``clk`` cycles. An AXI4-Lite access can start
+in the first ``axi_clk`` cycle after a reset ends.
+
+Test mode and scan
+------------------
+
+In functional use tie ``test_mode`` and ``scan_en`` to 0. The functional SDC
+holds ``scan_in[7:0]`` at 0 as well. They reach only the scan multiplexers,
+so you may tie them low or share them with the chip's test controller.
+
+For a scan shift, raise ``test_mode`` with ``clk`` running and give at least
+two ``clk`` edges before you raise ``scan_en``. Those edges clear every
+register, keys and keystream included, and shifting is held off until they
+have passed. Then shift with ``scan_en`` at 1 and ``clk`` at no more than
+100 MHz. The reset pins have no effect in test mode. When ``test_mode`` falls,
+the block leaves test mode through a reset of both domains, which is released
+like an ordinary reset, so the master must follow ``axi_clk_phase`` again.
+
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Every scan
+flip-flop has only an inverting output, so a chain of odd length returns its
+data inverted. The lengths are those that the scan stitch of the global
+placement step printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Flip-flops
+     - Data at ``scan_out``
+   * - 0 to 5
+     - 1,678 each
+     - As shifted in
+   * - 6 and 7
+     - 1,677 each
+     - Inverted
+
+Each ``scan_in`` and ``scan_out`` pin has its own buffer beside the pin. The
+reset synchronizers and the test guard stay out of the chains.
 
 Power
 -----
 
-The supply pins are on M9. The static IR drop inside the block is budgeted
-at 2% of the supply on each rail, with 3 mW for each 256x128 macro, 2.5 mW
-for each 64x256 and 1 mW for each 64x64. Because drops at the two levels add,
-the chip's own grid must keep its drop at the block's pins within the chip's
-share of the supply budget.
+The supply pins are the block's M9 straps. They run north to south over the
+core, from 2.151 to 133.389 µm, 0.8 µm wide, in pairs 1.8 µm apart on a
+pitch of 10.8 µm.
 
-Timing views
-------------
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
 
-The Liberty views are written one corner a session, from an SDC without the
-driving-cell lines, because views written with several corners loaded carry
-the slow clock-to-output into the fast view. The SRAM macro views are typical
-only, so every figure that rests on them is an estimate, and sign-off derates
-them by 10%.
+   * - Net
+     - Straps
+     - West edge of the first and last (µm)
+     - Pitch (µm)
+   * - VSS
+     - 25
+     - 10.82, 259.22
+     - 10.8
+   * - VDD
+     - 24
+     - 12.62, 261.02
+     - 10.8
+
+The block's M8 is its own mesh and is obstructed, so the chip's M8 straps must
+stop at the block's edge. The chip connects only through its M9: lay a chip
+M9 strap of the same net over every one of the block's M9 pins and join
+those straps to the chip's grid beyond the die edge. The block's drop was
+computed with every M9 strap held at the supply, so every strap must be fed.
+With MY the VDD and VSS straps of each pair change places and move to other
+offsets, so a chip mesh laid over an R0 instance does not fit a mirrored one.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the chip and the block add. The specification gives the block
+2% of the supply on each rail, measured from its M9 pins, and your chip grid
+must keep its own drop to those pins within the chip's budget less that 2%.
+The block's own analysis of the one-unit layout, in the final report of
+``make final`` at the slow corner with its default activity, read 1.25% on
+VDD and 1.62% on VSS for 89.7 mW in all. These figures rest on the SRAM
+macros' typical-only views and are estimates. The sign-off analysis of the
+layout will replace them.
+
+Two instances on one chip
+-------------------------
+
+The two endpoints are independent. No signal runs between them, and each
+needs its own link adapter, DRAM controller channel, AXI4-Lite master,
+resets and scan connections.
+
+- Each instance abuts its own link adapter on its south edge. Both may be
+  placed R0 side by side. An MY instance needs a mirrored adapter pin order
+  and its own chip M9 straps (see `Power`_).
+- Keep the DRAM controller's buses clear of the other instance, which blocks
+  every layer.
+- Both instances take ``clk`` from the chip's tree, each with its own
+  insertion delay, and each channel's adapter and controller registers must
+  be balanced to their own instance's registers.
+- Each instance makes its own ``axi_clk``. The phases of the two need not
+  agree after a reset, so each master follows its own instance's
+  ``axi_clk_phase``.
+- The currents of both instances flow in the chip's grid, and each may use
+  its 2% of drop inside.
+- The chip's test controller sees 16 chains, eight for each instance, and
+  may drive both instances' ``test_mode`` and ``scan_en`` from one source.
+
+Hand-off package
+----------------
+
+``make handoff`` builds every view from the final layout into
+``build/handoff``. From a clean checkout it runs the whole flow first, and
+on a build folder that already holds the final layout it only writes the
+views. It then checks the package and writes its manifest, and it fails when
+a view is missing or empty, when an SDC sources a file, calls a procedure or
+names an absolute path, when a timing view misses a port budget, when the
+LEF does not match the die, or when an SDC or the SPEF does not read back
+with the netlist in the timer without a warning. ``make handoff-negative``
+shows each of these checks refusing a bad copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``oce_endpoint.gds``
+     - The final layout with the kit's cells merged
+   * - ``oce_endpoint.lef``
+     - The abstract with the die outline, signal and supply pins, and
+       obstructions
+   * - ``oce_endpoint_slow.lib``, ``oce_endpoint_fast.lib``
+     - Timing views at SS and FF, each written in a session of one corner,
+       from the functional constraints without the input driving cell
+   * - ``oce_endpoint.v``
+     - Netlist of the final layout without fill and tap cells
+   * - ``oce_endpoint.spef``
+     - Parasitics of the final layout. The kit has one extraction corner, so
+       it serves both timing corners.
+   * - ``oce_endpoint_func.sdc``, ``oce_endpoint_shift.sdc``
+     - The constraints of each mode, written from the final database with
+       every value resolved. The port delays name the register whose clock
+       arrival stands for the mean. Times are in ps and loads in fF.
+   * - ``tech/``
+     - The technology set-up's outputs: the don't-use lists, the clock
+       cells, the hold buffers, the layer RC and the stage margins
+   * - ``hooks/``
+     - The layout settings and scripts of ``flow/``
+   * - ``MANIFEST.txt``
+     - Every file with its size and SHA-256 checksum, the commit and whether
+       the tree was clean, the sign-off run of record and whether it matches
+       the layout, the port margins of both views, and the figures that rest
+       on the SRAM macros' typical-only views
+
+None of these files is committed. The SRAM macros have only a typical view,
+used at both corners with a 10% derate. Every timing figure of a path into or
+out of a macro, the minimum period of the timing views, the power and the IR
+drop rest on it and are estimates.
+
+What was not checked
+--------------------
+
+- No capture test or ATPG was run, because no installed tool runs them.
+  The scan flush only shifts through every chain, and no SDC covers capture.
+- The block has not been timed flat inside a chip, and the ``s_axil_*``
+  multicycle paths of the chip are yours to constrain.
+- The abstract carries no antenna figures, so the chip's antenna check does
+  not see the gates behind the block's input pins. Check the merged GDS.
+- Two instances side by side were not laid out or simulated together.
+- The IR drop assumes every M9 strap at the supply, not the chip's bumps.
+- The sign-off's DRC runs on the windows that it samples, not on the whole
+  block.

@@ -302,8 +302,11 @@ pitch of 10.8 µm.
 The block's M8 is its own mesh and is obstructed, so the chip's M8 straps must
 stop at the block's edge. The chip connects only through its M9: lay a chip
 M9 strap of the same net over every one of the block's M9 pins and join
-those straps to the chip's grid beyond the die edge. The block's drop was
-computed with every M9 strap held at the supply, so every strap must be fed.
+those straps to the chip's grid beyond the die edge. The pins end 2.151 µm
+inside the die edge, and the abstract obstructs that margin on M9 as well,
+although the layout has no M9 there. Draw the crossing straps as power wiring
+and check them on the merged GDS. The block's drop was computed with every M9
+strap held at the supply, so every strap must be fed.
 With MY the VDD and VSS straps of each pair change places and move to other
 offsets, so a chip mesh laid over an R0 instance does not fit a mirrored one.
 

@@ -42,3 +42,60 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous inputs released through the reset synchronizers"
+
+# Planted faults
+
+# Design review rows that the testbench covers
+[[fault]]
+patch = "tests/faults/tx_ready_registered.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rx_release_before_keystream.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rx_seq_moves_at_commit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reorder_chosen_twice.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/key_valid_kept_on_counter_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/divider_held_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/phase_output_not_rephased.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stray_data_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reset_from_sync_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/keystream_kept_on_key_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tx_send_while_busy.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/guard_arms_first_edge.patch"
+fails = "bench"
+
+# Four-state reset simulation
+[[fault]]
+patch = "tests/faults/bvalid_without_reset.patch"
+command = "make fourstate"
+says = "s_axil_bvalid is x"

@@ -38,7 +38,8 @@ Outline and placement
 Nothing of the chip may be routed over the block, because its abstract
 obstructs every metal layer. Place the block with its south edge against the
 link adapter's north edge. Its origin must lie on a multiple of 0.048 µm in
-x, so that the M5 pins meet the chip's M5 tracks. A block mirrored about the
+x, so that the M5 pins meet the chip's M5 tracks, which the kit lays at
+0.012 µm plus whole pitches of 0.048 µm. A block mirrored about the
 y axis (MY) also keeps its pins on the tracks, because the die width less
 twice the track offset is a whole number of M5 pitches. Rotations by 90°
 turn the M5 pins and M9 straps across the chip's preferred directions and

@@ -367,6 +367,14 @@ the register's value unless stated. A write to a read-only register is
 answered with OKAY and ignored. A register write takes effect before a
 hardware update of the same register in the same cycle.
 
+The slave performs one register access at a time. While it holds the
+address of a write without its data, or the data without the address, it
+takes no read address. A read offered then is performed after that write
+and returns the register as the write left it. In every other case a read
+and a write that meet in the slave can be performed in either order, so a
+master that needs an order must wait for the response to the first access
+before it starts the second.
+
 .. list-table::
    :header-rows: 1
    :widths: 9 16 8 12 55

@@ -1205,32 +1205,35 @@ module oce_endpoint_tb;
     axi_busy = 1'b0;
   endtask
 
-  // A write whose data comes first, with a read of another register beside it
-  task automatic axi_do_pair(input logic [11:0] write_addr, input logic [31:0] write_data, input logic [11:0] read_addr,
+  // A write whose halves come apart, with a read beside it. The first half is the address or the data,
+  // the second half follows second_delay axi_clk edges later (0 offers both at once), and the read address
+  // follows the first half after read_delay edges (0 offers it with the first half).
+  task automatic axi_do_pair(input logic [11:0] write_addr, input logic [31:0] write_data, input bit address_first,
+                             input int second_delay, input int read_delay, input logic [11:0] read_addr,
                              output logic [1:0] write_resp, output logic [1:0] read_resp, output logic [31:0] read_data,
                              output bit done);
     int waited;
-    int address_delay;
     int write_accepted;
     int read_accepted;
     bit aw_done;
     bit w_done;
     bit b_done;
     bit r_done;
+    bit read_offered;
 
     axi_busy = 1'b1;
     done = 1'b0;
     axi_edge();
     s_axil_wdata = write_data;
     s_axil_wstrb = 4'hf;
-    s_axil_wvalid = 1'b1;
+    s_axil_wvalid = !address_first || second_delay == 0;
     s_axil_awaddr = write_addr;
-    s_axil_awvalid = 1'b0;
+    s_axil_awvalid = address_first || second_delay == 0;
     s_axil_araddr = read_addr;
-    s_axil_arvalid = 1'b1;
+    s_axil_arvalid = read_delay == 0;
     s_axil_bready = 1'b1;
     s_axil_rready = 1'b1;
-    address_delay = 3;
+    read_offered = read_delay == 0;
     write_accepted = -1;
     read_accepted = -1;
     aw_done = 1'b0;
@@ -1268,11 +1271,22 @@ module oce_endpoint_tb;
         read_data = snap_rdata;
         s_axil_rready = 1'b0;
       end
-      if (!aw_done && !s_axil_awvalid) begin
-        if (address_delay == 0) begin
-          s_axil_awvalid = 1'b1;
+
+      // Offer the second half and the read address when their turn comes
+      if (!(address_first ? w_done : aw_done) && !(address_first ? s_axil_wvalid : s_axil_awvalid)) begin
+        if (second_delay <= 1) begin
+          s_axil_wvalid = s_axil_wvalid || address_first;
+          s_axil_awvalid = s_axil_awvalid || !address_first;
         end else begin
-          address_delay--;
+          second_delay--;
+        end
+      end
+      if (!read_offered) begin
+        if (read_delay <= 1) begin
+          s_axil_arvalid = 1'b1;
+          read_offered = 1'b1;
+        end else begin
+          read_delay--;
         end
       end
     end
@@ -1297,6 +1311,9 @@ module oce_endpoint_tb;
   bit axi_request_write;
   bit axi_request_pair;
   logic [11:0] axi_pair_read_addr;
+  bit axi_pair_address_first;
+  int axi_pair_second_delay;
+  int axi_pair_read_delay;
   logic [1:0] axi_pair_read_resp;
   logic [31:0] axi_pair_read_data;
   logic [11:0] axi_request_addr;
@@ -1316,13 +1333,11 @@ module oce_endpoint_tb;
       wait (axi_request);
       axi_request = 1'b0;
       if (axi_request_pair) begin
-        axi_do_pair(axi_request_addr, axi_request_data, axi_pair_read_addr, axi_request_resp, axi_pair_read_resp,
-                    axi_pair_read_data, axi_request_complete);
-        if (axi_request_complete && (axi_request_resp !== RESP_OKAY || axi_pair_read_resp !== RESP_OKAY
-            || (axi_pair_read_data & axi_expect_mask) !== (axi_expect_value & axi_expect_mask))) begin
-          fail($sformatf("write to %h answered %b beside a read of %h answered %b with %h, expected OKAY, OKAY and %h",
-                         axi_request_addr, axi_request_resp, axi_pair_read_addr, axi_pair_read_resp, axi_pair_read_data,
-                         axi_expect_value & axi_expect_mask));
+        axi_do_pair(axi_request_addr, axi_request_data, axi_pair_address_first, axi_pair_second_delay, axi_pair_read_delay,
+                    axi_pair_read_addr, axi_request_resp, axi_pair_read_resp, axi_pair_read_data, axi_request_complete);
+        if (axi_request_complete && (axi_request_resp !== RESP_OKAY || axi_pair_read_resp !== RESP_OKAY)) begin
+          fail($sformatf("write to %h answered %b beside a read of %h answered %b, expected OKAY for both",
+                         axi_request_addr, axi_request_resp, axi_pair_read_addr, axi_pair_read_resp));
         end
       end else if (axi_request_write) begin
         axi_do_write(axi_request_addr, axi_request_data, axi_request_strb, axi_request_resp, axi_request_complete);
@@ -1366,18 +1381,21 @@ module oce_endpoint_tb;
     axi_request_done = 1'b0;
   endtask
 
-  // Write one register and read another at the same time
-  task automatic write_and_read(input logic [11:0] write_addr, input logic [31:0] write_data, input logic [11:0] read_addr,
-                                input logic [31:0] expected, input logic [31:0] mask);
+  // Write one register and read one beside it, with the write's halves apart
+  task automatic write_and_read(input logic [11:0] write_addr, input logic [31:0] write_data, input bit address_first,
+                                input int second_delay, input int read_delay, input logic [11:0] read_addr,
+                                output logic [31:0] read_data);
     wait (!axi_request && !axi_request_done);
     axi_request_pair = 1'b1;
     axi_request_addr = write_addr;
     axi_request_data = write_data;
+    axi_pair_address_first = address_first;
+    axi_pair_second_delay = second_delay;
+    axi_pair_read_delay = read_delay;
     axi_pair_read_addr = read_addr;
-    axi_expect_value = expected;
-    axi_expect_mask = mask;
     axi_request = 1'b1;
     wait (axi_request_done);
+    read_data = axi_pair_read_data;
     axi_request_done = 1'b0;
   endtask
 
@@ -2602,12 +2620,14 @@ module oce_endpoint_tb;
     dram_wdata_release = -1;
     drain(30 * slot_cycles);
     note($sformatf("%0d requests were complete within three cycles of a cut-off", near_cutoff));
+
     check_counters();
     check_sequences();
   endtask
 
   task automatic run_counters();
     logic [31:0] data;
+    logic [31:0] value;
     logic [1:0] resp;
     bit done;
     logic [11:0] guarded_regs [7];
@@ -2661,13 +2681,39 @@ module oce_endpoint_tb;
     end
     drain(20 * slot_cycles);
 
-    note("a write with a read beside it");
+    note("a write with a read of another register beside it");
     for (int n = 0; n < 4; n++) begin
-      data = 32'(random_range(0, 31));
-      write_and_read(REG_IRQ_ENABLE, data, REG_TX_KEY_SLOT, {28'd0, host_tx_slot}, 32'h0000_000f);
+      data = {27'd0, host_irq_enable ^ 5'(random_range(1, 31))};
+      write_and_read(REG_IRQ_ENABLE, data, 1'b0, 3, 0, REG_TX_KEY_SLOT, value);
       host_irq_enable = data[4:0];
+      if (value[3:0] !== host_tx_slot) begin
+        fail($sformatf("TX_KEY_SLOT read beside a write of IRQ_ENABLE gave %h, expected %h (registers)", value, host_tx_slot));
+      end
       check_reg(REG_IRQ_ENABLE, data, 32'h0000_001f, "IRQ_ENABLE written beside a read");
     end
+
+    note("a read of the register that a write is writing, offered while half the write is held");
+    for (int n = 0; n < 4; n++) begin
+      data = {27'd0, host_irq_enable ^ 5'(random_range(1, 31))};
+      write_and_read(REG_IRQ_ENABLE, data, n[0], 3, 1 + n / 2, REG_IRQ_ENABLE, value);
+      if (value[4:0] !== data[4:0]) begin
+        fail($sformatf("IRQ_ENABLE read while the %0s of a write of %h was held gave %h, expected the written value (registers)",
+                       n[0] ? "address" : "data", data[4:0], value[4:0]));
+      end
+      host_irq_enable = data[4:0];
+    end
+
+    note("a read of the register that a write is writing, taken with the first half or with both halves");
+    for (int n = 0; n < 3; n++) begin
+      data = {27'd0, host_irq_enable ^ 5'(random_range(1, 31))};
+      write_and_read(REG_IRQ_ENABLE, data, n[0], (n == 2) ? 0 : 3, 0, REG_IRQ_ENABLE, value);
+      if (value[4:0] !== data[4:0] && value[4:0] !== host_irq_enable) begin
+        fail($sformatf("IRQ_ENABLE read beside a write of %h gave %h, expected %h or the written value (registers)",
+                       data[4:0], value[4:0], host_irq_enable));
+      end
+      host_irq_enable = data[4:0];
+    end
+    check_reg(REG_IRQ_ENABLE, {27'd0, host_irq_enable}, 32'h0000_001f, "IRQ_ENABLE after writes with reads beside them");
 
     note("unmapped addresses and partial strobes");
     foreach (unmapped[n]) begin

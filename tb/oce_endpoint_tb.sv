@@ -717,8 +717,10 @@ module oce_endpoint_tb;
   logic [127:0] wdata_held;
   logic wdata_held_last;
   bit wdata_waiting;
+  int write_commands;
 
   initial begin
+    write_commands = 0;
     mc_cmd_ready = 1'b0;
     mc_wdata_ready = 1'b0;
     mc_rdata_valid = 1'b0;
@@ -764,6 +766,9 @@ module oce_endpoint_tb;
       dram_write_beat = 0;
       cmd_waiting = 1'b0;
       wdata_waiting = 1'b0;
+      if (rst_n !== 1'b1) begin
+        write_commands = 0;
+      end
       for (int n = 0; n < 64; n++) begin
         dram_write_full[n] = 1'b0;
         dram_read_target[n] = -1;
@@ -835,6 +840,9 @@ module oce_endpoint_tb;
     tag_busy[command.tag] = 1'b1;
     tag_id[command.tag] = id;
     req_tag[id] = command.tag;
+    if (command.write) begin
+      write_commands++;
+    end
 
     command.ready_at = cycle + random_range(dram_min_latency, dram_max_latency);
     dram_pending.push_back(command);
@@ -2575,6 +2583,8 @@ module oce_endpoint_tb;
     int id_b;
     logic [31:0] addr;
     int boundary;
+    int first_position;
+    int waited;
 
     bring_up(4'd15, 4'd15);
     dram_min_latency = 4;
@@ -2621,6 +2631,23 @@ module oce_endpoint_tb;
     drain(30 * slot_cycles);
     note($sformatf("%0d requests were complete within three cycles of a cut-off", near_cutoff));
 
+    // Send each write only after the previous one has left on mc_wdata, so that every write-order
+    // position is read back with no later write issued behind it
+    note($sformatf("writes one at a time through every write-order position, from position %0d", write_commands % 64));
+    first_position = write_commands;
+    while (write_commands < first_position + 64) begin
+      send_request(1'b1, pick_address(), 0, id_a);
+      waited = 0;
+      while (req_done_at[id_a] < 0 && waited < 4 * slot_cycles) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (req_done_at[id_a] < 0) begin
+        fail($sformatf("write %0d alone did not leave on mc_wdata within %0d cycles", id_a, waited));
+        break;
+      end
+    end
+    drain(60 * slot_cycles);
     check_counters();
     check_sequences();
   endtask

@@ -99,3 +99,34 @@ fails = "bench"
 patch = "tests/faults/bvalid_without_reset.patch"
 command = "make fourstate"
 says = "s_axil_bvalid is x"
+
+# Floorplan check
+[[fault]]
+patch = "tests/faults/die_not_two_to_one.patch"
+build = "make place"
+command = "make check-floorplan"
+says = "not exactly 2:1"
+needs = ["build/synth/oce_endpoint.v"]
+
+[[fault]]
+patch = "tests/faults/command_pins_swapped.patch"
+build = "make place"
+command = "make check-floorplan"
+says = "port mc_cmd_ready is out of the south order"
+needs = ["build/synth/oce_endpoint.v"]
+
+# Scan flush
+[[fault]]
+patch = "tests/faults/scan_out_skips_tail.patch"
+build = "make final"
+command = "make scan-flush"
+says = "scan-flush: chain 0 FAIL"
+needs = ["build/synth/oce_endpoint.v"]
+
+# Layer RC correlation
+[[fault]]
+patch = "tests/faults/layer_rc_typo.patch"
+build = "make tech"
+command = "make correlate-rc"
+says = "layers are outside 5.0% of extraction"
+needs = ["build/pnr/6_final.def"]

@@ -52,6 +52,7 @@ module oce_endpoint_tb;
   localparam int DAMAGE_VERSION = 5;
   localparam int DAMAGE_SHORT = 6;
   localparam int DAMAGE_NO_LAST = 7;
+  localparam int DAMAGE_LATE_NO_LAST = 8;
 
   // Ports
   logic clk;
@@ -1863,6 +1864,7 @@ module oce_endpoint_tb;
     bit passes;
     bit is_request;
     int bit_index;
+    int extra;
 
     bank = bank_of(addr);
     id = allocate_id();
@@ -1907,7 +1909,7 @@ module oce_endpoint_tb;
     is_request = opcode == OP_READ || opcode == OP_WRITE;
     passes = host_enabled && host_key_valid[slot] && damage == DAMAGE_NONE && seq > host_rx_seq;
     if (host_enabled && !passes) begin
-      if (damage != DAMAGE_SHORT && damage != DAMAGE_NO_LAST && seq <= host_rx_seq) begin
+      if (damage != DAMAGE_SHORT && damage != DAMAGE_NO_LAST && damage != DAMAGE_LATE_NO_LAST && seq <= host_rx_seq) begin
         expected_replay++;
         expected_irq[IRQ_REPLAY] = 1'b1;
       end else begin
@@ -1945,10 +1947,19 @@ module oce_endpoint_tb;
     sent_packet.push_back(packet);
     case (damage)
       DAMAGE_SHORT: push_beats(packet, random_range(1, 6), -1, 1'b0, gap);
-      DAMAGE_NO_LAST: push_beats(packet, 7 + random_range(1, 3), -1, 1'b0, gap);
+      DAMAGE_NO_LAST, DAMAGE_LATE_NO_LAST: begin
+        extra = random_range(1, 3);
+        push_beats(packet, 7 + extra, -1, 1'b0, gap);
+
+        // Hold back the seventh beat until the body has been hashed, so that the packet with its good tag
+        // reaches the tag check while the beats after it are skipped
+        if (damage == DAMAGE_LATE_NO_LAST) begin
+          rx_queue[rx_queue.size() - 1 - extra].gap = 8'd200;
+        end
+      end
       default: push_beats(packet, 7, 6, passes && is_request, gap);
     endcase
-    if (damage == DAMAGE_SHORT || damage == DAMAGE_NO_LAST) begin
+    if (damage == DAMAGE_SHORT || damage == DAMAGE_NO_LAST || damage == DAMAGE_LATE_NO_LAST) begin
       rx_queue[rx_queue.size() - 1].last = 1'b1;
     end
   endtask
@@ -2371,6 +2382,12 @@ module oce_endpoint_tb;
     end
     send_damaged(DAMAGE_HEADER_SEQ);
     send_random(0);
+
+    note("a seventh beat without last after the body has been hashed, then a packet right behind");
+    for (int n = 0; n < 2; n++) begin
+      send_damaged(DAMAGE_LATE_NO_LAST);
+      send_random(0);
+    end
 
     note("received opcodes 3 to 255 pass and are discarded");
     for (int n = 0; n < 4; n++) begin

@@ -235,8 +235,10 @@ is low while the ``clk`` domain is in reset, while eight checked packets wait
 to be committed, from the end of a packet until its check has finished
 (packets are checked one at a time), and while a keystream is computed
 after a header that was not predicted. That wait is longest when the
-transmit keystream is being computed at the same time: about 105 cycles at
-two round units and 77 at three, in the keystream engine's unit test.
+transmit keystream is being computed at the same time. The keystream
+engine's unit test (``oce_keystream_tb``) measures it as 176 cycles at one
+round unit, which is within the 192-cycle slot, and as 105 cycles at two
+units and 77 at three.
 
 A packet passes its check only if all of these hold:
 

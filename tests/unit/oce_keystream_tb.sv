@@ -5,6 +5,7 @@ module oce_keystream_tb;
 
     localparam int COPIES = 3;
     localparam int HOLD_CYCLES = 12;
+    localparam int TRAFFIC_SLOTS = 40;
 
     logic clk = 1'b0;
     logic rst_n = 1'b0;
@@ -701,6 +702,13 @@ module oce_keystream_tb;
                 $error("%0d units: transmit keystream late for the next slot", n + 1);
                 errors[n]++;
             end
+
+            // At one unit the receive wait after a header that was not predicted stays within a slot.
+            // At two and three units it is longer than the slot and is only reported.
+            if (n == 0 && (rx_beats_worst == 0 || rx_beats_worst >= 192)) begin
+                $error("1 unit: receive blocks 1 to 5 after %0d cycles, longer than the 192-cycle slot", rx_beats_worst);
+                errors[n]++;
+            end
         end
 
         // Sustained slots on both directions, with a key load in the middle
@@ -713,7 +721,7 @@ module oce_keystream_tb;
             rx_late_max[n] = 0;
         end
         repeat (200) @(negedge clk);
-        run_traffic(24, cycles);
+        run_traffic(TRAFFIC_SLOTS, cycles);
         $display("keystream: key loaded during traffic in %0d cycles", cycles);
         if (cycles == 0 || cycles >= 200) begin
             $error("key load during traffic took %0d cycles", cycles);
@@ -724,10 +732,14 @@ module oce_keystream_tb;
                      n + 1, 192 / (n + 1), tx_sent[n], tx_missed[n], rx_taken[n], rx_late_max[n]);
         end
 
-        // One packet a slot each way at two units, apart from the flush of the key load
-        if (tx_missed[1] > 1 || rx_taken[1] < 45) begin
-            $error("two units do not sustain a packet a slot");
-            errors[1]++;
+        // Check one packet a slot each way at every unit count. The flush of the key load may cost one
+        // transmit slot, and the last packets may still wait for their blocks when the traffic stops.
+        for (int n = 0; n < COPIES; n++) begin
+            if (tx_missed[n] > 1 || rx_taken[n] < TRAFFIC_SLOTS * (n + 1) - 3) begin
+                $error("%0d units do not sustain a packet a slot: %0d transmit slots missed, %0d of %0d packets received",
+                       n + 1, tx_missed[n], rx_taken[n], TRAFFIC_SLOTS * (n + 1));
+                errors[n]++;
+            end
         end
 
         total_errors = 0;

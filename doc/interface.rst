@@ -9,9 +9,9 @@ seals them into reply packets, one packet per slot in each direction. This
 document specifies everything that can be seen at the ports and registers.
 You can verify the block from it alone.
 
-The block has one parameter, ``ROUND_UNITS`` (1, 2 or 3, default 2), the
+The block has one parameter, ``ROUND_UNITS`` (1, 2 or 3, default 1), the
 number of AES round units. The slot length is ``S = 192 / ROUND_UNITS``
-cycles of ``clk`` (96 at the default).
+cycles of ``clk`` (192 at the default).
 
 Conventions
 -----------

@@ -16,6 +16,7 @@ set view_files {
 set corners {slow fast}
 set modes {func shift}
 set failures {}
+set macro_port_paths {}
 
 proc fail {message} {
     lappend ::failures $message
@@ -458,16 +459,23 @@ proc check_view_budgets {lib_path arrival_path record} {
 
 # Read the package back
 # Each mode's SDC and the SPEF are read with the package's netlist in a timer session of one corner, with the
-# kit's libraries alone, as the integrator will. Any warning from the SDC or the SPEF fails the read.
+# kit's libraries alone, as the integrator will. Any warning from the SDC or the SPEF fails the read. The four
+# sessions run side by side, one thread each.
 proc read_back {out_dir} {
     set script [file join $::script_dir handoff_read.tcl]
+    set ::env(HANDOFF_DIR) [file normalize $out_dir]
     foreach mode $::modes {
         foreach corner {SS FF} {
-            set ::env(HANDOFF_DIR) [file normalize $out_dir]
             set ::env(HANDOFF_MODE) $mode
             set ::env(HANDOFF_CORNER) $corner
-            catch {exec sta -no_init -no_splash -exit $script 2>@1} output
-            set lines [lsearch -all -inline -not -exact [split $output \n] "child process exited abnormally"]
+            set session($mode,$corner) [open |[list sta -no_init -no_splash -exit $script 2>@1] r]
+        }
+    }
+    foreach mode $::modes {
+        foreach corner {SS FF} {
+            set output [read $session($mode,$corner)]
+            catch {close $session($mode,$corner)}
+            set lines [split $output \n]
             set start [lsearch -glob $lines "handoff_read: reading*"]
             set done [lsearch -glob $lines "handoff_read: read * cells*"]
             if {$start < 0 || $done < 0} {
@@ -480,6 +488,12 @@ proc read_back {out_dir} {
                 continue
             }
             puts "handoff: oce_endpoint_$mode.sdc and oce_endpoint.spef read back at $corner: [string range [lindex $lines $done] 14 end]"
+            set count [lsearch -inline -glob $lines "handoff_read: * port paths through a macro"]
+            if {![regexp {(\d+) macros, (\d+) port paths} $count -> macros paths] || $macros != 10} {
+                fail "the $mode read-back at $corner did not count the paths through the ten macros"
+                continue
+            }
+            dict set ::macro_port_paths $mode $corner $paths
         }
     }
 }
@@ -764,7 +778,18 @@ proc write_manifest {out_dir die held results} {
     append text "(set_timing_derate in each SDC). These figures rest on it and are estimates: every timing\n"
     append text "figure of a path into or out of a macro, the minimum period of the timing views, the\n"
     append text "clock-tree path arcs (the macros' clock-pin loads), and the power and IR-drop figures of the\n"
-    append text "sign-off. The port arcs start and end at flip-flops, so no port arc passes through a macro.\n\n"
+    append text "sign-off.\n"
+    dict for {mode corners} $::macro_port_paths {
+        dict for {corner paths} $corners {
+            append text "The $mode read-back at $corner found $paths timing paths between a port and a macro.\n"
+        }
+    }
+    if {[tcl::mathop::+ {*}[concat {*}[lmap {mode corners} $::macro_port_paths {dict values $corners}]]] == 0} {
+        append text "No port arc of the timing views passes through a macro, so the port margins above do not\n"
+        append text "rest on the macros' timing, only on their clock-pin loads.\n\n"
+    } else {
+        append text "The port arcs of those paths rest on the macros' typical-only views and are estimates.\n\n"
+    }
 
     append text "Files\n\n"
     append text "One extraction corner exists in the kit, so oce_endpoint.spef serves both timing corners.\n"

@@ -28,3 +28,11 @@ read_sdc [file join $folder oce_endpoint_$mode.sdc]
 puts "handoff_read: reading oce_endpoint.spef"
 read_spef [file join $folder oce_endpoint.spef]
 puts "handoff_read: read [llength [get_cells *]] cells and [llength [all_clocks]] clocks"
+
+# Count the timing paths between a port and a SRAM macro
+# A port arc that passed through a macro would rest on the macros' typical-only views.
+set macros [get_cells -filter "ref_name =~ fake*"]
+set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
+set into [find_timing_paths -from [all_inputs -no_clocks] -to $macro_inputs -group_path_count 100000 -endpoint_path_count 1]
+set out_of [find_timing_paths -from $macros -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1]
+puts "handoff_read: [llength $macros] macros, [expr {[llength $into] + [llength $out_of]}] port paths through a macro"

@@ -775,15 +775,15 @@ tracks.
      - Against the north and west edges, pins toward the round unit
    * - ``u_keys1``
      - R0
-     - 71.064, 86.544
-     - Against the north edge, closing a key band 100 µm wide
+     - 81.054, 86.544
+     - Against the north edge, closing a key band 110 µm wide
    * - ``u_stage0``
      - MY
-     - 36.450, 54.240
+     - 41.418, 54.240
      - Under the middle of the key band, pins toward ``u_stage1``
    * - ``u_stage1``
      - R0
-     - 63.774, 54.240
+     - 68.796, 54.240
      - Across a 19 µm channel from ``u_stage0``
    * - ``u_rob``
      - R0
@@ -804,10 +804,12 @@ tracks.
      - 258.390, 16.224 and 45.312
      - East column against the east edge, pins west into the channel
 
-At two round units the key band was 110 µm wide, for two units between the
-stores. One unit needs less of it, so the band is 100 µm, which still
-leaves a channel of 33.5 µm between the two stores' pin edges for their
-256-bit read buses.
+The key band keeps the width it had at two round units, 110 µm, although
+one unit needs less logic between the stores. A band of 100 µm was tried:
+the east store's corner then overhung the east staging buffer by 1 µm, and
+the 4.3 µm gap between them overflowed at global routing by two or three
+tracks in two layouts of three (runs table). At 110 µm the stores clear the
+staging buffers by 3.9 µm.
 
 Rows stop 2.16 µm short of each macro's sides and 1.08 µm short of its top
 and bottom, and no cell stands in those keep-outs. Macros side by side keep

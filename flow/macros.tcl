@@ -69,8 +69,9 @@ put u_rob $rob_left $core_bottom R0
 
 # Place the key band
 # The key stores stand against the north edge with their pins toward the round unit between them. The band
-# is 100 um wide, less where the reorder data buffer would come within 19 um of it.
-set key_band [expr {min(100.0, $rob_left - $macro_gap - $core_left)}]
+# is 110 um wide, less where the reorder data buffer would come within 19 um of it. At 100 um the east store
+# overhung the east staging buffer's corner by 1 um, and the 4.3 um gap between them overflowed.
+set key_band [expr {min(110.0, $rob_left - $macro_gap - $core_left)}]
 set key_bottom [expr {floor(($core_top - $key_height) / 0.048) * 0.048}]
 put u_keys0 $core_left $key_bottom MY
 put u_keys1 [expr {$core_left + $key_band - $key_width}] $key_bottom R0

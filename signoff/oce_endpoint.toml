@@ -90,9 +90,13 @@ fails = "bench"
 patch = "tests/faults/tx_send_while_busy.patch"
 fails = "bench"
 
+# Clock and reset unit testbench
+# The testbench raises test_mode between edges, where one clearing edge is enough, so only the unit
+# testbench sees the guard arm an edge early.
 [[fault]]
 patch = "tests/faults/guard_arms_first_edge.patch"
-fails = "bench"
+command = "make unit-test"
+says = "test mode armed on the first edge"
 
 # Four-state reset simulation
 [[fault]]
@@ -130,3 +134,11 @@ build = "make tech"
 command = "make correlate-rc"
 says = "layers are outside 5.0% of extraction"
 needs = ["build/pnr/6_final.def"]
+
+# Clock slew
+[[fault]]
+patch = "tests/faults/sram_pins_share_buffer.patch"
+build = "make final"
+command = "make clock-report"
+says = "tree pins are over the slew limit of 80 ps"
+needs = ["build/synth/oce_endpoint.v", "build/pnr/*.def", "build/pnr/results/asap7/oce_endpoint/base/*"]

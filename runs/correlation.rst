@@ -7,10 +7,12 @@ time against a margin: at the floorplan (the placement margin), after the
 clock tree and after global routing. This record compares the layer values
 with OpenRCX extraction of the routed block, and the slack that each stage
 saw with the slack after extraction, and derives the margins from that
-comparison. The run of record is commit ``5277e04``, exported clean into a
-build folder of its own and run with ``make tech synth final``, then
-``make correlate-rc correlate-rc-negative correlate-slack
-correlate-slack-negative``.
+comparison. The block was first correlated at two round units. The run of
+record is now the one-unit layout of commit ``e707ba9``, built with ``make
+final`` and checked with ``make correlate-rc correlate-slack``. Three more
+one-unit layouts, built the same way in build folders of their own with
+other margins or another placement density, give the spread of the stage
+shift. The two-unit runs stay below as history.
 
 Layer RC
 --------
@@ -31,14 +33,18 @@ the densest context in the rules, and kept the kit's own values where they
 were larger. Extraction read 13 to 70% less capacitance, because few wires
 have a neighbour at minimum spacing on both sides, and the kit's resistance
 was 11 to 46% high on M2 to M4. The set-up now carries the extracted
-values of M2 to M7. The run of record, on a new layout with those values,
-gave:
+values of M2 to M7, taken from a two-unit layout. On the one-unit layout
+of record they still hold every layer within 3.2%, so they were kept:
 
 .. code-block:: text
 
-   correlate_rc: M5      110008.6     19.16     19.18    -0.1    0.1513    0.1554    -2.7 ok
-   correlate_rc: M7       48282.6     12.57     12.58    -0.1    0.1399    0.1455    -3.9 ok
+   correlate_rc: M5       89746.7     19.16     19.17    -0.0    0.1513    0.1466    +3.2 ok
+   correlate_rc: M6       92218.5     11.95     11.94    +0.1    0.1748    0.1791    -2.4 ok
+   correlate_rc: M7       28904.6     12.57     12.57    -0.0    0.1399    0.1358    +3.0 ok
    correlate_rc: PASS every layer from M2 to M7 is within 5.0% of extraction
+
+The Extracted and Error columns below are from the one-unit layout of
+record.
 
 .. list-table:: Resistance (ohm/µm)
    :header-rows: 1
@@ -54,38 +60,38 @@ gave:
      - 46.23
      - +46.1%
      - 31.64
-     - 31.71
-     - -0.2%
+     - 31.50
+     - +0.4%
    * - M3
      - 36.33
      - +12.9%
      - 32.17
-     - 32.14
+     - 32.15
      - +0.1%
    * - M4
      - 20.31
      - +10.8%
      - 18.33
-     - 18.36
-     - -0.2%
+     - 18.31
+     - +0.1%
    * - M5
      - 19.30
      - +0.7%
      - 19.16
-     - 19.18
-     - -0.1%
+     - 19.17
+     - -0.0%
    * - M6
      - 11.88
      - -0.6%
      - 11.95
-     - 11.96
-     - -0.1%
+     - 11.94
+     - +0.1%
    * - M7
      - 12.53
      - -0.3%
      - 12.57
-     - 12.58
-     - -0.1%
+     - 12.57
+     - -0.0%
 
 .. list-table:: Capacitance (fF/µm)
    :header-rows: 1
@@ -101,38 +107,38 @@ gave:
      - 0.1957
      - +13.3%
      - 0.1727
-     - 0.1724
-     - +0.2%
+     - 0.1697
+     - +1.8%
    * - M3
      - 0.2018
      - +37.1%
      - 0.1471
-     - 0.1476
-     - -0.3%
+     - 0.1434
+     - +2.6%
    * - M4
      - 0.2243
      - +34.4%
      - 0.1669
-     - 0.1655
-     - +0.9%
+     - 0.1656
+     - +0.8%
    * - M5
      - 0.2267
      - +49.8%
      - 0.1513
-     - 0.1554
-     - -2.7%
+     - 0.1466
+     - +3.2%
    * - M6
      - 0.2165
      - +23.9%
      - 0.1748
-     - 0.1777
-     - -1.6%
+     - 0.1791
+     - -2.4%
    * - M7
      - 0.2383
      - +70.4%
      - 0.1399
-     - 0.1455
-     - -3.9%
+     - 0.1358
+     - +3.0%
 
 The errors of the first values are from the layout of commit ``1c9cc06``.
 ``make correlate-rc-negative`` raises the M4 capacitance by 10% in a copy of
@@ -140,7 +146,7 @@ the layer file, and the check failed on it as it should:
 
 .. code-block:: text
 
-   correlate_rc: M4      132862.2     18.33     18.36    -0.2    0.1836    0.1655   +11.0 FAIL
+   correlate_rc: M4      132991.3     18.33     18.31    +0.1    0.1836    0.1656   +10.8 FAIL
 
 Stage slack shift
 -----------------
@@ -164,7 +170,7 @@ later repairs as well as the estimate error, and that the worst sign-off
 endpoints tend to be those that lost most after their last repair. Placement repairs no setup, so its
 row is reported and not judged.
 
-.. list-table:: Shift on the 1,000 worst sign-off endpoints, run of record
+.. list-table:: Shift on the 1,000 worst sign-off endpoints, one-unit run of record
    :header-rows: 1
    :widths: 16 11 11 11 11 40
 
@@ -175,48 +181,98 @@ row is reported and not judged.
      - Margin (ps)
      - Reason
    * - Floorplan
-     - 51.3
-     - 47.9
-     - 203.4
+     - 63.3
+     - 62.0
+     - 365.8
      - 105
      - Placement margin. The mean alone, since the clock tree and global
-       route repair the spread. Largest of four runs: 100.2 ps.
+       route repair the spread. Largest of four one-unit layouts: 63.3 ps.
+       Largest of the two-unit runs: 100.2 ps.
    * - Placement
-     - 23.4
-     - 34.6
-     - 190.5
+     - 21.8
+     - 47.3
+     - 142.5
      - none
      - No setup repair at this stage
    * - Clock tree
-     - 40.8
-     - 24.0
-     - 126.6
+     - 26.9
+     - 28.1
+     - 115.1
      - 90
      - Mean plus one sigma, since global route repairs once more. Largest
-       of four runs: 86.4 ps.
+       of four one-unit layouts: 76.8 ps.
    * - Global route
-     - -18.7
-     - 9.5
-     - 5.0
+     - -25.1
+     - 11.8
+     - 23.2
      - 50
      - Mean plus three sigma, since no setup repair follows. Largest of
-       four runs: 46.0 ps.
+       four one-unit layouts: 18.4 ps. Largest of the two-unit runs:
+       46.0 ps.
 
 The check fails where a judged margin is below its figure (the floorplan
 mean, the clock tree mean plus one sigma, global route mean plus three
 sigma), or where a stage lacks more than 5% of the endpoints.
 ``make correlate-slack-negative`` sets every margin to 0 and saw all three
-judged stages fail.
+judged stages fail on the one-unit layout of record.
 
-The shift moves by tens of ps from one layout to the next, and raising a
-margin shrinks it, so one run does not fix a margin. The runs below each
-built a new layout. Between them the RTL and the grid changed too, so they
-are not strictly alike. The margins take the largest need of the four runs
-on the corrected values, rounded up to 5 ps. At 105, 70 and 50 ps the clock
-tree need was 14.0 ps in one run and 86.4 ps in the next, which raised that
-margin to 90 ps.
+The shift moves by tens of ps from one layout to the next, and the margin
+itself moves it, so one run does not fix a margin. At one round unit four
+layouts were built from the same netlist: the margins of record, margins
+lowered to 80, 60 and 30 ps, margins raised to 120, 100 and 60 ps, and the
+margins of record at a placement density of 0.52. A fifth, at a density of
+0.60, overflowed at global routing and gives no figures. Each margin of
+record covers the largest need of the four one-unit layouts. The clock tree
+margin of 90 ps leaves 13 ps over the largest need (76.8 ps, with margins of
+120, 100 and 60 ps). The floorplan and global route margins are kept at the
+largest needs of the two-unit runs (100.2 and 46.0 ps), because the one-unit
+needs (63.3 and 18.4 ps) come from four layouts alone and the shift moved by
+40 ps between two-unit layouts. The larger margins cost no measurable cell
+area in the two-unit runs.
 
-.. list-table:: Runs
+.. list-table:: One-unit layouts, commit ``e707ba9``
+   :header-rows: 1
+   :widths: 24 16 26 14 20
+
+   * - Layout
+     - Margins (ps)
+     - Need: floorplan, tree, global route (ps)
+     - Sign-off WNS (ps)
+     - Flow hold at the end (ps)
+   * - Run of record, density 0.56
+     - 105, 90, 50
+     - 63.3, 55.0, 10.3
+     - 84.9
+     - 13.3
+   * - Lower margins
+     - 80, 60, 30
+     - 58.0, 3.9, 18.4
+     - 93.3
+     - 13.7
+   * - Higher margins
+     - 120, 100, 60
+     - 62.3, 76.8, 3.2
+     - 91.9
+     - 13.0
+   * - Density 0.52
+     - 105, 90, 50
+     - 51.7, 52.3, 9.7
+     - 87.9
+     - 10.5
+
+The sign-off WNS here is that of the slack session of ``make
+correlate-slack``, setup at the slow corner in the functional mode. With the
+key band at 100 µm (commit ``1559dcf``) the needs were 59.0, 50.4 and 6.4 ps
+at the margins of record and 62.1, 41.9 and 10.2 ps at the lower margins,
+inside the same bounds.
+
+The two-unit runs below each built a new layout. Between them the RTL and
+the grid changed too, so they are not strictly alike. The margins took the
+largest need of the four runs on the corrected values, rounded up to 5 ps.
+At 105, 70 and 50 ps the clock tree need was 14.0 ps in one run and
+86.4 ps in the next, which raised that margin to 90 ps.
+
+.. list-table:: Two-unit runs
    :header-rows: 1
    :widths: 20 12 14 22 12 12 8
 
@@ -289,18 +345,21 @@ slow corner alone, where the flow loads both corners.
 
 The extracted capacitance per µm depends on how densely the block is
 routed. M7 carried 31 mm of wire in the layout that gave the values and 38
-to 48 mm in the later runs, where its error was -3.7 to -4.4%, the closest
-to the limit.
+to 48 mm in the later two-unit runs, where its error was -3.7 to -4.4%. The
+one-unit layout of record carries 29 mm on M7, and its largest error is
++3.2% on M5. The values were not fitted again to the one-unit layout.
 
 With the corrected values and margins of 60, 40 and 10 ps, global routing
 left one gcell edge over capacity by one track, at x 64.4 µm, y 116.9 µm.
 That layout was routed on by hand past the flow's check, only to measure
 it.
 
-The set-up estimates the clock tree's wires as M5. In the run of record
-the trunks (81 nets, 4.0 mm) run on M5 to M7 as intended, but the leaf nets
-that reach the registers (327 nets, 14.6 mm) run 92% on M2 to M4, at up to
-1.7 times the resistance per µm of M5. The clock estimate was not changed.
+The set-up estimates the clock tree's wires as M5. In the two-unit run of
+record the trunks (81 nets, 4.0 mm) ran on M5 to M7 as intended, but the
+leaf nets that reach the registers (327 nets, 14.6 mm) ran 92% on M2 to M4,
+at up to 1.7 times the resistance per µm of M5. In the one-unit layout of
+record 12.6 mm of the 17.9 mm of clock wire is on M2 to M4. The clock
+estimate was not changed.
 
 The stock detailed placement step reads the kit's own layer values, so the
 worst slack printed in its log is on those values and not on the set-up's.

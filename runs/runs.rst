@@ -5,7 +5,8 @@ Each row is one run of the flow. Slacks are setup at the slow corner with
 ideal clocks until the clock tree is built. After it they are the flow's
 worst over both corners, on global route estimates or, for a routed layout,
 after extraction. DRC counts the detailed router's violations. A run that
-decided something has its own record.
+decided something has its own record. The rows from the 2:1 die on are at
+one round unit, the rows above at two.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,75 @@ decided something has its own record.
      - 0
      - 0
      - 12,683
+   * - One round unit on the 2:1 die, key band 100 µm, commit ``17a8442``
+     - GDS
+     - 75.9
+     - 0
+     - 10.6
+     - 0
+     - 0
+     - 11,409 (sign-off)
+   * - One buffer for each SRAM clock pin, commit ``1559dcf``
+     - GDS
+     - 75.2
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - not counted
+   * - Density 0.60, key band 100 µm
+     - Global route
+     - not read
+     - not read
+     - not read
+     - 20 tracks on 19 edges
+     - not run
+     - not counted
+   * - Margins 120, 100 and 60 ps, key band 100 µm
+     - Global route
+     - not read
+     - not read
+     - not read
+     - 2 edges
+     - not run
+     - not counted
+   * - Density 0.52, key band 100 µm
+     - Global route
+     - not read
+     - not read
+     - not read
+     - 3 edges
+     - not run
+     - not counted
+   * - Key band 110 µm, commit ``e707ba9``
+     - GDS
+     - 69.2
+     - 0
+     - 13.3
+     - 0
+     - 0
+     - not counted
+   * - Key band 110 µm, margins 80, 60 and 30 ps
+     - GDS
+     - 75.1
+     - 0
+     - 13.7
+     - 0
+     - 0
+     - not counted
+   * - Key band 110 µm, margins 120, 100 and 60 ps
+     - GDS
+     - 81.6
+     - 0
+     - 13.0
+     - 0
+     - 0
+     - not counted
+   * - Key band 110 µm, density 0.52
+     - GDS
+     - 70.4
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - not counted

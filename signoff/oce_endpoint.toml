@@ -90,6 +90,10 @@ fails = "bench"
 patch = "tests/faults/tx_send_while_busy.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/tx_slot_two_units.patch"
+fails = "bench"
+
 # Clock and reset unit testbench
 # The testbench raises test_mode between edges, where one clearing edge is enough, so only the unit
 # testbench sees the guard arm an edge early.

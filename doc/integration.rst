@@ -175,17 +175,17 @@ at the pin), is:
      - ``clk``
      - ``axi_clk``
    * - Slow (SS, 0.63 V, 100 C)
-     - 288.8 ps
-     - 290.2 ps
+     - 299.4 ps
+     - 304.7 ps
    * - Fast (FF)
-     - 164.3 ps
-     - 162.8 ps
+     - 167.3 ps
+     - 166.3 ps
 
 ``make handoff`` holds every port of the Liberty views to its budget, and
 the manifest gives the least margin of each interface. On the one-unit
-layout the least setup margin in the slow view was 130.0 ps
-(``mc_rdata_valid``) and the least hold margin in the fast view 13.6 ps
-(``link_rx_data[36]``). The views carry no common path
+layout the least setup margin in the slow view was 138.6 ps
+(``mc_wdata_ready``) and the least hold margin in the fast view 12.5 ps
+(``mc_rdata_tag[2]``). The views carry no common path
 pessimism removal, so these margins are smaller than the slacks that sign-off
 reports.
 
@@ -292,7 +292,7 @@ pitch of 10.8 µm.
      - West edge of the first and last (µm)
      - Pitch (µm)
    * - VSS
-     - 25
+     - 24
      - 10.82, 259.22
      - 10.8
    * - VDD
@@ -318,8 +318,8 @@ The drops of the chip and the block add. The specification gives the block
 2% of the supply on each rail, measured from its M9 pins, and your chip grid
 must keep its own drop to those pins within the chip's budget less that 2%.
 The block's own analysis of the one-unit layout, in the final report of
-``make final`` at the slow corner with its default activity, read 1.25% on
-VDD and 1.62% on VSS for 89.7 mW in all. These figures rest on the SRAM
+``make final`` at the slow corner with its default activity, read 1.27% on
+VDD and 1.63% on VSS for 89.5 mW in all. These figures rest on the SRAM
 macros' typical-only views and are estimates. The sign-off analysis of the
 layout will replace them.
 

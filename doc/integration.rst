@@ -185,9 +185,8 @@ at the pin), is:
 the manifest gives the least margin of each interface. On the one-unit
 layout the least setup margin in the slow view was 138.6 ps
 (``mc_wdata_ready``) and the least hold margin in the fast view 12.5 ps
-(``mc_rdata_tag[2]``). The views carry no common path
-pessimism removal, so these margins are smaller than the slacks that sign-off
-reports.
+(``mc_rdata_tag[2]``). The views carry no common path pessimism removal,
+so these margins are smaller than the slacks that sign-off reports.
 
 Clock
 -----
@@ -301,14 +300,13 @@ pitch of 10.8 µm.
      - 10.8
 
 The block's M8 is its own mesh and is obstructed, so the chip's M8 straps must
-stop at the block's edge. The chip connects only through its M9: lay a chip
+stop at the block's edge. The chip connects only through its M9. Lay a chip
 M9 strap of the same net over every one of the block's M9 pins and join
 those straps to the chip's grid beyond the die edge. The pins end 2.151 µm
 inside the die edge, and the abstract obstructs that margin on M9 as well,
 although the layout has no M9 there. Draw the crossing straps as power wiring
 and check them on the merged GDS. The block's drop was computed with every M9
-strap held at the supply, so every strap must be fed.
-With MY the VDD and VSS straps of each pair change places and move to other
+strap held at the supply, so every strap must be fed. With MY the VDD and VSS straps of each pair change places and move to other
 offsets, so a chip mesh laid over an R0 instance does not fit a mirrored one.
 
 Static IR drop
@@ -319,7 +317,8 @@ The drops of the chip and the block add. The specification gives the block
 must keep its own drop to those pins within the chip's budget less that 2%.
 The block's own analysis of the one-unit layout, in the final report of
 ``make final`` at the slow corner with its default activity, read 1.27% on
-VDD and 1.63% on VSS for 89.5 mW in all. These figures rest on the SRAM
+VDD and 1.63% on VSS for 89.5 mW in all, so the block uses 1.63% of its 2%
+on the worse rail. These figures rest on the SRAM
 macros' typical-only views and are estimates. The sign-off analysis of the
 layout will replace them.
 

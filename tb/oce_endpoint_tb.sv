@@ -3122,7 +3122,16 @@ module oce_endpoint_tb;
     monitor_on = 1'b0;
     @(negedge clk);
     test_mode <= 1'b1;
-    clk_edge(2);
+
+    // Check that both edges after test_mode rises clear the registers
+    for (int n = 1; n <= 2; n++) begin
+      @(negedge clk);
+      if (link_rx_ready !== 1'b0 || mc_rdata_ready !== 1'b0 || link_tx_valid !== 1'b0 || mc_cmd_valid !== 1'b0
+          || mc_wdata_valid !== 1'b0 || irq !== 1'b0) begin
+        fail($sformatf("ready/valid/irq is %b%b%b%b%b%b after edge %0d in test mode, expected every register clear (test mode)",
+                       link_rx_ready, mc_rdata_ready, link_tx_valid, mc_cmd_valid, mc_wdata_valid, irq, n));
+      end
+    end
     clock_period = 10.0;
     scan_en <= 1'b1;
     for (int n = 0; n < 40; n++) begin

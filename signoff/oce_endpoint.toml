@@ -129,7 +129,7 @@ patch = "tests/faults/scan_out_skips_tail.patch"
 build = "make final"
 command = "make scan-flush"
 says = "scan-flush: chain 0 FAIL"
-needs = ["build/synth/oce_endpoint.v"]
+needs = ["build/synth/oce_endpoint.v", "build/pnr/6_final.v"]
 
 # Layer RC correlation
 [[fault]]
@@ -145,4 +145,5 @@ patch = "tests/faults/sram_pins_share_buffer.patch"
 build = "make final"
 command = "make clock-report"
 says = "tree pins are over the slew limit of 80 ps"
-needs = ["build/synth/oce_endpoint.v", "build/pnr/*.def", "build/pnr/results/asap7/oce_endpoint/base/*"]
+needs = ["build/synth/oce_endpoint.v", "build/pnr/*.def", "build/pnr/results/asap7/oce_endpoint/base/*",
+         "build/pnr/6_final.odb", "build/pnr/6_final.spef"]

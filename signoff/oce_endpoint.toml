@@ -94,13 +94,9 @@ fails = "bench"
 patch = "tests/faults/tx_slot_two_units.patch"
 fails = "bench"
 
-# Clock and reset unit testbench
-# The testbench raises test_mode between edges, where one clearing edge is enough, so only the unit
-# testbench sees the guard arm an edge early.
 [[fault]]
 patch = "tests/faults/guard_arms_first_edge.patch"
-command = "make unit-test"
-says = "test mode armed on the first edge"
+fails = "bench"
 
 # Four-state reset simulation
 [[fault]]

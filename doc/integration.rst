@@ -315,12 +315,29 @@ Static IR drop
 The drops of the chip and the block add. The specification gives the block
 2% of the supply on each rail, measured from its M9 pins, and your chip grid
 must keep its own drop to those pins within the chip's budget less that 2%.
-The block's own analysis of the one-unit layout, in the final report of
-``make final`` at the slow corner with its default activity, read 1.27% on
-VDD and 1.63% on VSS for 89.5 mW in all, so the block uses 1.63% of its 2%
-on the worse rail. These figures rest on the SRAM
-macros' typical-only views and are estimates. The sign-off analysis of the
-layout will replace them.
+Two analyses of the one-unit layout give the block's own share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Analysis
+     - VDD
+     - VSS
+     - Power
+   * - Sign-off command, typical corner (0.7 V), workload activity
+     - 1.16%
+     - 1.26%
+     - 76.7 mW
+   * - Final report of ``make final``, slow corner, default activity
+     - 1.27%
+     - 1.63%
+     - 89.5 mW
+
+The sign-off figure is the one held to the limit, so the block uses 1.26% of
+its 2% on the worse rail. It comes from a sign-off run of this layout that
+is not yet the recorded one. Both analyses rest on the SRAM macros'
+typical-only views and are estimates.
 
 Two instances on one chip
 -------------------------

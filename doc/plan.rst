@@ -651,8 +651,8 @@ tests and synthesis for a later speed grade.
 
 The planned size is corrected to what one unit measures. The frozen RTL
 synthesizes to 70,253 cells with 13,434 flip-flops, and the placed block
-holds 80,994 instances, taps and macros included (``make place`` at commit
-``1559dcf``). The estimate was missed in the flip-flops, which the planning
+holds 80,967 instances, taps and macros included (``make place`` at commit
+``e707ba9``). The estimate was missed in the flip-flops, which the planning
 put at 7,700. The round units hold few of them. Three storage structures
 hold two thirds:
 

@@ -9,7 +9,7 @@ with OpenRCX extraction of the routed block, and the slack that each stage
 saw with the slack after extraction, and derives the margins from that
 comparison. The block was first correlated at two round units. The run of
 record is now the one-unit layout of commit ``e707ba9``, built with ``make
-final`` and checked with ``make correlate-rc correlate-slack``. Three more
+final`` and checked with ``make correlate-rc correlate-slack``. Four more
 one-unit layouts, built the same way in build folders of their own with
 other margins or another placement density, give the spread of the stage
 shift. The two-unit runs stay below as history.
@@ -186,7 +186,7 @@ row is reported and not judged.
      - 365.8
      - 105
      - Placement margin. The mean alone, since the clock tree and global
-       route repair the spread. Largest of four one-unit layouts: 63.3 ps.
+       route repair the spread. Largest of five one-unit layouts: 79.0 ps.
        Largest of the two-unit runs: 100.2 ps.
    * - Placement
      - 21.8
@@ -200,14 +200,14 @@ row is reported and not judged.
      - 115.1
      - 90
      - Mean plus one sigma, since global route repairs once more. Largest
-       of four one-unit layouts: 76.8 ps.
+       of five one-unit layouts: 76.8 ps.
    * - Global route
      - -25.1
      - 11.8
      - 23.2
      - 50
      - Mean plus three sigma, since no setup repair follows. Largest of
-       four one-unit layouts: 18.4 ps. Largest of the two-unit runs:
+       five one-unit layouts: 18.4 ps. Largest of the two-unit runs:
        46.0 ps.
 
 The check fails where a judged margin is below its figure (the floorplan
@@ -217,16 +217,15 @@ sigma), or where a stage lacks more than 5% of the endpoints.
 judged stages fail on the one-unit layout of record.
 
 The shift moves by tens of ps from one layout to the next, and the margin
-itself moves it, so one run does not fix a margin. At one round unit four
+itself moves it, so one run does not fix a margin. At one round unit five
 layouts were built from the same netlist: the margins of record, margins
 lowered to 80, 60 and 30 ps, margins raised to 120, 100 and 60 ps, and the
-margins of record at a placement density of 0.52. A fifth, at a density of
-0.60, overflowed at global routing and gives no figures. Each margin of
-record covers the largest need of the four one-unit layouts. The clock tree
+margins of record at placement densities of 0.52 and 0.60. Each margin of
+record covers the largest need of the five one-unit layouts. The clock tree
 margin of 90 ps leaves 13 ps over the largest need (76.8 ps, with margins of
 120, 100 and 60 ps). The floorplan and global route margins are kept at the
 largest needs of the two-unit runs (100.2 and 46.0 ps), because the one-unit
-needs (63.3 and 18.4 ps) come from four layouts alone and the shift moved by
+needs (79.0 and 18.4 ps) come from five layouts alone and the shift moved by
 40 ps between two-unit layouts. The larger margins cost no measurable cell
 area in the two-unit runs.
 
@@ -259,6 +258,11 @@ area in the two-unit runs.
      - 51.7, 52.3, 9.7
      - 87.9
      - 10.5
+   * - Density 0.60
+     - 105, 90, 50
+     - 79.0, 59.2, 11.0
+     - 76.3
+     - 12.9
 
 The sign-off WNS here is that of the slack session of ``make
 correlate-slack``, setup at the slow corner in the functional mode. With the

@@ -177,7 +177,7 @@ one round unit, the rows above at two.
      - not read
      - not read
      - not read
-     - 20 tracks on 19 edges
+     - 5 edges
      - not run
      - not counted
    * - Margins 120, 100 and 60 ps, key band 100 µm
@@ -225,6 +225,14 @@ one round unit, the rows above at two.
      - 70.4
      - 0
      - 10.5
+     - 0
+     - 0
+     - not counted
+   * - Key band 110 µm, density 0.60
+     - GDS
+     - 60.4
+     - 0
+     - 12.9
      - 0
      - 0
      - not counted

@@ -9,6 +9,28 @@ the synthesized netlist with ``make final`` at eight threads, and each layout
 was judged with the project checks and a full run of the sign-off command in
 the project's build folder. The runs table has a row for each layout.
 
+Outline
+-------
+
+The outline was derived again from the one-unit scan netlist (plan, Outline)
+and the floorplan check now also holds the die to exactly 2:1 with the core
+on the site and row grid. On the one-unit floorplan it reads:
+
+.. code-block:: text
+
+   check_floorplan: ok   die 271.080 x 135.540 um, exactly 2:1, 36742 um2
+   check_floorplan: ok   core on the site and row grid inside the die
+   check_floorplan: ok   utilization 52.0% (cells 10585 um2, macros 7326 um2)
+
+The same floorplan with the die of the two-unit outline written into its DEF
+(275.508 x 139.86 µm) fails it, together with every north pin, which then
+lies 4.3 µm inside the die edge:
+
+.. code-block:: text
+
+   check_floorplan: FAIL die 275.508 x 139.860 um, aspect 1.9699, not exactly 2:1
+   check_floorplan: 131 failures
+
 Clock slew
 ----------
 
@@ -26,7 +48,14 @@ All six drive a register file, whose read and write clock pins (25 fF each)
 shared one BUFx12. The four single-pin fakerams on their own buffers stayed
 under the limit. Each SRAM clock pin now gets a buffer of its own beside the
 nearest register leaf (commit ``1559dcf``), and the shift mode's constraints
-carry the same limit on ``scan_clk``. On the layout of record the worst tree
+carry the same limit on ``scan_clk``. Before that, the report failed both
+shift-mode corners because their constraints set no limit:
+
+.. code-block:: text
+
+   clock_report: shift slow scan_clk FAIL the constraints set no clock-path slew limit
+
+On the layout of record the worst tree
 pin reads 65.9 ps at the slow corner and 43.1 ps at the fast corner, in both
 modes.
 

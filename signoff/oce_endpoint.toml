@@ -110,14 +110,14 @@ patch = "tests/faults/die_not_two_to_one.patch"
 build = "make place"
 command = "make check-floorplan"
 says = "not exactly 2:1"
-needs = ["build/synth/oce_endpoint.v"]
+needs = ["build/synth/oce_endpoint.v", "build/pnr/2_floorplan.def", "build/pnr/3_place.def"]
 
 [[fault]]
 patch = "tests/faults/command_pins_swapped.patch"
 build = "make place"
 command = "make check-floorplan"
 says = "port mc_cmd_ready is out of the south order"
-needs = ["build/synth/oce_endpoint.v"]
+needs = ["build/synth/oce_endpoint.v", "build/pnr/2_floorplan.def", "build/pnr/3_place.def"]
 
 # Scan flush
 [[fault]]

@@ -1,7 +1,9 @@
 Final sign-off
 ==============
 
-This run is the sign-off of record. It was made on a clean clone of commit
+This run was the sign-off of record at two round units, before the block
+moved to one unit. The one-unit sign-off of record is in the release record.
+It was made on a clean clone of commit
 ``fbcb958`` (RTL frozen at that commit), built with ``make final views``
 and judged with ``signoff run signoff/oce_endpoint.toml --record`` and then
 every project check. The clone stood outside the project's usual folder, so

@@ -744,7 +744,12 @@ proc write_manifest {out_dir die held results} {
     } else {
         append text "The sign-off run recorded in runs/signoff.csv is [join $runs {, }].\n"
         if {[dict exists $figures die_area_um2] && abs([dict get $figures die_area_um2] - $die_area) < 0.5} {
-            append text "Its die area, [dict get $figures die_area_um2] um2, matches this layout.\n\n"
+            append text "Its die area, [dict get $figures die_area_um2] um2, matches this layout. The record names no layout\n"
+            append text "file, so the match rests on the die area alone. Its figures:\n\n"
+            dict for {figure value} $figures {
+                append text [format "  %-22s %s\n" $figure $value]
+            }
+            append text "\n"
         } else {
             set recorded [expr {[dict exists $figures die_area_um2] ? [dict get $figures die_area_um2] : "none"}]
             append text [format "Its die area (%s um2) is not that of this layout (%.1f um2), so the record\n" $recorded $die_area]

@@ -9,11 +9,10 @@ what you can expect from it. The behaviour at the ports is specified in the
 Nelson-OCE endpoint interface document, and the floorplan, clocking and scan
 are derived in the Nelson-OCE endpoint design plan.
 
-Figures that come from the layout are taken from the one-unit layout that
-``make final`` built, and each names the step that printed it. That layout
-is not yet signed off. The sign-off recorded in the runs table is of the
-earlier layout at two round units, on a larger die, so every figure below
-that names a step is refreshed once the one-unit layout is signed off.
+Figures that come from the layout are taken from the one-unit layout of
+record (``make final`` at commit ``e707ba9``), and each names the step that
+printed it. The sign-off figures of that layout are the ones recorded in the
+runs table.
 
 Outline and placement
 ---------------------
@@ -335,8 +334,7 @@ Two analyses of the one-unit layout give the block's own share.
      - 89.5 mW
 
 The sign-off figure is the one held to the limit, so the block uses 1.26% of
-its 2% on the worse rail. It comes from a sign-off run of this layout that
-is not yet the recorded one. Both analyses rest on the SRAM macros'
+its 2% on the worse rail. Both analyses rest on the SRAM macros'
 typical-only views and are estimates.
 
 Two instances on one chip
@@ -421,8 +419,8 @@ What was not checked
   The scan flush only shifts through every chain, and no SDC covers capture.
 - The block has not been timed flat inside a chip, and the ``s_axil_*``
   multicycle paths of the chip are yours to constrain.
-- The abstract carries no antenna figures, so the chip's antenna check does
-  not see the gates behind the block's input pins. Check the merged GDS.
+- No antenna check was made, because the kit has no antenna rules, and the
+  abstract carries no antenna figures.
 - Two instances side by side were not laid out or simulated together.
 - The IR drop assumes every M9 strap at the supply, not the chip's bumps.
 - The sign-off's DRC runs on the windows that it samples, not on the whole

@@ -33,8 +33,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Ports
-# In test mode the reset synchronizers are held and the reset pins reach the registers directly, so the tester
-# drives them like any other input on scan_clk.
+# In test mode the domains follow the test guard, and the reset pins reach only the synchronizers' first two
+# stages, which test_mode holds in reset. The tester drives them like any other input on scan_clk.
 set on_scan_clk [at_mean_arrival scan_clk]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]

@@ -11,8 +11,8 @@ are derived in the Nelson-OCE endpoint design plan.
 
 Figures that come from the layout are taken from the one-unit layout of
 record (``make final`` at commit ``e707ba9``), and each names the step that
-printed it. The sign-off figures of that layout are the ones recorded in the
-runs table.
+printed it. Release 1.0 (commit ``16a0ba0``) rebuilds exactly that layout,
+and its sign-off figures are in the release record of the runs folder.
 
 Outline and placement
 ---------------------

@@ -236,3 +236,11 @@ one round unit, the rows above at two.
      - 0
      - 0
      - not counted
+   * - Release 1.0 sign-off, clean checkout of ``16a0ba0``
+     - Sign-off
+     - 84.9
+     - 0
+     - 13.3
+     - 0
+     - 0
+     - 11,431

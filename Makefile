@@ -51,6 +51,7 @@ ci:
 -include tools/scan.mk
 -include tools/checks.mk
 -include tools/correlate.mk
+-include tools/eco.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk
 -include signoff/signoff.mk

@@ -54,6 +54,7 @@ slvt-share: SHELL = /bin/bash
 slvt-share:
 	@test -n "$(SLVT_LAYOUT)" -a -f "$(SLVT_LAYOUT)" || { echo "slvt-share: FAIL no layout in $(BUILD)/pnr"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
+	@echo "slvt-share: $(SLVT_LAYOUT)"
 	@set -o pipefail; LAYOUT=$(SLVT_LAYOUT) $(LAYPNR) -exit scripts/slvt_share.tcl 2>&1 \
 		| tee $(CHECK_DIR)/slvt_share.log | grep '^slvt_share:'
 

@@ -4,14 +4,19 @@ BUILD ?= build
 LAYPNR ?= /usr/local/bin/laypnr
 ECO_DIR = $(BUILD)/eco
 ECO_TREE = $(ECO_DIR)/tree
-ECO_WORK = $(abspath $(ECO_DIR))/work
+ECO_WORK = $(abspath $(ECO_DIR))
 ECO_PNR = $(ECO_DIR)/pnr
 ECO_PATCHES = $(sort $(wildcard eco/patches/*.patch))
 ECO_REGISTERS = u_regs.drop_count u_regs.replay_count u_regs.stray_count
+
+# Where the ECO's synthesis runs, and the check of the files that it read
+ECO_SYNTH_FROM = $(ECO_TREE)
+ECO_SYNTH_CHECK = python3 $(CURDIR)/tools/synth_inputs.py
 ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef fakeregfile_64x64.lef)
 
-.PHONY: eco eco-tree eco-synth eco-unit-test eco-fourstate eco-bench-fourstate eco-layout eco-views FORCE
+.PHONY: eco eco-tree eco-synth eco-unit-test eco-fourstate eco-bench-fourstate eco-layout eco-views eco-handoff \
+	eco-scan-flush eco-clock-report eco-slvt-share eco-correlate-rc eco-checks eco-image FORCE
 
 eco: eco-layout
 
@@ -54,9 +59,9 @@ $(ECO_WORK)/synth.done: $(ECO_DIR)/tree.done
 	if [ -f $(ECO_WORK)/synth/oce_endpoint.v ]; then cp -p $(ECO_WORK)/synth/oce_endpoint.v $(ECO_WORK)/last_synth.v; fi
 	rm -rf $(ECO_WORK)/synth
 	mkdir -p $(ECO_WORK)/synth
-	set -o pipefail; cd $(ECO_TREE) && gatesyn --run-record $(ECO_WORK)/synth/synth.run.json tools/synth.tcl $(ECO_WORK) \
+	set -o pipefail; cd $(ECO_SYNTH_FROM) && gatesyn --run-record $(ECO_WORK)/synth/synth.run.json tools/synth.tcl $(ECO_WORK) \
 		$(ROUND_UNITS) $(SYNTH_THREADS) $(SYNTH_LIBS) 2>&1 | tee $(ECO_WORK)/synth/synth.log
-	@set -o pipefail; cd $(ECO_TREE) && python3 $(CURDIR)/tools/synth_inputs.py $(ECO_WORK)/synth/synth.run.json rtl/oce_regs.v \
+	@set -o pipefail; cd $(ECO_SYNTH_FROM) && $(ECO_SYNTH_CHECK) $(ECO_WORK)/synth/synth.run.json rtl/oce_regs.v \
 		$(abspath $(ECO_TREE))/rtl/oce_regs.v $(CURDIR)/rtl/oce_regs.v | tee -a $(ECO_WORK)/synth/synth.log
 	if cmp -s $(ECO_WORK)/synth/oce_endpoint.v $(ECO_WORK)/last_synth.v; then \
 		touch -r $(ECO_WORK)/last_synth.v $(ECO_WORK)/synth/oce_endpoint.v; echo "eco-synth: the netlist is unchanged"; fi
@@ -110,3 +115,42 @@ $(ECO_PNR)/6_final.gds: $(ECO_PNR)/5_route.odb $(FINAL_SCRIPTS)
 	@grep -E '^final_report|^worst slack|^tns' $(ECO_LOGS)/6_report.log
 	cp $(addprefix $(ECO_RESULTS)/6_final.,odb def v sdc spef) $(ECO_PNR)/
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+# Hand-off views and package of the ECO's layout
+eco-views: $(ECO_PNR)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/oce_endpoint.sdc
+	$(call write_views,$(ECO_FLOW),$(ECO_PNR),$(ECO_DIR)/views)
+
+eco-handoff: eco-views
+	tclsh scripts/handoff.tcl build $(ECO_DIR) $(ECO_DIR)/handoff oce_endpoint-satcount
+
+# Project checks on the ECO's layout
+# The chains keep their order, because the edit rewires only D pins, so the flush reads the 1.0 chain list.
+eco-scan-flush:
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_PNR)/6_final.v SCAN_DIR=$(ECO_DIR)/scan \
+		SCAN_CHAIN_LIST=$(PNR_LOGS)/3_3_place_gp.log
+
+eco-clock-report:
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(ECO_PNR)/6_final.odb CLOCK_SPEF=$(ECO_PNR)/6_final.spef \
+		CHECK_DIR=$(ECO_DIR)/checks
+
+eco-slvt-share:
+	$(MAKE) --no-print-directory slvt-share SLVT_LAYOUT=$(ECO_PNR)/6_final.odb CHECK_DIR=$(ECO_DIR)/checks
+
+eco-correlate-rc:
+	$(MAKE) --no-print-directory correlate-rc CORRELATE_DEF=$(ECO_PNR)/6_final.def CORRELATE_DIR=$(ECO_DIR)/correlate
+
+ECO_CHECKS = eco-scan-flush eco-clock-report eco-slvt-share eco-correlate-rc eco-fourstate
+
+eco-checks:
+	@failed=""; for check in $(ECO_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: FAIL$$failed"; exit 1; fi; echo "eco-checks: PASS"
+
+# Pictures of the ECO's layout with the added cells marked
+eco-image: $(ECO_PNR)/6_final.gds
+	LAYOUT_DEF=$(abspath $(ECO_PNR)/6_final.def) ECO_ADDED=$(abspath $(ECO_PNR)/reports/added.txt) \
+		LAYOUT_IMAGE=$(abspath $(ECO_PNR)/eco_full.png) LAYOUT_ZOOM_IMAGE=$(abspath $(ECO_PNR)/eco_zoom.png) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/eco_image.tcl
+	magick $(ECO_PNR)/eco_full.png -draw "$$(cat $(ECO_PNR)/eco_full.png.mvg)" -resize 1000x -colors 32 PNG8:$(ECO_PNR)/eco_route.png
+	magick $(ECO_PNR)/eco_zoom.png -draw "$$(cat $(ECO_PNR)/eco_zoom.png.mvg)" -resize 800x -colors 32 PNG8:$(ECO_PNR)/eco_cells.png
+	@echo "eco-image: wrote $(ECO_PNR)/eco_route.png and $(ECO_PNR)/eco_cells.png"

@@ -104,28 +104,40 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/5_route.odb $(FINAL_SCRIPTS)
 # target pipes the tool through tee and loses its exit code, so every view is checked for afterwards.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_THREADS ?= 4
-VIEWS_RUN = $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	VIEWS_ODB=$(abspath $(PNR_DIR)/6_final.odb) VIEWS_SPEF=$(abspath $(PNR_DIR)/6_final.spef) NUM_CORES=$(VIEWS_THREADS)
-VIEWS_TIMING_SDC = $(abspath $(VIEWS_DIR)/views_input.sdc)
 VIEWS_FILES = oce_endpoint.gds oce_endpoint.lef oce_endpoint_slow.lib oce_endpoint_fast.lib oce_endpoint.v \
 	oce_endpoint.spef oce_endpoint_func.sdc oce_endpoint_shift.sdc oce_endpoint_slow.arrival oce_endpoint_fast.arrival
 
-views: $(PNR_DIR)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/oce_endpoint.sdc
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	sed -e '/^source constraints\/oce_endpoint.sdc/d' constraints/func.sdc > $(VIEWS_DIR)/views_input.sdc
-	sed -e '/set_driving_cell/d' constraints/oce_endpoint.sdc >> $(VIEWS_DIR)/views_input.sdc
-	$(VIEWS_RUN) CORNERS=slow VIEWS_KIND=timing VIEWS_SDC=$(VIEWS_TIMING_SDC) RUN_LOG_NAME_STEM=views_slow
-	$(VIEWS_RUN) CORNERS=fast VIEWS_KIND=timing VIEWS_SDC=$(VIEWS_TIMING_SDC) RUN_LOG_NAME_STEM=views_fast
-	$(VIEWS_RUN) VIEWS_KIND=constraints VIEWS_MODE=func VIEWS_SDC=$(abspath constraints/func.sdc) RUN_LOG_NAME_STEM=views_func
-	$(VIEWS_RUN) VIEWS_KIND=constraints VIEWS_MODE=shift VIEWS_SDC=$(abspath constraints/shift.sdc) RUN_LOG_NAME_STEM=views_shift
-	$(VIEWS_RUN) CORNERS=slow VIEWS_KIND=layout VIEWS_SDC=$(VIEWS_TIMING_SDC) RUN_LOG_NAME_STEM=views_layout
-	cp $(PNR_DIR)/6_final.gds $(VIEWS_DIR)/oce_endpoint.gds
-	cp $(PNR_DIR)/6_final.spef $(VIEWS_DIR)/oce_endpoint.spef
-	rm $(VIEWS_DIR)/views_input.sdc
+# Write the views of a final layout: the stock flow's command, the layout folder, the views folder
+define write_views
+	rm -rf $(3)
+	mkdir -p $(3)
+	sed -e '/^source constraints\/oce_endpoint.sdc/d' constraints/func.sdc > $(3)/views_input.sdc
+	sed -e '/set_driving_cell/d' constraints/oce_endpoint.sdc >> $(3)/views_input.sdc
+	$(1) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(abspath $(3)) VIEWS_ODB=$(abspath $(2))/6_final.odb \
+		VIEWS_SPEF=$(abspath $(2))/6_final.spef NUM_CORES=$(VIEWS_THREADS) \
+		CORNERS=slow VIEWS_KIND=timing VIEWS_SDC=$(abspath $(3))/views_input.sdc RUN_LOG_NAME_STEM=views_slow
+	$(1) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(abspath $(3)) VIEWS_ODB=$(abspath $(2))/6_final.odb \
+		VIEWS_SPEF=$(abspath $(2))/6_final.spef NUM_CORES=$(VIEWS_THREADS) \
+		CORNERS=fast VIEWS_KIND=timing VIEWS_SDC=$(abspath $(3))/views_input.sdc RUN_LOG_NAME_STEM=views_fast
+	$(1) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(abspath $(3)) VIEWS_ODB=$(abspath $(2))/6_final.odb \
+		VIEWS_SPEF=$(abspath $(2))/6_final.spef NUM_CORES=$(VIEWS_THREADS) \
+		VIEWS_KIND=constraints VIEWS_MODE=func VIEWS_SDC=$(abspath constraints/func.sdc) RUN_LOG_NAME_STEM=views_func
+	$(1) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(abspath $(3)) VIEWS_ODB=$(abspath $(2))/6_final.odb \
+		VIEWS_SPEF=$(abspath $(2))/6_final.spef NUM_CORES=$(VIEWS_THREADS) \
+		VIEWS_KIND=constraints VIEWS_MODE=shift VIEWS_SDC=$(abspath constraints/shift.sdc) RUN_LOG_NAME_STEM=views_shift
+	$(1) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEWS_DIR=$(abspath $(3)) VIEWS_ODB=$(abspath $(2))/6_final.odb \
+		VIEWS_SPEF=$(abspath $(2))/6_final.spef NUM_CORES=$(VIEWS_THREADS) \
+		CORNERS=slow VIEWS_KIND=layout VIEWS_SDC=$(abspath $(3))/views_input.sdc RUN_LOG_NAME_STEM=views_layout
+	cp $(2)/6_final.gds $(3)/oce_endpoint.gds
+	cp $(2)/6_final.spef $(3)/oce_endpoint.spef
+	rm $(3)/views_input.sdc
 	@for view in $(VIEWS_FILES); do \
-		test -s $(VIEWS_DIR)/$$view || { echo "views: FAIL no $$view"; exit 1; }; \
-		echo "views: $(VIEWS_DIR)/$$view"; done
+		test -s $(3)/$$view || { echo "views: FAIL no $$view"; exit 1; }; \
+		echo "views: $(3)/$$view"; done
+endef
+
+views: $(PNR_DIR)/6_final.gds flow/views.tcl constraints/func.sdc constraints/shift.sdc constraints/oce_endpoint.sdc
+	$(call write_views,$(PNR_FLOW),$(PNR_DIR),$(VIEWS_DIR))
 
 check-floorplan: $(PNR_DIR)/2_floorplan.def $(PNR_DIR)/3_place.def
 	CHECK_DEF=$(abspath $(PNR_DIR)/2_floorplan.def) CHECK_STAGE=floorplan LAYOUT_CONFIG=$(abspath flow/config.mk) \

@@ -13,6 +13,7 @@ help:
 	@echo "design:    model-test unit-test bench bench-fourstate fourstate model"
 	@echo "layout:    tech synth equiv floorplan place check-floorplan place-image cts route final views handoff"
 	@echo "checks:    scan-flush clock-report slvt-share signoff-function signoff-early signoff"
+	@echo "eco:       eco-tree eco-synth eco-unit-test eco-fourstate eco-layout eco-views eco-handoff eco-checks signoff-function-eco"
 	@echo "ci:        everything that runs at every landing"
 
 # Murphi protocol models, outside CI
@@ -42,6 +43,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place.v
 	$(MAKE) signoff-early
+	$(MAKE) eco-unit-test
+	$(MAKE) signoff-function-eco
 
 -include tools/tools.mk
 -include tools/unit.mk

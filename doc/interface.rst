@@ -453,19 +453,19 @@ before it starts the second.
      - Bits 3:0, the key slot of the last accepted packet
    * - 0x040
      - ``DROP_COUNT``
-     - RO
+     - RW
      - 0
-     - Bits 15:0, dropped packets, wrapping
+     - Bits 15:0, dropped packets, saturating. A write subtracts.
    * - 0x044
      - ``REPLAY_COUNT``
-     - RO
+     - RW
      - 0
-     - Bits 15:0, replayed packets, wrapping
+     - Bits 15:0, replayed packets, saturating. A write subtracts.
    * - 0x048
      - ``STRAY_COUNT``
-     - RO
+     - RW
      - 0
-     - Bits 15:0, stray read-data lines, wrapping
+     - Bits 15:0, stray read-data lines, saturating. A write subtracts.
    * - 0x080 to 0x09C
      - ``KEY_WORD0`` to ``KEY_WORD7``
      - WO
@@ -483,6 +483,18 @@ nothing. A write while disabled changes the register and clears every bit of
 ``KEY_VALID``, so that no key can meet a sequence number again. Because the
 sequence registers change while the block runs, read the halves of a 64-bit
 register while disabled, or read the upper half before and after the lower.
+
+The event counters ``DROP_COUNT``, ``REPLAY_COUNT`` and ``STRAY_COUNT`` stop
+at 0xFFFF. A write with all four strobes subtracts bits 15:0 of the written
+value from the counter, stopping at 0, and is answered OKAY. Bits 31:16 of
+the written value are ignored. Following the rule above, an event in the
+cycle of the write is counted after the subtraction, and the result still
+stops at 0xFFFF. An event sets its ``IRQ_STATUS`` bit whether or not its
+counter is saturated. To collect the counts, read a counter and write the
+value read back. Every event counted after the read then stays in the
+counter, however late the write arrives. A counter that reads 0xFFFF may
+have missed events. In release 1.0 the counters wrap at 65,536, and a write
+to them is answered OKAY and changes nothing.
 
 Writing ``KEY_CMD`` clears the slot's ``KEY_VALID`` bit, sets
 ``STATUS.KEY_BUSY`` and expands the key. When the round keys and ``H`` are

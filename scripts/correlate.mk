@@ -11,6 +11,7 @@ correlate-rc: SHELL = /bin/bash
 correlate-rc:
 	@test -f $(CORRELATE_DEF) || { echo "correlate-rc: FAIL no routed layout $(CORRELATE_DEF)"; exit 1; }
 	@mkdir -p $(CORRELATE_DIR)
+	@echo "correlate-rc: $(CORRELATE_DEF)"
 	@set -o pipefail; LAYOUT_DEF=$(CORRELATE_DEF) LAYER_RC=$(CORRELATE_LAYER_RC) \
 		openroad -no_init -threads 4 -exit scripts/correlate_rc.tcl 2>&1 \
 		| tee $(CORRELATE_DIR)/correlate_rc.log | grep '^correlate_rc:'

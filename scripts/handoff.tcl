@@ -1,6 +1,6 @@
 # Hand-off package
 
-set usage "usage: tclsh scripts/handoff.tcl build BUILD_DIR HANDOFF_DIR
+set usage "usage: tclsh scripts/handoff.tcl build BUILD_DIR HANDOFF_DIR ?RECORD_NAME?
        tclsh scripts/handoff.tcl check-views VIEWS_DIR
        tclsh scripts/handoff.tcl check-sdc FILE...
        tclsh scripts/handoff.tcl check-budgets LIBERTY ARRIVAL FUNC_SDC
@@ -633,7 +633,7 @@ proc git_state {} {
     return [list $commit $changes]
 }
 
-proc signoff_record {csv_path} {
+proc signoff_record {csv_path record_name} {
     set names {}
     set figures {}
     if {![file exists $csv_path]} {
@@ -641,6 +641,9 @@ proc signoff_record {csv_path} {
     }
     foreach line [lrange [split [string trim [read_file $csv_path]] \n] 1 end] {
         lassign [split $line ,] name figure value
+        if {$name ne $record_name} {
+            continue
+        }
         if {$name ni $names} {
             lappend names $name
         }
@@ -654,7 +657,7 @@ proc sha256 {path} {
 }
 
 # Build the package
-proc build {build_dir out_dir} {
+proc build {build_dir out_dir record_name} {
     set views_dir [file join $build_dir views]
     puts "handoff: views from $views_dir"
     check_views $views_dir
@@ -711,16 +714,25 @@ proc build {build_dir out_dir} {
     }
     puts "handoff: [llength $hooks] layout hooks"
 
+    # Copy the ECO stage for a package of an ECO's layout
+    if {$record_name ne $::design} {
+        file mkdir [file join $out_dir hooks eco]
+        foreach script [lsort [glob -nocomplain eco/*.tcl eco/*.py eco/patches/*.patch]] {
+            file copy $script [file join $out_dir hooks eco [file tail $script]]
+        }
+        puts "handoff: the ECO stage and its patches"
+    }
+
     if {[llength $::failures]} {
         return
     }
-    write_manifest $out_dir $die $held [array get result]
+    write_manifest $out_dir $die $held [array get result] $record_name
 }
 
 # Manifest
-proc write_manifest {out_dir die held results} {
+proc write_manifest {out_dir die held results record_name} {
     lassign [git_state] commit changes
-    lassign [signoff_record runs/signoff.csv] runs figures
+    lassign [signoff_record runs/signoff.csv $record_name] runs figures
     lassign $die width height
     set die_area [expr {$width * $height}]
 
@@ -811,11 +823,11 @@ proc write_manifest {out_dir die held results} {
 lassign $argv command
 switch -- $command {
     build {
-        if {[llength $argv] != 3} {
+        if {[llength $argv] < 3 || [llength $argv] > 4} {
             puts stderr $usage
             exit 2
         }
-        build [lindex $argv 1] [lindex $argv 2]
+        build [lindex $argv 1] [lindex $argv 2] [expr {[llength $argv] == 4 ? [lindex $argv 3] : $::design}]
     }
     check-views {
         if {[llength $argv] != 2} {

@@ -4,7 +4,7 @@ name = "oce_endpoint-satcount"
 design = "build/eco/design.json"
 
 [files]
-synth = "build/eco/work/synth/oce_endpoint.v"
+synth = "build/eco/synth/oce_endpoint.v"
 def = "build/eco/pnr/6_final.def"
 gds = "build/eco/pnr/6_final.gds"
 
@@ -232,3 +232,37 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1728
+
+# Planted faults
+
+# Review row E1 and saturation, caught by the testbench of the patched copy
+[[fault]]
+patch = "tests/faults/eco_counters_wrap.patch"
+build = "make eco-tree"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_clear_on_write.patch"
+build = "make eco-tree"
+fails = "bench"
+
+# Review row E2: the ECO's synthesis reads the checkout's RTL
+[[fault]]
+patch = "tests/faults/eco_synth_reads_checkout.patch"
+command = "make eco-synth"
+says = "synthesis did not read the patched rtl/oce_regs.v"
+
+[[fault]]
+patch = "tests/faults/eco_synth_reads_checkout_unchecked.patch"
+build = "make eco-layout"
+fails = "rtl"
+needs = ["build/synth/oce_endpoint.v", "build/tech/*", "build/pnr/*.def", "build/pnr/*.odb", "build/pnr/*.gds",
+         "build/pnr/*.sdc", "build/pnr/*.spef", "build/pnr/*.v", "build/pnr/results/asap7/oce_endpoint/base/*"]
+
+# An ECO stage that moves an unchanged cell
+[[fault]]
+patch = "tests/faults/eco_moves_unchanged_cell.patch"
+build = "make eco-layout"
+fails = "frozen"
+needs = ["build/synth/oce_endpoint.v", "build/tech/*", "build/pnr/*.def", "build/pnr/*.odb", "build/pnr/*.gds",
+         "build/pnr/*.sdc", "build/pnr/*.spef", "build/pnr/*.v", "build/pnr/results/asap7/oce_endpoint/base/*"]

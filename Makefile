@@ -57,5 +57,6 @@ ci:
 -include tools/eco.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk
+-include scripts/paths.mk
 -include signoff/signoff.mk
 -include tb/bench.mk

@@ -1,0 +1,24 @@
+# Worst paths of a final layout
+
+WORST_LAYOUT ?= $(BUILD)/pnr/6_final.def
+WORST_DIR ?= $(BUILD)/paths
+
+.PHONY: worst-paths eco-worst-paths
+
+# Setup at the slow corner and hold at the fast one, each in a session of one corner
+worst-paths: SHELL = /bin/bash
+worst-paths:
+	@test -f $(WORST_LAYOUT) || { echo "worst-paths: FAIL no layout $(WORST_LAYOUT)"; exit 1; }
+	@mkdir -p $(WORST_DIR)
+	@echo "worst-paths: $(WORST_LAYOUT)"
+	@set -o pipefail; LAYOUT=$(WORST_LAYOUT) LIBERTY="$(CLOCK_LIBS_slow)" SDC=constraints/func.sdc LAYER_RC=$(BUILD)/tech/layer_rc.tcl \
+		DELAY=max OUTPUT=$(WORST_DIR)/setup_slow.txt openroad -no_init -threads 4 -exit scripts/worst_paths.tcl 2>&1 \
+		| tee $(WORST_DIR)/setup_slow.log | grep '^worst_paths:'
+	@set -o pipefail; LAYOUT=$(WORST_LAYOUT) LIBERTY="$(CLOCK_LIBS_fast)" SDC=constraints/func.sdc LAYER_RC=$(BUILD)/tech/layer_rc.tcl \
+		DELAY=min OUTPUT=$(WORST_DIR)/hold_fast.txt openroad -no_init -threads 4 -exit scripts/worst_paths.tcl 2>&1 \
+		| tee $(WORST_DIR)/hold_fast.log | grep '^worst_paths:'
+	@echo "worst-paths: setup at the slow corner"; cat $(WORST_DIR)/setup_slow.txt
+	@echo "worst-paths: hold at the fast corner"; cat $(WORST_DIR)/hold_fast.txt
+
+eco-worst-paths:
+	$(MAKE) --no-print-directory worst-paths WORST_LAYOUT=$(BUILD)/eco/pnr/6_final.def WORST_DIR=$(BUILD)/eco/paths

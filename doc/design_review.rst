@@ -6,8 +6,9 @@ reviewed again later by reading the plan alone. When the block moved to one
 round unit, the change was reviewed by working cases at one unit. Each row
 gives a case that broke the plan, its severity, the change that closes it,
 and the test or run that covers it. Rows 1 to 12 come from the first review,
-rows 13 to 17 from the second, and rows C1 to C3 from the review of the
-change to one round unit. The status column says whether the test or run
+rows 13 to 17 from the second, rows C1 to C3 from the review of the
+change to one round unit, and rows E1 to E4 from the review of the
+functional ECO to saturating event counters (release 1.1). The status column says whether the test or run
 exists.
 
 Row 16 was found open once more on the RTL: with ``test_mode`` changing at a
@@ -217,3 +218,69 @@ the second edge.
      - The floorplan check (utilization, die aspect and core grid, seen to
        fail on the 1.97:1 die), placement and the full sign-off at one unit.
      - exists
+   * - E1
+     - A host reads ``DROP_COUNT`` as 100 and then clears it. The clear is
+       performed at the earliest eight ``clk`` cycles after the read, so a
+       drop counted in between is cleared with the rest and lost. Every
+       clear-on-write scheme loses those events. A 1.0 driver that adds read
+       differences modulo 65,536 stops counting once a counter saturates.
+     - high
+     - A write with all strobes subtracts the written value, stopping at 0,
+       and an event in the same cycle is counted after it, still stopping
+       at 0xFFFF. The host writes back the value it read. The integration
+       notes say that 1.0 drivers must change.
+     - The patched ``oce_regs`` unit testbench (write-back with events in
+       every cycle between the read and the write, subtraction at 0 and at
+       0xFFFF, event in the cycle of the write, saturation of all three
+       counters). The ``counters`` run of the patched testbench (read and
+       write-back with traffic, strobe answers). The planted faults
+       ``eco_clear_on_write`` and ``eco_counters_wrap``, both caught by the
+       bench.
+     - exists
+   * - E2
+     - The locked synthesis script reads ``rtl/`` relative to the project
+       root. If the patches go to a copy but synthesis runs in the checkout,
+       the ECO copies cones equal to the ones it removes, the layout keeps
+       wrapping counters, ``equiv`` passes, and only ``rtl`` fails at the
+       end. Editing a patch later triggers nothing.
+     - medium
+     - The patches are applied to a whole copy of the checkout, and the
+       ECO's synthesis, unit testbenches and four-state run work inside it
+       with an absolute build path. The copy is made again when any file's
+       content changes, and synthesis follows it.
+     - The synthesis log names the ``oce_regs.v`` that was read with its
+       SHA-256, and ``make eco-synth`` fails if it is not the patched one
+       (planted fault ``eco_synth_reads_checkout``). With that check taken
+       out too, the ECO's ``rtl`` check fails (planted fault
+       ``eco_synth_reads_checkout_unchecked``). ``rtl`` and ``equiv`` pass
+       on the ECO configuration.
+     - exists
+   * - E3
+     - ``make signoff`` runs the floorplan check and the stage-slack
+       correlation, which need the floorplan and placement databases. With
+       the ECO's build folder, make would run the floorplan again on the
+       resynthesized netlist, and the checks would judge a layout that is
+       not the ECO's.
+     - medium
+     - The scan flush, clock report, SLVT share, layer RC correlation and
+       four-state run are run on the ECO's files by their own targets. The
+       floorplan check and the stage-slack correlation stand from 1.0,
+       because the ECO's frozen check holds the outline, pins, pin order and
+       placement, and the ECO runs no stage before routing.
+     - ``make signoff`` with both configurations, each project check
+       printing the layout it judged.
+     - exists
+   * - E4
+     - The top-level testbench already has twelve runs and a 60,000-cycle
+       watchdog. Saturating the drop and replay counters through the link
+       takes about 1.05 million cycles, 16 to 27 s of simulation against 40
+       s for all runs, repeated at gate level and for every mutant.
+     - medium
+     - Saturation of all three counters is checked in the patched unit
+       testbench. At the top level an existing run checks a read and
+       write-back with traffic, an event in the cycle of the write and the
+       strobe answers.
+     - The patched unit testbench, and the ``counters`` run within the 40 s
+       budget of the sign-off command's bench check.
+     - exists
+

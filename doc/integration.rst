@@ -14,6 +14,39 @@ record (``make final`` at commit ``e707ba9``), and each names the step that
 printed it. Release 1.0 (commit ``16a0ba0``) rebuilds exactly that layout,
 and its sign-off figures are in the release record of the runs folder.
 
+Release 1.1 is a functional ECO of release 1.0, made on its routed
+database. The event counters saturate, and a write subtracts from them (see
+`Event counters from release 1.1`_). The outline, pins, pin order, clock
+tree and the placement of every cell that the ECO did not change are those
+of 1.0, and the ECO's sign-off checks that they are. Everything in this
+guide holds for both releases, and the figures below are those of 1.0 unless
+a 1.1 figure is given.
+
+Event counters from release 1.1
+-------------------------------
+
+In release 1.1 ``DROP_COUNT``, ``REPLAY_COUNT`` and ``STRAY_COUNT`` stop at
+0xFFFF, and a write with all four strobes subtracts the written value from
+the counter, stopping at 0. The Registers section of the interface document
+gives the rules. A driver collects a count as follows:
+
+#. Read the counter.
+#. Add the value read to the driver's own total.
+#. Write the same value back to the counter.
+
+Events counted between the read and the write stay in the counter and are
+collected by the next read, however late the write reaches the block. A
+counter that reads 0xFFFF has saturated and may have missed events, so read
+the counters often enough that this cannot happen at your event rates.
+
+A 1.0 driver that adds the difference of two reads modulo 65,536 must change
+to read and write back. On 1.1 such a driver stops counting once a counter
+saturates, because every later read returns 0xFFFF and the difference is 0.
+A driver that clears a counter by writing 0 gets no change on 1.1, and one
+that writes a large value clears the counter together with the events
+counted since its read, which is the loss the write-back avoids. Partial
+strobes are answered with SLVERR, as for every register.
+
 Outline and placement
 ---------------------
 

@@ -51,6 +51,20 @@ foreach macro {fakeregfile_64x64 fakeram_256x128 fakeram7_64x256} {
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells $macro/$macro]
 }
 
+# Report the worst setup and hold slack at some endpoints alone
+if {[info exists ::env(ENDPOINTS)]} {
+    set pins [get_pins $::env(ENDPOINTS)]
+    if {[llength $pins] == 0} {
+        puts "worst_paths: FAIL no pin matches $::env(ENDPOINTS)"
+        exit 1
+    }
+    foreach delay {max min} {
+        set worst [lindex [find_timing_paths -path_delay $delay -to $pins -group_path_count 1 -sort_by_slack] 0]
+        puts [format "worst_paths: %d endpoints %s, %s slack %.1f ps at %s" [llength $pins] $::env(ENDPOINTS) \
+            [expr {$delay eq "max" ? "setup" : "hold"}] [sta::time_sta_ui [$worst slack]] [get_full_name [$worst pin]]]
+    }
+}
+
 # Report the worst endpoint paths of every group together
 set report $::env(OUTPUT).full
 report_checks -path_delay $::env(DELAY) -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack \

@@ -13,3 +13,17 @@ oce_endpoint,setup_slack_ns,0.084928
 oce_endpoint,synth_cells,70243
 oce_endpoint,timed_endpoints,70429
 oce_endpoint,wire_length_um,599243
+oce_endpoint-satcount,bench_packet_cycles,192
+oce_endpoint-satcount,cell_area_um2,11471.9
+oce_endpoint-satcount,core_area_um2,34437.4
+oce_endpoint-satcount,die_area_um2,36742.2
+oce_endpoint-satcount,excepted_endpoints,8
+oce_endpoint-satcount,exceptions,5
+oce_endpoint-satcount,hold_slack_ns,0.013323
+oce_endpoint-satcount,max_delays_ns,1.176
+oce_endpoint-satcount,period_ns,1.176
+oce_endpoint-satcount,power_mw,76.6645
+oce_endpoint-satcount,setup_slack_ns,0.084928
+oce_endpoint-satcount,synth_cells,71084
+oce_endpoint-satcount,timed_endpoints,70429
+oce_endpoint-satcount,wire_length_um,604102

@@ -440,6 +440,16 @@ shows each of these checks refusing a bad copy.
        the layout, the port margins of both views, and the figures that rest
        on the SRAM macros' typical-only views
 
+``make eco-handoff`` builds the package of release 1.1 into
+``build/eco/handoff`` from the ECO's final layout, with the same checks and
+the same files. Its ``hooks/eco`` folder holds the ECO stage and its
+patches, and its manifest names the ECO's sign-off record. The 1.1 views
+have the same pins, outline and supply straps as 1.0's, so a chip built
+around 1.0 takes them unchanged. In the two manifests of the 1.1 release
+checkout, every interface's least margin is within 1.6 ps of 1.0's, except
+the AXI4-Lite setup margin, which fell from 774.6 to 758.4 ps in the slow
+view and from 954.6 to 948.1 ps in the fast one.
+
 None of these files is committed. The SRAM macros have only a typical view,
 used at both corners with a 10% derate. Every timing figure of a path into or
 out of a macro, the minimum period of the timing views, the power and the IR

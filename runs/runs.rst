@@ -244,3 +244,21 @@ one round unit, the rows above at two.
      - 0
      - 0
      - 11,431
+   * - Counter ECO on the 1.0 routed database, commit ``0c927ae``
+       (ECO record)
+     - Sign-off
+     - 84.9
+     - 0
+     - 13.3
+     - 0
+     - 0
+     - 11,472
+   * - Release 1.1 sign-off, clean checkout of ``c000009``, both
+       configurations
+     - Sign-off
+     - 84.9
+     - 0
+     - 13.3
+     - 0
+     - 0
+     - 11,472

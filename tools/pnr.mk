@@ -9,15 +9,18 @@ PNR_REPORTS = $(PNR_WORK)/reports/asap7/oce_endpoint/base
 PNR_NETLIST ?= $(BUILD)/synth/oce_endpoint.v
 PNR_SDC ?= constraints/oce_endpoint.sdc
 PNR_TECH ?= $(BUILD)/tech/tech.tcl
+# The settings file of the layout; the 2.0 grade gives its own, which includes the 1.0 settings
+PNR_CONFIG ?= flow/config.mk
+LAYOUT_CONFIGS ?= $(PNR_CONFIG)
 LAYPNR ?= /usr/local/bin/laypnr
-PLACE_SCRIPTS = flow/config.mk $(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl scan_stitch.tcl check_place.tcl)
+PLACE_SCRIPTS = flow/config.mk $(PNR_CONFIG) $(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl scan_stitch.tcl check_place.tcl)
 CTS_SCRIPTS = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_SCRIPTS = flow/route.mk flow/global_route.tcl flow/global_route_post.tcl
 FINAL_SCRIPTS = flow/route.mk flow/final_report.tcl
 
 # The stock flow runs on laypnr from the synthesized netlist. Its own synthesis stays out of date on
 # purpose (-o), so it never runs.
-PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) \
 	WORK_HOME=$(PNR_WORK) OCE_BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYPNR) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
 	-o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
@@ -140,9 +143,9 @@ views: $(PNR_DIR)/6_final.gds flow/views.tcl constraints/func.sdc constraints/sh
 	$(call write_views,$(PNR_FLOW),$(PNR_DIR),$(VIEWS_DIR))
 
 check-floorplan: $(PNR_DIR)/2_floorplan.def $(PNR_DIR)/3_place.def
-	CHECK_DEF=$(abspath $(PNR_DIR)/2_floorplan.def) CHECK_STAGE=floorplan LAYOUT_CONFIG=$(abspath flow/config.mk) \
+	CHECK_DEF=$(abspath $(PNR_DIR)/2_floorplan.def) CHECK_STAGE=floorplan LAYOUT_CONFIG="$(abspath $(LAYOUT_CONFIGS))" \
 		$(LAYPNR) -exit scripts/check_floorplan.tcl
-	CHECK_DEF=$(abspath $(PNR_DIR)/3_place.def) CHECK_STAGE=place LAYOUT_CONFIG=$(abspath flow/config.mk) \
+	CHECK_DEF=$(abspath $(PNR_DIR)/3_place.def) CHECK_STAGE=place LAYOUT_CONFIG="$(abspath $(LAYOUT_CONFIGS))" \
 		$(LAYPNR) -exit scripts/check_floorplan.tcl
 
 # The picture is drawn large enough to show the cells, then reduced to 16 colours to stay small.

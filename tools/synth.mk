@@ -8,6 +8,8 @@ TECH_DIR = $(BUILD)/tech
 SYNTH_DIR = $(BUILD)/synth
 EQCHECK_DIR = $(BUILD)/eqcheck
 EQUIV_NETLIST ?= $(SYNTH_DIR)/oce_endpoint.v
+# Parameters of the reference; empty elaborates the RTL defaults
+EQUIV_PARAMETERS ?= -G ROUND_UNITS=$(ROUND_UNITS)
 
 RTL_FILES = $(sort $(wildcard rtl/*.v))
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -41,7 +43,7 @@ $(SYNTH_DIR)/oce_endpoint.v: $(RTL_FILES) constraints/oce_endpoint.sdc tools/syn
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	gatesyn ref --top oce_endpoint -G ROUND_UNITS=$(ROUND_UNITS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	gatesyn ref --top oce_endpoint $(EQUIV_PARAMETERS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
 		--remove-port scan_out --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
 	perl -0pe 's/(module\s+oce_endpoint\s*\([^;]*?),\s*scan_out\s*\)/$$1)/s; s/\boutput\s*\[7:0\]\s*scan_out\s*;/wire [7:0] scan_out;/; s/^\s*(TAPCELL|FILLER|DECAP)\w*\s+[^;]*;\n//mg' \
 		$(EQUIV_NETLIST) > $(EQCHECK_DIR)/in/net.v

@@ -55,6 +55,7 @@ ci:
 -include tools/checks.mk
 -include tools/correlate.mk
 -include tools/eco.mk
+-include tools/slot96.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk
 -include scripts/paths.mk

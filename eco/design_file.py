@@ -9,6 +9,8 @@ import os
 import sys
 
 source, tree, out = sys.argv[1:4]
+# An optional fourth argument names the layout settings file inside the copy
+flow_config = sys.argv[4] if len(sys.argv) > 4 else None
 prefix = os.path.relpath(tree)
 design = json.load(open(source))
 
@@ -26,6 +28,8 @@ for key in ("spec", "model"):
     if design.get(key):
         design[key] = moved(design[key])
 flow = design.get("flow", {})
+if flow_config:
+    flow["config"] = flow_config
 if flow.get("config"):
     flow["config"] = moved(flow["config"])
 flow["sdc"] = [moved(path) for path in flow.get("sdc", [])]

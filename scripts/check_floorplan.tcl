@@ -21,14 +21,19 @@ foreach name {CHECK_DEF CHECK_STAGE LAYOUT_CONFIG FLOW_HOME} {
 set stage $::env(CHECK_STAGE)
 
 # Read the flow settings
+# LAYOUT_CONFIG lists the settings files in the order that the flow reads them: a later file's setting stands
+# over an earlier one's, as a grade's settings stand over the 1.0 settings.
 set settings {}
-set channel [open $::env(LAYOUT_CONFIG)]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^export\s+([A-Z_0-9]+)\s*\??=\s*(.*)$} $line -> name value]} {
-        dict set settings $name [string trim $value]
+foreach config $::env(LAYOUT_CONFIG) {
+    puts "check_floorplan: settings $config"
+    set channel [open $config]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^export\s+([A-Z_0-9]+)\s*\??=\s*(.*)$} $line -> name value]} {
+            dict set settings $name [string trim $value]
+        }
     }
+    close $channel
 }
-close $channel
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS SCAN_EXCLUDE SCAN_NO_TAIL} {
     if {![dict exists $settings $name]} {
         fail "the flow settings lack $name"

@@ -40,7 +40,7 @@ $(SLOT96_DIR)/tree.done: $(SLOT96_DIR)/inputs.sha256
 	done
 	rsync -rlc --delete $(SLOT96_DIR)/stage/ $(SLOT96_TREE)/
 	rm -rf $(SLOT96_DIR)/stage
-	python3 eco/design_file.py $(SLOT96_TREE)/design.json $(SLOT96_TREE) $(SLOT96_DIR)/design.json $(SLOT96_TREE)/$(SLOT96_CONFIG)
+	python3 eco/design_file.py $(SLOT96_TREE)/design.json $(SLOT96_TREE) $(SLOT96_DIR)/design.json $(SLOT96_CONFIG)
 	touch $@
 
 # Synthesize the 2.0 copy with the 1.0 script and settings at two round units
@@ -110,3 +110,7 @@ slot96-place-image: slot96-synth
 
 slot96-route-image: slot96-synth
 	$(SLOT96_MAKE) route-image
+
+# Receive recovery, from the keystream unit test of the 2.0 copy
+slot96-rx-recovery slot96-rx-recovery-negative: slot96-tree
+	$(SLOT96_MAKE) $(patsubst slot96-%,%,$@)

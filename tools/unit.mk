@@ -26,3 +26,28 @@ unit-test:
 		> $(UNIT_DIR)/oce_crypto_pkg_corrupt.log 2>&1 || ! grep -q 'FAIL packet case 5' $(UNIT_DIR)/oce_crypto_pkg_corrupt.log; then \
 		echo "unit: FAIL a changed byte was not caught"; exit 1; fi
 	@echo "unit: PASS"
+
+# Receive recovery of the 96-cycle grade
+# The keystream unit test runs alone in poppy, and its printed two-unit wait after a header that was not
+# predicted must lie within the bound of the interface document, section Receive recovery.
+RX_RECOVERY_DIR = $(BUILD)/rx_recovery
+RX_RECOVERY_BOUND = 105
+
+.PHONY: rx-recovery rx-recovery-negative
+
+$(RX_RECOVERY_DIR)/oce_keystream_tb.log: tests/unit/oce_keystream_tb.sv tests/unit/oce_keystream_tb.f $(shell grep -v '^#' tests/unit/oce_keystream_tb.f)
+	@mkdir -p $(RX_RECOVERY_DIR)
+	poppy sim $$(grep -v '^#' tests/unit/oce_keystream_tb.f) tests/unit/oce_keystream_tb.sv -v $(UNIT_CELLS) \
+		--top oce_keystream_tb --seed 1 > $@.new 2>&1 || { tail -20 $@.new; echo "rx-recovery: FAIL the keystream unit test"; exit 1; }
+	mv $@.new $@
+
+rx-recovery: $(RX_RECOVERY_DIR)/oce_keystream_tb.log
+	python3 scripts/rx_recovery.py $< $(RX_RECOVERY_BOUND)
+
+# A bound one cycle under the measured wait must fail.
+rx-recovery-negative: $(RX_RECOVERY_DIR)/oce_keystream_tb.log
+	@if python3 scripts/rx_recovery.py $< 104 > $(RX_RECOVERY_DIR)/negative.log; then \
+		cat $(RX_RECOVERY_DIR)/negative.log; echo "rx-recovery-negative: FAIL a bound of 104 cycles passed"; exit 1; fi
+	@grep '^rx-recovery: FAIL .* over the bound' $(RX_RECOVERY_DIR)/negative.log || { cat $(RX_RECOVERY_DIR)/negative.log; \
+		echo "rx-recovery-negative: FAIL the check stopped before it read the figure"; exit 1; }
+	@echo "rx-recovery-negative: PASS, a bound of 104 cycles was caught"

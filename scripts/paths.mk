@@ -22,3 +22,19 @@ worst-paths:
 
 eco-worst-paths:
 	$(MAKE) --no-print-directory worst-paths WORST_LAYOUT=$(BUILD)/eco/pnr/6_final.def WORST_DIR=$(BUILD)/eco/paths
+
+# Where the round units' registers stand, drawn over the placed cells
+UNIT_LAYOUT ?= $(BUILD)/pnr/3_place.def
+UNIT_PLACE_DIR ?= $(BUILD)/units
+
+.PHONY: unit-place
+
+unit-place: SHELL = /bin/bash
+unit-place:
+	@test -f $(UNIT_LAYOUT) || { echo "unit-place: FAIL no layout $(UNIT_LAYOUT)"; exit 1; }
+	@mkdir -p $(UNIT_PLACE_DIR)
+	@set -o pipefail; LAYOUT_DEF=$(abspath $(UNIT_LAYOUT)) UNIT_MARKS=$(abspath $(UNIT_PLACE_DIR))/units.mvg \
+		LAYOUT_IMAGE=$(abspath $(UNIT_PLACE_DIR))/units_full.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/unit_place.tcl 2>&1 | tee $(UNIT_PLACE_DIR)/unit_place.log | grep '^unit_place:'
+	magick $(UNIT_PLACE_DIR)/units_full.png -draw "$$(cat $(UNIT_PLACE_DIR)/units.mvg)" -resize 1000x -colors 32 PNG8:$(UNIT_PLACE_DIR)/units.png
+	@echo "unit-place: wrote $(UNIT_PLACE_DIR)/units.png"

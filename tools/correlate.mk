@@ -36,14 +36,19 @@ correlate-slack:
 	@set -o pipefail; $(call correlate_run,signoff) LAYOUT=$(BUILD)/pnr/6_final.def SPEF=$(CORRELATE_DIR)/signoff.spef \
 		openroad -no_init -threads 4 -exit scripts/correlate_slack.tcl 2>&1 \
 		| tee $(CORRELATE_DIR)/signoff.log | grep '^correlate_slack:'
-	@set -o pipefail; STAGE=compare TABLE_DIR=$(CORRELATE_DIR) TECH_TCL=$(BUILD)/tech/tech.tcl OUTPUT=$(CORRELATE_DIR)/shift.txt \
+	@$(PNR_FLOW) print-SETUP_SLACK_MARGIN print-OCE_SETUP_MARGIN_CTS print-OCE_SETUP_MARGIN_GRT > $(CORRELATE_DIR)/flow_margins.txt
+	@python3 scripts/flow_margins.py $(CORRELATE_DIR)/flow_margins.txt $(CORRELATE_DIR)/margins.tcl
+	@set -o pipefail; STAGE=compare TABLE_DIR=$(CORRELATE_DIR) TECH_TCL=$(CORRELATE_DIR)/margins.tcl OUTPUT=$(CORRELATE_DIR)/shift.txt \
 		tclsh scripts/correlate_slack.tcl 2>&1 | tee $(CORRELATE_DIR)/compare.log
 
+# The comparison judges the stage margins that the layout's own settings gave the flow, read back from the stock
+# flow with those settings, so a grade that sets its own margins is judged on them.
 # Margins of 0 ps stand in for a set-up that ignores the measured shift.
 correlate-slack-negative: SHELL = /bin/bash
 correlate-slack-negative:
 	@test -f $(CORRELATE_DIR)/signoff.slack || { echo "correlate-slack-negative: FAIL run correlate-slack first"; exit 1; }
-	@sed -E 's/^set (setup_margin_[a-z]+) .*/set \1 0/' $(BUILD)/tech/tech.tcl > $(CORRELATE_DIR)/tech_no_margin.tcl
+	@test -f $(CORRELATE_DIR)/margins.tcl || { echo "correlate-slack-negative: FAIL run correlate-slack first"; exit 1; }
+	@sed -E 's/^set (setup_margin_[a-z]+) .*/set \1 0/' $(CORRELATE_DIR)/margins.tcl > $(CORRELATE_DIR)/tech_no_margin.tcl
 	@if STAGE=compare TABLE_DIR=$(CORRELATE_DIR) TECH_TCL=$(CORRELATE_DIR)/tech_no_margin.tcl OUTPUT=$(CORRELATE_DIR)/shift_negative.txt \
 		tclsh scripts/correlate_slack.tcl > $(CORRELATE_DIR)/compare_negative.log 2>&1; then \
 		echo "correlate-slack-negative: FAIL the comparison passed margins of 0 ps"; exit 1; fi

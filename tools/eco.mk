@@ -121,7 +121,7 @@ eco-views: $(ECO_PNR)/6_final.gds flow/views.tcl constraints/func.sdc constraint
 	$(call write_views,$(ECO_FLOW),$(ECO_PNR),$(ECO_DIR)/views)
 
 eco-handoff: eco-views
-	tclsh scripts/handoff.tcl build $(ECO_DIR) $(ECO_DIR)/handoff oce_endpoint-satcount
+	tclsh scripts/handoff.tcl build $(ECO_DIR) $(ECO_DIR)/handoff oce_endpoint-satcount -eco
 
 # Project checks on the ECO's layout
 # The chains keep their order, because the edit rewires only D pins, so the flush reads the 1.0 chain list.

@@ -28,7 +28,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # A constraint that matches nothing leaves one of these warnings in the log of the step that reads the SDC.
 SDC_UNMATCHED = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0473
 
-.PHONY: floorplan place cts grt route final views check-floorplan place-image route-image
+.PHONY: floorplan place cts grt route final views check-floorplan place-image route-image flow-settings
 
 floorplan: $(PNR_DIR)/2_floorplan.def
 
@@ -160,3 +160,14 @@ route-image: $(PNR_DIR)/6_final.gds
 		openroad -no_init -exit scripts/layout_image.tcl
 	magick $(PNR_DIR)/6_final_full.png -resize 1000x -colors 16 PNG8:$(PNR_DIR)/6_final.png
 	@echo "route-image: wrote $(PNR_DIR)/6_final.png"
+
+# Every setting that the layout's settings files give, as the stock flow reads it
+FLOW_SETTINGS_FILES = flow/config.mk flow/route.mk $(filter-out flow/config.mk,$(PNR_CONFIG))
+
+flow-settings: $(PNR_DIR)/flow_settings.txt
+
+$(PNR_DIR)/flow_settings.txt: $(FLOW_SETTINGS_FILES) $(PNR_TECH)
+	@mkdir -p $(PNR_DIR)
+	$(PNR_FLOW) $(addprefix print-,$(sort $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' $(FLOW_SETTINGS_FILES)))) > $@.new
+	mv $@.new $@
+	@echo "flow-settings: wrote $@ from $(FLOW_SETTINGS_FILES)"

@@ -114,3 +114,26 @@ slot96-route-image: slot96-synth
 # Receive recovery, from the keystream unit test of the 2.0 copy
 slot96-rx-recovery slot96-rx-recovery-negative: slot96-tree
 	$(SLOT96_MAKE) $(patsubst slot96-%,%,$@)
+
+# Project checks and records on the 2.0 layout and source
+# Each runs in the copy on the grade's own build folder, so the scan flush, the clock report, the SLVT share,
+# the layer RC and stage-slack correlations and the worst paths read build/slot96/pnr, and the four-state runs
+# and unit tests read the 2.0 RTL.
+SLOT96_PASSTHROUGH = slot96-scan-flush slot96-clock-report slot96-slvt-share slot96-correlate-rc slot96-correlate-slack \
+	slot96-fourstate slot96-bench-fourstate slot96-unit-test slot96-worst-paths slot96-unit-place slot96-views \
+	slot96-scan-flush-negative slot96-clock-report-negative slot96-slvt-share-negative slot96-correlate-rc-negative \
+	slot96-correlate-slack-negative slot96-flow-settings
+
+.PHONY: $(SLOT96_PASSTHROUGH) slot96-checks
+
+$(SLOT96_PASSTHROUGH): slot96-tree
+	@echo "$@: in $(SLOT96_TREE) with BUILD=$(SLOT96_WORK)"
+	$(SLOT96_MAKE) $(patsubst slot96-%,%,$@)
+
+SLOT96_CHECKS = slot96-check-floorplan slot96-scan-flush slot96-clock-report slot96-slvt-share slot96-fourstate \
+	slot96-correlate-rc slot96-correlate-slack slot96-rx-recovery
+
+slot96-checks:
+	@failed=""; for check in $(SLOT96_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "slot96-checks: FAIL$$failed"; exit 1; fi; echo "slot96-checks: PASS"

@@ -4,8 +4,9 @@ BUILD ?= build
 ROUND_UNITS ?= 1
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG = signoff/oce_endpoint.toml
+SLOT96_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96.toml
 
-.PHONY: all help model model-test signoff-function signoff-early ci
+.PHONY: all help model model-test signoff-function signoff-early signoff-function-slot96 signoff-early-slot96 ci ci-1x ci-2x
 
 all: help
 
@@ -14,6 +15,9 @@ help:
 	@echo "layout:    tech synth equiv floorplan place check-floorplan place-image cts route final views handoff"
 	@echo "checks:    scan-flush clock-report slvt-share signoff-function signoff-early signoff"
 	@echo "eco:       eco-tree eco-synth eco-unit-test eco-fourstate eco-layout eco-views eco-handoff eco-checks signoff-function-eco"
+	@echo "2.0:       slot96-tree slot96-synth slot96-equiv slot96-place slot96-check-floorplan slot96-final slot96-views"
+	@echo "           slot96-checks slot96-rx-recovery slot96-unit-test signoff-function-slot96 signoff-early-slot96"
+	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 handoff-1.0 handoff-1.1 handoff-2.0"
 	@echo "ci:        everything that runs at every landing"
 
 # Murphi protocol models, outside CI
@@ -32,8 +36,21 @@ signoff-function:
 signoff-early: $(BUILD)/pnr/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/pnr/3_place.def --out $(BUILD)/signoff_early
 
+# The same on the 2.0 source and its placed layout
+signoff-function-slot96: slot96-tree
+	signoff run $(SLOT96_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff_function_slot96
+
+signoff-early-slot96: slot96-place
+	signoff run $(SLOT96_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot96/pnr/3_place.def \
+		--out $(BUILD)/signoff_early_slot96
+
 # Landing checks
+# The 1.x and 2.0 steps run side by side, each step's output printed whole when it ends.
 ci:
+	$(MAKE) -j2 --output-sync=line ci-1x ci-2x
+
+ci-1x:
 	$(MAKE) model-test
 	$(MAKE) unit-test
 	$(MAKE) fourstate
@@ -45,6 +62,15 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) eco-unit-test
 	$(MAKE) signoff-function-eco
+
+ci-2x:
+	$(MAKE) slot96-unit-test
+	$(MAKE) slot96-rx-recovery
+	$(MAKE) signoff-function-slot96
+	$(MAKE) slot96-place
+	$(MAKE) slot96-check-floorplan
+	$(MAKE) slot96-equiv SLOT96_EQUIV_NETLIST=$(BUILD)/slot96/pnr/3_place.v
+	$(MAKE) signoff-early-slot96
 
 -include tools/tools.mk
 -include tools/unit.mk

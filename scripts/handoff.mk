@@ -5,11 +5,20 @@ HANDOFF_NEGATIVE_DIR = $(BUILD)/handoff_negative
 HANDOFF_VIEWS = oce_endpoint.gds oce_endpoint.lef oce_endpoint_slow.lib oce_endpoint_fast.lib oce_endpoint.v \
 	oce_endpoint.spef oce_endpoint_func.sdc oce_endpoint_shift.sdc
 
-.PHONY: handoff handoff-negative
+.PHONY: handoff handoff-negative handoff-1.0 handoff-1.1 handoff-2.0
 
 # Collect the views, the technology set-up and the hooks, check them and write the manifest
-handoff: views
+handoff handoff-1.0: views
 	tclsh scripts/handoff.tcl build $(BUILD) $(HANDOFF_DIR)
+
+handoff-1.1: eco-handoff
+
+# Release 2.0 is packaged from its own routed database, with its settings file, the settings that its flow
+# read, its technology folder and the patches of its source.
+handoff-2.0: slot96-views slot96-flow-settings
+	tclsh scripts/handoff.tcl build $(BUILD)/slot96 $(BUILD)/slot96/handoff oce_endpoint_slot96 \
+		-settings slot96/config.mk -resolved $(BUILD)/slot96/pnr/flow_settings.txt \
+		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch))"
 
 # Show that the checks fail on bad input
 # Each bad copy is made from the package's own files, which must pass unchanged first. The budget case asks

@@ -1,6 +1,6 @@
 # Hand-off package
 
-set usage "usage: tclsh scripts/handoff.tcl build BUILD_DIR HANDOFF_DIR ?RECORD_NAME?
+set usage "usage: tclsh scripts/handoff.tcl build BUILD_DIR HANDOFF_DIR ?RECORD_NAME? ?-eco? ?-settings FILE -resolved FILE -patches FILES?
        tclsh scripts/handoff.tcl check-views VIEWS_DIR
        tclsh scripts/handoff.tcl check-sdc FILE...
        tclsh scripts/handoff.tcl check-budgets LIBERTY ARRIVAL FUNC_SDC
@@ -657,7 +657,7 @@ proc sha256 {path} {
 }
 
 # Build the package
-proc build {build_dir out_dir record_name} {
+proc build {build_dir out_dir record_name options} {
     set views_dir [file join $build_dir views]
     puts "handoff: views from $views_dir"
     check_views $views_dir
@@ -703,9 +703,17 @@ proc build {build_dir out_dir record_name} {
     }
 
     # Copy the technology set-up and the layout hooks
+    # A layout with a settings file of its own ships that file and every setting that the flow read, in place
+    # of the 1.0 settings files.
     write_tech [file join $build_dir tech] [file join $out_dir tech]
     file mkdir [file join $out_dir hooks]
-    set hooks [lsort [concat [glob -nocomplain flow/*.tcl] [glob -nocomplain flow/*.mk]]]
+    set settings {}
+    if {[dict exists $options -settings]} {
+        set hooks [lsort [glob -nocomplain flow/*.tcl]]
+        set settings [copy_settings $out_dir $die [dict get $options -settings] [dict get $options -resolved]]
+    } else {
+        set hooks [lsort [concat [glob -nocomplain flow/*.tcl] [glob -nocomplain flow/*.mk]]]
+    }
     if {![llength $hooks]} {
         fail "no layout hooks in flow/"
     }
@@ -714,8 +722,23 @@ proc build {build_dir out_dir record_name} {
     }
     puts "handoff: [llength $hooks] layout hooks"
 
+    # Copy the source patches of a layout built from a patched copy
+    set patches {}
+    if {[dict exists $options -patches]} {
+        set patches [dict get $options -patches]
+        if {![llength $patches]} {
+            fail "no source patches given"
+        }
+        file mkdir [file join $out_dir patches]
+        foreach patch $patches {
+            set name [string map {/ _} [file join [file tail [file dirname [file dirname $patch]]] [file tail $patch]]]
+            file copy $patch [file join $out_dir patches $name]
+        }
+        puts "handoff: [llength $patches] source patches"
+    }
+
     # Copy the ECO stage for a package of an ECO's layout
-    if {$record_name ne $::design} {
+    if {[dict exists $options -eco]} {
         file mkdir [file join $out_dir hooks eco]
         foreach script [lsort [glob -nocomplain eco/*.tcl eco/*.py eco/patches/*.patch]] {
             file copy $script [file join $out_dir hooks eco [file tail $script]]
@@ -726,11 +749,48 @@ proc build {build_dir out_dir record_name} {
     if {[llength $::failures]} {
         return
     }
-    write_manifest $out_dir $die $held [array get result] $record_name
+    write_manifest $out_dir $die $held [array get result] $record_name $settings $patches
+}
+
+# Copy a layout's own settings file and the settings that the flow read, and check the die against them
+# The resolved file holds one "NAME: value" line for each setting, as the stock flow prints it.
+proc copy_settings {out_dir die settings_path resolved_path} {
+    foreach path [list $settings_path $resolved_path] {
+        if {![file exists $path]} {
+            fail "no settings file $path"
+            return {}
+        }
+    }
+    file copy $settings_path [file join $out_dir hooks config.mk]
+    set values {}
+    foreach line [split [read_file $resolved_path] \n] {
+        if {[regexp {^([A-Z][A-Z_0-9]*): ?(.*)$} $line -> name value]} {
+            dict set values $name [string trim $value]
+        }
+    }
+    foreach name {DIE_AREA CORE_AREA} {
+        if {![dict exists $values $name] || [dict get $values $name] eq ""} {
+            fail "the flow settings give no $name"
+            return {}
+        }
+    }
+    lassign [dict get $values DIE_AREA] x0 y0 x1 y1
+    lassign $die width height
+    if {abs(($x1 - $x0) - $width) > 0.001 || abs(($y1 - $y0) - $height) > 0.001} {
+        fail [format "the flow settings give a die of %.3f x %.3f um, the layout %.3f x %.3f um" \
+            [expr {$x1 - $x0}] [expr {$y1 - $y0}] $width $height]
+    }
+    set text "# Settings that the layout flow read, printed by the stock flow with hooks/config.mk\n"
+    dict for {name value} $values {
+        append text "$name: $value\n"
+    }
+    write_file [file join $out_dir hooks settings.txt] $text
+    puts "handoff: settings file $settings_path, [dict size $values] settings, die [dict get $values DIE_AREA]"
+    return [list $settings_path [dict get $values DIE_AREA] [dict get $values CORE_AREA]]
 }
 
 # Manifest
-proc write_manifest {out_dir die held results record_name} {
+proc write_manifest {out_dir die held results record_name settings patches} {
     lassign [git_state] commit changes
     lassign [signoff_record runs/signoff.csv $record_name] runs figures
     lassign $die width height
@@ -749,6 +809,24 @@ proc write_manifest {out_dir die held results record_name} {
         append text "Tree         clean\n"
     }
     append text "Written      [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}]\n\n"
+
+    if {[llength $settings]} {
+        lassign $settings settings_path die_setting core_setting
+        append text "Layout settings and source\n\n"
+        append text "The layout was built with the settings file $settings_path (hooks/config.mk, sha256\n"
+        append text "[sha256 $settings_path]), read over the 1.0 settings, which the package does not hold.\n"
+        append text "hooks/settings.txt lists every setting that the flow read. DIE_AREA is $die_setting and\n"
+        append text "CORE_AREA is $core_setting.\n"
+    }
+    if {[llength $patches]} {
+        append text "The source is the commit with these patches applied in order (patches/):\n"
+        foreach patch $patches {
+            append text "  [sha256 $patch]  $patch\n"
+        }
+    }
+    if {[llength $settings] || [llength $patches]} {
+        append text "\n"
+    }
 
     append text "Sign-off run\n\n"
     if {![llength $runs]} {
@@ -823,11 +901,41 @@ proc write_manifest {out_dir die held results record_name} {
 lassign $argv command
 switch -- $command {
     build {
-        if {[llength $argv] < 3 || [llength $argv] > 4} {
+        if {[llength $argv] < 3} {
             puts stderr $usage
             exit 2
         }
-        build [lindex $argv 1] [lindex $argv 2] [expr {[llength $argv] == 4 ? [lindex $argv 3] : $::design}]
+        set record_name $::design
+        set rest [lrange $argv 3 end]
+        if {[llength $rest] && ![string match -* [lindex $rest 0]]} {
+            set rest [lassign $rest record_name]
+        }
+        set options {}
+        while {[llength $rest]} {
+            set rest [lassign $rest option]
+            switch -- $option {
+                -eco {
+                    dict set options -eco 1
+                }
+                -settings - -resolved - -patches {
+                    if {![llength $rest]} {
+                        puts stderr $usage
+                        exit 2
+                    }
+                    set rest [lassign $rest value]
+                    dict set options $option $value
+                }
+                default {
+                    puts stderr $usage
+                    exit 2
+                }
+            }
+        }
+        if {[dict exists $options -settings] != [dict exists $options -resolved]} {
+            puts stderr $usage
+            exit 2
+        }
+        build [lindex $argv 1] [lindex $argv 2] $record_name $options
     }
     check-views {
         if {[llength $argv] != 2} {

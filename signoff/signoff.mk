@@ -1,33 +1,52 @@
-# Full sign-off of release 1.0 and the counter ECO
+# Full sign-off of releases 1.0, 1.1 (the counter ECO) and 2.0 (the 96-cycle grade)
 
 SIGNOFF_CONFIG ?= signoff/oce_endpoint.toml
 ECO_SIGNOFF_CONFIG = signoff/oce_endpoint-satcount.toml
+SLOT96_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS = check-floorplan scan-flush clock-report slvt-share fourstate correlate-rc correlate-slack
 ECO_PROJECT_CHECKS = eco-scan-flush eco-clock-report eco-slvt-share eco-correlate-rc eco-fourstate
+SLOT96_PROJECT_CHECKS = slot96-check-floorplan slot96-scan-flush slot96-clock-report slot96-slvt-share slot96-fourstate \
+	slot96-correlate-rc slot96-correlate-slack slot96-rx-recovery
 
-.PHONY: signoff signoff-function-eco
+# Configurations run side by side, each with its own log, unless the runs record their figures, which they
+# write to the same file.
+SIGNOFF_PARALLEL ?= $(if $(findstring --record,$(SIGNOFF_ARGS)),0,1)
 
-# The sign-off configurations read their layouts from build/, so this target always builds there. It empties
-# the folder first (keeping it, since it may be a link), so that every stage from synthesis to both GDS files
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-clean signoff-function-eco
+
+# The sign-off configurations read their layouts from build/, so these targets always build there. Each
+# empties the folder first (keeping it, since it may be a link), so that every stage from synthesis to the GDS
 # runs again. Every check runs even after a failure, and the target fails if any of them failed or has no
 # target. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
-# The ECO runs no stage before routing, so the floorplan check and the stage-slack correlation, which read the
-# floorplan and placement databases, are not run on it. They stand from 1.0, because the ECO's frozen check
-# keeps the outline, pins, pin order and placement of every unchanged cell.
-signoff:
+signoff-clean:
 	mkdir -p build
 	find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
-	$(MAKE) BUILD=build final views
-	$(MAKE) BUILD=build eco-layout eco-views
+
+# Run the configurations, then the project checks: configurations, checks
+define signoff_judge
 	@failed=""; \
-	targets=$$($(MAKE) -pRrq : 2>/dev/null | sed -n 's/^\([a-z][a-z-]*\):.*/\1/p' | sort -u); \
-	for config in $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG); do \
-		echo "signoff: signoff run $$config"; \
-		signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $$config || failed="$$failed signoff-run:$$config"; \
+	targets=$$($(MAKE) -pRrq : 2>/dev/null | sed -n 's/^\([a-z0-9][a-z0-9.-]*\):.*/\1/p' | sort -u); \
+	for config in $(1); do \
+		name=$$(basename $$config .toml); \
+		if [ "$(SIGNOFF_PARALLEL)" = 1 ]; then \
+			echo "signoff: signoff run $$config, side by side, log build/signoff_$$name.log"; \
+			( signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $$config > build/signoff_$$name.log 2>&1; \
+				echo $$? > build/signoff_$$name.status ) & \
+		else \
+			echo "signoff: signoff run $$config"; \
+			signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $$config 2>&1 | tee build/signoff_$$name.log; \
+			echo $${PIPESTATUS[0]} > build/signoff_$$name.status; \
+		fi; \
 	done; \
-	for check in $(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS); do \
+	wait; \
+	for config in $(1); do \
+		name=$$(basename $$config .toml); \
+		if [ "$(SIGNOFF_PARALLEL)" = 1 ]; then echo "signoff: log of $$config"; cat build/signoff_$$name.log; fi; \
+		test "$$(cat build/signoff_$$name.status 2>/dev/null)" = 0 || failed="$$failed signoff-run:$$config"; \
+	done; \
+	for check in $(2); do \
 		if echo "$$targets" | grep -qx "$$check"; then \
 			echo "signoff: make $$check"; \
 			$(MAKE) BUILD=build $$check || failed="$$failed $$check"; \
@@ -35,9 +54,38 @@ signoff:
 			echo "signoff: no target $$check, which counts as a failure"; failed="$$failed $$check"; \
 		fi; \
 	done; \
-	echo "signoff: check-floorplan and correlate-slack judged build/pnr only; for build/eco/pnr they stand from 1.0"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
+endef
+
+# Every release
+# The ECO runs no stage before routing, so the floorplan check and the stage-slack correlation, which read the
+# floorplan and placement databases, are not run on it. They stand from 1.0, because the ECO's frozen check
+# keeps the outline, pins, pin order and placement of every unchanged cell.
+signoff: SHELL = /bin/bash
+signoff: signoff-clean
+	$(MAKE) BUILD=build final views
+	$(MAKE) BUILD=build eco-layout eco-views
+	$(MAKE) BUILD=build slot96-final slot96-views
+	$(call signoff_judge,$(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(SLOT96_SIGNOFF_CONFIG),\
+		$(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) $(SLOT96_PROJECT_CHECKS))
+	@echo "signoff: check-floorplan and correlate-slack judged build/pnr and build/slot96/pnr; for build/eco/pnr they stand from 1.0"
+
+# One release each
+signoff-1.0: SHELL = /bin/bash
+signoff-1.0: signoff-clean
+	$(MAKE) BUILD=build final views
+	$(call signoff_judge,$(SIGNOFF_CONFIG),$(PROJECT_CHECKS))
+
+signoff-1.1: SHELL = /bin/bash
+signoff-1.1: signoff-clean
+	$(MAKE) BUILD=build eco-layout eco-views
+	$(call signoff_judge,$(ECO_SIGNOFF_CONFIG),$(ECO_PROJECT_CHECKS))
+
+signoff-2.0: SHELL = /bin/bash
+signoff-2.0: signoff-clean
+	$(MAKE) BUILD=build slot96-final slot96-views
+	$(call signoff_judge,$(SLOT96_SIGNOFF_CONFIG),$(SLOT96_PROJECT_CHECKS))
 
 # Testbench, coverage and mutants on the patched RTL and bench
 signoff-function-eco: eco-tree

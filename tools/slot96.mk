@@ -47,12 +47,13 @@ $(SLOT96_DIR)/tree.done: $(SLOT96_DIR)/inputs.sha256
 # The target fails unless the log shows the RTL read at two units, the run record shows the copy's patched
 # oce_endpoint.v read, and the netlist holds the second round unit.
 # The layout reads a copy of the netlist that changes only with its content, so a synthesis that gives the same
-# netlist redoes no layout stage.
+# netlist redoes no layout stage. A copy of the project without the netlists synthesizes again.
 SLOT96_NETLIST = $(SLOT96_WORK)/netlist/oce_endpoint.v
 SLOT96_SYNTH_INPUTS = $(wildcard $(SLOT96_TREE)/rtl/*.v) $(wildcard $(addprefix $(SLOT96_TREE)/,constraints/oce_endpoint.sdc \
 	tools/synth.tcl tools/synth.mk flow/tech_setup.tcl))
 
 slot96-synth: slot96-tree
+	@test -f $(SLOT96_NETLIST) -a -f $(SLOT96_WORK)/synth/oce_endpoint.v || rm -f $(SLOT96_WORK)/synth.done
 	@$(MAKE) --no-print-directory $(SLOT96_WORK)/synth.done
 
 $(SLOT96_WORK)/synth.done: SHELL = /bin/bash
@@ -75,11 +76,12 @@ $(SLOT96_WORK)/synth.done: $(SLOT96_SYNTH_INPUTS)
 
 # Equivalence of a 2.0 netlist with the 2.0 RTL
 # The reference is elaborated at the copy's RTL default, so a netlist synthesized at any other unit count fails.
+# The command line is not echoed, since its failure message would then show in every log.
 SLOT96_EQUIV_NETLIST ?= $(SLOT96_WORK)/synth/oce_endpoint.v
 
 slot96-equiv: slot96-synth
 	@echo "slot96-equiv: $(abspath $(SLOT96_EQUIV_NETLIST)) against the RTL of $(SLOT96_TREE) at its default parameters"
-	$(SLOT96_MAKE) equiv EQUIV_PARAMETERS= EQUIV_NETLIST=$(abspath $(SLOT96_EQUIV_NETLIST)) || \
+	@$(SLOT96_MAKE) equiv EQUIV_PARAMETERS= EQUIV_NETLIST=$(abspath $(SLOT96_EQUIV_NETLIST)) || \
 		{ echo "slot96-equiv: FAIL the netlist is not equivalent to the 2.0 RTL"; exit 1; }
 	@echo "slot96-equiv: PASS"
 

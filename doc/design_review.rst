@@ -7,9 +7,10 @@ round unit, the change was reviewed by working cases at one unit. Each row
 gives a case that broke the plan, its severity, the change that closes it,
 and the test or run that covers it. Rows 1 to 12 come from the first review,
 rows 13 to 17 from the second, rows C1 to C3 from the review of the
-change to one round unit, and rows E1 to E4 from the review of the
-functional ECO to saturating event counters (release 1.1). The status column says whether the test or run
-exists.
+change to one round unit, rows E1 to E4 from the review of the
+functional ECO to saturating event counters (release 1.1), and rows G1 to G4
+from the review of the 96-cycle grade (release 2.0). The status column says
+whether the test or run exists.
 
 Row 16 was found open once more on the RTL: with ``test_mode`` changing at a
 clock edge the guard armed on that same edge, so no clearing edge came and
@@ -283,4 +284,69 @@ the second edge.
      - The patched unit testbench, and the ``counters`` run within the 40 s
        budget of the sign-off command's bench check.
      - exists
-
+   * - G1
+     - The 2.0 source sets the ``ROUND_UNITS`` default to 2, but the 1.0
+       synthesis settings pass ``ROUND_UNITS`` (1) to the synthesis script
+       and to the equivalence reference, which overrides the default. The
+       2.0 netlist would have one unit and a 192-cycle slot, the function
+       sign-off would see 96 cycles at the RTL default, and only the full
+       sign-off's ``rtl`` check would fail after the whole layout.
+     - high
+     - The 2.0 rules pass 2 to synthesis. ``make slot96-synth`` fails unless
+       its log shows the RTL read at two units, its run record shows the
+       copy's patched ``oce_endpoint.v`` read, and the netlist holds
+       ``u_keystream_engine.g_unit[1]``. ``make slot96-equiv`` elaborates the
+       reference at the copy's RTL default.
+     - The planted fault ``slot96_synth_one_unit_unchecked`` synthesizes the
+       correct 2.0 source at one unit with the synthesis check taken out, and
+       ``make slot96-equiv`` fails on it. CI runs ``make slot96-equiv`` on
+       the 2.0 placed netlist.
+     - exists
+   * - G2
+     - CI holds the 1.0 placement to the floorplan targets, but the 2.0 CI
+       steps would end at placement, early sign-off and equivalence. A
+       one-unit netlist placed in a 2.0 core is 48.9% full, outside the band,
+       and CI would stay green.
+     - medium
+     - CI runs the floorplan check on the 2.0 floorplan and placed
+       databases, straight after the 2.0 placement, with the settings of
+       ``slot96/config.mk`` over the 1.0 ones.
+     - The planted faults ``slot96_die_not_two_to_one`` (die 1.97:1) and
+       ``slot96_core_off_utilization`` (core sized for 47%), both caught by
+       ``make slot96-check-floorplan``. The check runs in CI and in the full
+       sign-off.
+     - exists
+   * - G3
+     - After a header that was not predicted, the receive keystream takes
+       105 cycles at two units, longer than the 96-cycle slot, while the plan
+       said ``link_rx_ready`` falls for at most one slot. The locked unit test
+       enforces the bound at one unit only, and the top-level testbench counts
+       only consecutive low cycles.
+     - medium
+     - The interface document and the integration notes state the two-unit
+       bound of 105 cycles. Transmit keeps priority when both targets move
+       together, so it is never late.
+     - ``make slot96-rx-recovery`` reads the keystream unit test's printed
+       two-unit figure and fails above 105 cycles.
+       ``make slot96-rx-recovery-negative`` shows it failing on a bound of
+       104. Both run in CI.
+     - exists
+   * - G4
+     - The hand-off script copied ``flow/*.tcl`` and ``flow/*.mk`` as the
+       hooks, so a 2.0 package would ship the 1.0 die and core next to a
+       larger LEF and label itself an ECO with the counter ECO stage, without
+       the 2.0 patches. A 2.0 margin set in its own settings would not be
+       judged, because the stage-slack correlation read the margins of the
+       technology set-up. A configuration named ``oce_endpoint_fast`` would
+       collide with the package's FF Liberty.
+     - medium
+     - The packaging script takes the settings file, the settings that the
+       flow read, the technology folder and the patches of the layout it
+       packages, and copies the ECO stage only when asked. The stage-slack
+       correlation reads the margins back from the flow with the layout's
+       own settings. The configuration is named ``oce_endpoint_slot96``.
+     - ``make handoff-2.0`` writes a manifest that lists its settings file,
+       die, core and patches and checks the die in the settings against the
+       layout. ``make handoff-1.0`` and ``make handoff-1.1`` build their
+       packages from their own databases in the release run.
+     - exists

@@ -9,9 +9,33 @@ seals them into reply packets, one packet per slot in each direction. This
 document specifies everything that can be seen at the ports and registers.
 You can verify the block from it alone.
 
-The block has one parameter, ``ROUND_UNITS`` (1, 2 or 3, default 1), the
-number of AES round units. The slot length is ``S = 192 / ROUND_UNITS``
-cycles of ``clk`` (192 at the default).
+The block has one parameter, ``ROUND_UNITS`` (1, 2 or 3), the number of AES
+round units. The slot length is ``S = 192 / ROUND_UNITS`` cycles of ``clk``.
+Each release is one speed grade, built at the default of its source:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 44
+
+   * - Release
+     - ``ROUND_UNITS``
+     - Slot
+     - Longest ``link_rx_ready`` wait after a header that was not predicted
+   * - 1.0 and 1.1
+     - 1
+     - 192 cycles
+     - 176 cycles, within the slot
+   * - 2.0
+     - 2
+     - 96 cycles
+     - 105 cycles, longer than the slot
+
+Everything else in this document holds for both grades. At two units the
+wait after a header that was not predicted can last past the next slot
+boundary, so the link adapter must hold its beats under backpressure for up
+to 105 cycles. The transmit side keeps its slot in that case, because the
+transmit keystream is computed first. Once the receive keystream has caught
+up, predicted headers are taken without a stall again.
 
 Conventions
 -----------
@@ -238,7 +262,8 @@ after a header that was not predicted. That wait is longest when the
 transmit keystream is being computed at the same time. The keystream
 engine's unit test (``oce_keystream_tb``) measures it as 176 cycles at one
 round unit, which is within the 192-cycle slot, and as 105 cycles at two
-units and 77 at three.
+units and 77 at three. The two-unit figure is the bound of release 2.0, and
+``make slot96-rx-recovery`` fails when the unit test measures more.
 
 A packet passes its check only if all of these hold:
 

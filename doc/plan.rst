@@ -1037,3 +1037,185 @@ rules below.
        one of each other, every scan flip-flop in one, none ending in a reset
        synchronizer, and one scan enable for the scan flip-flops and the
        clock gates
+
+The 96-cycle grade (release 2.0)
+--------------------------------
+
+Release 2.0 is the 1.1 block at two round units, which carries one packet a
+96-cycle slot in each direction. It keeps the function, registers, ports,
+pin order, clocks, constraints and every limit of 1.x, and has an outline of
+its own. Releases 1.0 and 1.1 stay buildable from the same checkout.
+
+Source
+~~~~~~
+
+The 2.0 source is the checkout with the patches of ``eco/patches`` applied in
+name order, then those of ``slot96/patches``. You build it with
+``make slot96-tree``, which copies the checkout to ``build/slot96/tree`` and
+keeps a file's date unless its content changed. The 2.0 patches are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Patch
+     - Change and reason
+   * - ``01_round_units_default``
+     - The default of ``ROUND_UNITS`` in ``oce_endpoint`` is 2. The sign-off
+       bench, coverage, mutants, the equivalence reference and the four-state
+       runs elaborate the top at its defaults.
+   * - ``02_keystream_receive_first``
+     - The receive target goes before the transmit target when it moved
+       earlier, until transmit has waited 20 cycles. At two units, transmit
+       first left every predicted packet's receive blocks late and the bench
+       failed ``gaps``.
+   * - ``03_ghash_take_turns``
+     - GHASH takes turns block by block while both directions wait. At two
+       units a receive tag waited for seven transmit blocks, and a read reply
+       missed its slot in ``workload``.
+
+The run record of the two-unit bench gives the reports behind patches 02
+and 03. ``make slot96-synth`` synthesizes the copy with the 1.0 script and
+settings at two round units. It fails unless its log shows the RTL read at
+two units, its run record shows the copy's patched ``oce_endpoint.v`` read,
+and the netlist holds ``u_keystream_engine.g_unit[1]``. ``make slot96-equiv``
+checks a 2.0 netlist against the copy's RTL elaborated at its defaults, so a
+netlist synthesized at one unit fails it.
+
+Slot budget at two units
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot needs six transmit blocks and six receive blocks, 12 jobs for the
+round units, and 14 GHASH blocks. Two units choose two jobs every 14-cycle
+frame, so a slot of 96 cycles holds 13.7 jobs. The key stores have six free
+cycles a frame at two units (the table of the Keystream engine section),
+which carry the key schedule's writes and the reads of ``H``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Work in a 96-cycle slot
+     - Cycles
+     - Measured
+   * - Six transmit blocks after the target moves
+     - 64
+     - Keystream unit test, both targets moving together
+   * - Transmit hold at the boundary
+     - 12
+     - Unit test model, 5 to 10 in the bench
+   * - Receive blocks 1 to 5 after a header that was not predicted
+     - 105
+     - Keystream unit test, the bound of the interface document
+   * - GHASH, seven blocks each way
+     - 56
+     - Four cycles a block, one multiplier
+   * - Receive tag after the last beat
+     - 46
+     - ``workload``, median of 40 packets
+
+The receive target moves to the next sequence number once a packet is
+decrypted, so the next packet's receive blocks and the slot's transmit blocks
+share the frames until the next header. The engine serves the older target
+first and transmit on a tie, and gives transmit priority once it has waited
+20 cycles, which still leaves its blocks ready before the next boundary. A
+header that was not predicted waits up to 105 cycles for its keystream, longer
+than the slot. The link adapter then holds its beats, and the next predicted
+packets are served on time again.
+
+Outline
+~~~~~~~
+
+The 2.0 outline is derived by the method of the Outline section, from the
+two-unit netlist with the scheduling patches after the scan swap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 80,626, of which 14,141 are flip-flops
+   * - Cell area after the scan swap
+     - 11,792 µm²
+   * - Macro area
+     - 7,326 µm²
+   * - Core area at 52%
+     - (11,792 + 7,326) / 0.52 = 36,765 µm²
+   * - Core at 2:1
+     - 135.58 µm tall, rounded to 502 rows of 0.27 µm: 135.54 µm, and
+       twice that wide, 5,020 sites of 0.054 µm: 271.08 µm. 36,742 µm²,
+       52.0% utilization
+   * - Die
+     - The 1.0 margins, 2.16 µm above and below and 4.32 µm east and west:
+       279.72 x 139.86 µm, 39,122 µm²
+
+The die lies under the grade's outline goal of 39,900 µm². Note that the 2.0
+core has the size of the 1.0 die. The figures are those that
+``make slot96-floorplan`` reports at commit ``47b8f79``. The settings file
+``slot96/config.mk`` holds the core and the die, and reads the 1.0 settings
+for the rest.
+
+Floorplan
+~~~~~~~~~
+
+The 2.0 floorplan is built by the 1.0 layout scripts on the new core, so the
+macros keep their places relative to the core edges and to each other, and
+the pins keep their order and pitches (0.384 µm for the 399 west pins and
+0.432 µm for the 197 east pins, ``clk`` at 139.86 µm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - Instance
+     - Orient
+     - Lower left (µm)
+     - Place
+   * - ``u_keys0``, ``u_keys1``
+     - MY, R0
+     - 4.320 and 81.054, 90.864
+     - The key band, 110 µm wide, against the north edge
+   * - ``u_stage0``, ``u_stage1``
+     - MY, R0
+     - 41.418 and 68.796, 58.560
+     - Under the middle of the key band
+   * - ``u_rob``
+     - R0
+     - 165.240, 2.160
+     - Against the south edge at the east end of the read-data pins
+   * - ``u_wdb``
+     - MY
+     - 200.934, 16.224
+     - Over the write-data pins
+   * - ``u_cmdq0`` to ``u_cmdq3``
+     - MY, R0
+     - 236.628 and 267.030, 16.224 and 45.312
+     - Two columns against the east edge
+
+Both round units are placed in the key band between the key stores' pin
+edges, 43.5 µm apart. The placer interleaves their registers there, and the
+centre of each unit's registers lies about 20 µm from ``u_keys0``'s pins and
+23 µm from ``u_keys1``'s. The key band keeps its width of 110 µm. The key
+words reach both units' key registers in one cycle with 588 ps of setup slack
+at SS or more, while the paths inside each unit, from its state back to its
+state, have 92 ps. A narrower band would not shorten those, and global routing
+already finds its tightest spot inside the band.
+
+.. image:: slot96_units.png
+   :width: 100%
+
+The picture is the placed 2.0 block with the registers of ``g_unit[0]`` in
+red and ``g_unit[1]`` in blue, drawn by ``make slot96-unit-place``. The slacks
+are from ``make slot96-worst-paths`` on the routed layout at commit
+``47b8f79``.
+
+Checks
+~~~~~~
+
+The floorplan check holds the 2.0 floorplan and placement to the rules of the
+Checks section, with the settings of ``slot96/config.mk`` over the 1.0 ones.
+It runs in CI on the 2.0 floorplan and placed databases, straight after the
+2.0 placement, and in the sign-off with every other project check on the 2.0
+layout.

@@ -28,7 +28,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # A constraint that matches nothing leaves one of these warnings in the log of the step that reads the SDC.
 SDC_UNMATCHED = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0473
 
-.PHONY: floorplan place cts grt route final views check-floorplan place-image route-image flow-settings
+.PHONY: floorplan place cts grt route final views check-floorplan place-image route-image flow-settings grt-overflow-negative
 
 floorplan: $(PNR_DIR)/2_floorplan.def
 
@@ -73,12 +73,13 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.def $(CTS_SCRIPTS)
 	cp $(PNR_RESULTS)/4_cts.odb $@
 
 # Global route
+# The stage fails on any overflow in the router's final congestion report. The stock flow writes no report
+# file of the last repair on this flow, so the log's table is read.
 $(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb $(GRT_SCRIPTS)
 	rm -f $(PNR_RESULTS)/[56]_* $(PNR_LOGS)/[56]_* $(PNR_REPORTS)/[56]_* $(PNR_REPORTS)/congestion*
 	$(PNR_FLOW) grt
 	@grep -E '^(worst slack|tns|global_route:)|GRT-9010' $(PNR_LOGS)/5_1_grt.log
-	@if grep -qs 'violation type' $(PNR_REPORTS)/congestion_post_recover_power.rpt; then \
-		echo "grt: FAIL global routes over capacity, see $(PNR_REPORTS)/congestion_post_recover_power.rpt"; exit 1; fi
+	python3 scripts/grt_overflow.py $(PNR_LOGS)/5_1_grt.log
 	cp $(PNR_RESULTS)/5_1_grt.odb $@
 
 # Detailed route and filler cells
@@ -171,3 +172,11 @@ $(PNR_DIR)/flow_settings.txt: $(FLOW_SETTINGS_FILES) $(PNR_TECH)
 	$(PNR_FLOW) $(addprefix print-,$(sort $(shell sed -n 's/^export \([A-Z_0-9]*\).*/\1/p' $(FLOW_SETTINGS_FILES)))) > $@.new
 	mv $@.new $@
 	@echo "flow-settings: wrote $@ from $(FLOW_SETTINGS_FILES)"
+
+# A copy of the global route log with overflow written into its final report must fail the overflow check.
+grt-overflow-negative:
+	@test -f $(PNR_LOGS)/5_1_grt.log || { echo "grt-overflow-negative: FAIL no global route log"; exit 1; }
+	@sed 's/^Total\(.*\) 0 \/  0 \/  0$$/Total\1 3 \/  1 \/  4/' $(PNR_LOGS)/5_1_grt.log > $(PNR_DIR)/grt_overflow_bad.log
+	@if python3 scripts/grt_overflow.py $(PNR_DIR)/grt_overflow_bad.log; then \
+		echo "grt-overflow-negative: FAIL the check passed a report with overflow"; exit 1; fi
+	@echo "grt-overflow-negative: PASS, the overflow was caught"

@@ -20,7 +20,7 @@ database. The event counters saturate, and a write subtracts from them (see
 tree and the placement of every cell that the ECO did not change are those
 of 1.0, and the ECO's sign-off checks that they are. Everything in this
 guide holds for both releases, and the figures below are those of 1.0 unless
-a 1.1 figure is given.
+a 1.1 figure is given. Release 2.0, the 96-cycle grade, has its own section.
 
 Event counters from release 1.1
 -------------------------------
@@ -46,6 +46,87 @@ A driver that clears a counter by writing 0 gets no change on 1.1, and one
 that writes a large value clears the counter together with the events
 counted since its read, which is the loss the write-back avoids. Partial
 strobes are answered with SLVERR, as for every register.
+
+Release 2.0, the 96-cycle grade
+-------------------------------
+
+Release 2.0 is the 1.1 block at two round units. It sends and accepts one
+packet every 96 cycles in each direction, twice the rate of 1.x, and has an
+outline of its own, so the chip places it anew. Ports, pin order, pin layers,
+clocks, resets, test mode, registers and drivers are those of 1.1, and the
+rest of this guide holds for 2.0 except where this section says otherwise.
+The 2.0 figures come from the 2.0 sign-off of record in the release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.0 and 1.1
+     - 2.0
+   * - Die (the LEF outline)
+     - 271.08 x 135.54 µm, 36,742 µm²
+     - 279.72 x 139.86 µm, 39,122 µm², exactly 2:1
+   * - Core inside the die
+     - 4.32 to 266.76 µm, 2.16 to 133.38 µm
+     - 4.32 to 275.40 µm, 2.16 to 137.70 µm
+   * - Link pins, south
+     - 1.068 to 101.292 µm
+     - 1.068 to 101.292 µm, unchanged
+   * - Read-data pins, south
+     - 101.676 to 153.900 µm
+     - 101.676 to 153.900 µm, unchanged
+   * - Write-data and command pins, south
+     - 175.500 to 260.172 µm
+     - 184.140 to 268.812 µm
+   * - North pins
+     - 124.956 to 186.396 µm, ``clk`` at 135.516 µm
+     - 129.324 to 190.716 µm, ``clk`` at 139.884 µm
+   * - Supply straps on M9
+     - 24 a net, VSS from 10.82 µm and VDD from 12.62 µm, pitch 10.8 µm
+     - 25 a net, VSS from 10.82 µm and VDD from 12.62 µm, pitch 10.8 µm,
+       running from 2.151 µm to 137.709 µm (VDD) and 137.817 µm (VSS)
+   * - Slot
+     - 192 cycles
+     - 96 cycles
+   * - ``link_rx_ready`` low after a header that was not predicted
+     - up to 176 cycles
+     - up to 105 cycles, longer than the slot
+   * - Power on the workload, typical corner
+     - 76.7 mW
+     - 80.7 mW
+   * - Static drop, worst rail
+     - 1.26% (VSS)
+     - 1.15% (VDD), 1.06% on VSS
+
+The link adapter keeps its place against the west part of the south edge,
+because the link and read-data pins have not moved. The DRAM controller's
+write-data and command buses must reach their pins 8.64 µm further east, and
+the north pins move east by 4.368 µm with the middle of the wider die. The
+die width less twice the M5 track offset is still a whole number of M5
+pitches, so MY keeps the pins on the tracks. The chip's M9 mesh must cover
+the 25th pair of straps.
+
+What the chip must change from 1.x:
+
+- Place the 2.0 LEF and GDS with its new outline, and reroute the DRAM
+  controller's write-data and command buses and the north signals to the new
+  pin positions.
+- Extend the chip's M9 straps over the block's 25 strap pairs.
+- Let the link adapter hold its beats for up to 105 cycles after a header
+  that was not predicted. Nothing is lost, and predicted headers are taken
+  without a stall once the receive keystream has caught up.
+- Feed the link at one packet every 96 cycles each way, and budget the
+  block's power at 80.7 mW on the workload (76.7 mW for 1.1).
+
+The port budgets, the clock and the AXI4-Lite interface are unchanged, and the
+2.0 timing views are held to the same budgets. ``make handoff-2.0`` builds the
+2.0 package into ``build/slot96/handoff`` from the 2.0 routed database. It has
+the same views as 1.0's. Its ``hooks`` folder holds the layout scripts, the
+2.0 settings file as ``config.mk`` and ``settings.txt``, every setting that
+the flow read, and not the 1.0 settings files. Its ``patches`` folder holds
+the 1.1 and 2.0 source patches, and its manifest lists the settings file,
+the die and core that it sets, and each patch with its checksum.
 
 Outline and placement
 ---------------------

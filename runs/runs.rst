@@ -6,7 +6,8 @@ ideal clocks until the clock tree is built. After it they are the flow's
 worst over both corners, on global route estimates or, for a routed layout,
 after extraction. DRC counts the detailed router's violations. A run that
 decided something has its own record. The rows from the 2:1 die on are at
-one round unit, the rows above at two.
+one round unit, the rows above at two. The 2.0 rows at the end are at two
+round units on the 2.0 die.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +263,22 @@ one round unit, the rows above at two.
      - 0
      - 0
      - 11,472
+   * - 2.0 source at two units, first full layout, commit ``31693e5``
+       (first two-unit synthesis record)
+     - GDS
+     - 61.0
+     - 0
+     - 8.4
+     - 0 edges, 1 track over for several extra iterations
+     - 0
+     - not counted
+   * - 2.0 layout with the scheduling patches, commit ``ea24817``, sign-off
+       without record (closure record)
+     - Sign-off
+     - 75.0
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 12,609
+

@@ -50,12 +50,12 @@ reason = "both resets are asynchronous inputs released through the reset synchro
 # Planted faults
 
 # A 2.0 source that leaves ROUND_UNITS at 1. The bench then measures a 192-cycle slot against the goal of 96,
-# but the goals check cannot be named for a fault, so the equivalence check with the reference at the RTL
-# default catches it against the netlist synthesized at two units.
+# but the goals check cannot be named for a fault. The 2.0 synthesis catches it, because its run record shows
+# the checkout's own oce_endpoint.v read.
 [[fault]]
 patch = "tests/faults/slot96_units_left_at_one.patch"
-command = "make slot96-equiv"
-says = "slot96-equiv: FAIL the netlist is not equivalent to the 2.0 RTL"
+command = "make slot96-synth"
+says = "synth-inputs: FAIL synthesis did not read the patched rtl/oce_endpoint.v"
 
 # Review row G1: the correct 2.0 source synthesized at one unit, with the synthesis check taken out, is caught
 # by the equivalence check against the RTL elaborated at its default

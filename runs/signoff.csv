@@ -27,3 +27,17 @@ oce_endpoint-satcount,setup_slack_ns,0.084928
 oce_endpoint-satcount,synth_cells,71084
 oce_endpoint-satcount,timed_endpoints,70429
 oce_endpoint-satcount,wire_length_um,604102
+oce_endpoint_slot96,bench_packet_cycles,96
+oce_endpoint_slot96,cell_area_um2,12609.4
+oce_endpoint_slot96,core_area_um2,36742.2
+oce_endpoint_slot96,die_area_um2,39121.6
+oce_endpoint_slot96,excepted_endpoints,8
+oce_endpoint_slot96,exceptions,5
+oce_endpoint_slot96,hold_slack_ns,0.012244
+oce_endpoint_slot96,max_delays_ns,1.176
+oce_endpoint_slot96,period_ns,1.176
+oce_endpoint_slot96,power_mw,80.7087
+oce_endpoint_slot96,setup_slack_ns,0.074972
+oce_endpoint_slot96,synth_cells,80616
+oce_endpoint_slot96,timed_endpoints,73964
+oce_endpoint_slot96,wire_length_um,680043

@@ -10,9 +10,12 @@ ECO_PROJECT_CHECKS = eco-scan-flush eco-clock-report eco-slvt-share eco-correlat
 SLOT96_PROJECT_CHECKS = slot96-check-floorplan slot96-scan-flush slot96-clock-report slot96-slvt-share slot96-fourstate \
 	slot96-correlate-rc slot96-correlate-slack slot96-rx-recovery
 
-# Configurations run side by side, each with its own log, unless the runs record their figures, which they
-# write to the same file.
-SIGNOFF_PARALLEL ?= $(if $(findstring --record,$(SIGNOFF_ARGS)),0,1)
+# Configurations run one after another. SIGNOFF_PARALLEL=1 runs them side by side, each with its own log,
+# which can need more than the machine's 47 GB: in the 2.0 release run the kernel stopped one of the three
+# side by side, out of memory, while three DRC draws shared the machine. Runs that record their figures write
+# to the same file, so they never run side by side.
+SIGNOFF_PARALLEL ?= 0
+override SIGNOFF_PARALLEL := $(if $(findstring --record,$(SIGNOFF_ARGS)),0,$(SIGNOFF_PARALLEL))
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-clean signoff-function-eco
 

@@ -281,4 +281,20 @@ round units on the 2.0 die.
      - 0
      - 0
      - 12,609
-
+   * - 2.0 sign-off with ``--record``, commit ``5e6c0f4``, same layout
+     - Sign-off
+     - 75.0
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 12,609
+   * - Release 2.0 sign-off, clean checkout of ``7694613``, three
+       configurations (release record)
+     - Sign-off
+     - 75.0
+     - 0
+     - 12.2
+     - 0
+     - 0
+     - 12,609

@@ -46,31 +46,32 @@ signoff-early-slot96: slot96-place
 		--out $(BUILD)/signoff_early_slot96
 
 # Landing checks
-# The 1.x and 2.0 steps run side by side, each step's output printed whole when it ends.
+# The 1.x and 2.0 steps run side by side, each step's output printed whole when it ends. Each step runs on
+# one job, because the stock flow's floorplan stage fails to find its own SDC when make runs it in parallel.
 ci:
 	$(MAKE) -j2 --output-sync=line ci-1x ci-2x
 
 ci-1x:
-	$(MAKE) model-test
-	$(MAKE) unit-test
-	$(MAKE) fourstate
-	$(MAKE) bench-fourstate
-	$(MAKE) signoff-function
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place.v
-	$(MAKE) signoff-early
-	$(MAKE) eco-unit-test
-	$(MAKE) signoff-function-eco
+	$(MAKE) -j1 model-test
+	$(MAKE) -j1 unit-test
+	$(MAKE) -j1 fourstate
+	$(MAKE) -j1 bench-fourstate
+	$(MAKE) -j1 signoff-function
+	$(MAKE) -j1 place
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 equiv EQUIV_NETLIST=$(BUILD)/pnr/3_place.v
+	$(MAKE) -j1 signoff-early
+	$(MAKE) -j1 eco-unit-test
+	$(MAKE) -j1 signoff-function-eco
 
 ci-2x:
-	$(MAKE) slot96-unit-test
-	$(MAKE) slot96-rx-recovery
-	$(MAKE) signoff-function-slot96
-	$(MAKE) slot96-place
-	$(MAKE) slot96-check-floorplan
-	$(MAKE) slot96-equiv SLOT96_EQUIV_NETLIST=$(BUILD)/slot96/pnr/3_place.v
-	$(MAKE) signoff-early-slot96
+	$(MAKE) -j1 slot96-unit-test
+	$(MAKE) -j1 slot96-rx-recovery
+	$(MAKE) -j1 signoff-function-slot96
+	$(MAKE) -j1 slot96-place
+	$(MAKE) -j1 slot96-check-floorplan
+	$(MAKE) -j1 slot96-equiv SLOT96_EQUIV_NETLIST=$(BUILD)/slot96/pnr/3_place.v
+	$(MAKE) -j1 signoff-early-slot96
 
 -include tools/tools.mk
 -include tools/unit.mk

@@ -345,3 +345,13 @@ The draws ran on the GDS of the 2.0 layout in the project's build folder,
 from the same commit's sources as the release. Its DEF has the SHA-256 of the
 release checkout's 2.0 DEF (``073a67ba0c6ee042...``), and ``strmcmp`` finds
 the two GDS files equal; their bytes differ only in the stream's dates.
+
+Landing run
+-----------
+
+A clean clone of commit ``dcf251e`` ran ``.ci/run`` with an empty ``HOME`` in
+13 min 34 s, the 1.x and 2.0 steps side by side. Its first try, at commit
+``00f2389``, failed after six minutes: the side-by-side landing run passed
+parallel jobs down to the layout flow, whose floorplan stage then found no
+rule for its own SDC. Each landing step now runs on one job.
+

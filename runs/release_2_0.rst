@@ -355,3 +355,9 @@ A clean clone of commit ``dcf251e`` ran ``.ci/run`` with an empty ``HOME`` in
 parallel jobs down to the layout flow, whose floorplan stage then found no
 rule for its own SDC. Each landing step now runs on one job.
 
+After the release, the patch of the fault ``slot96_synth_one_unit_unchecked``
+was planted again through the grade's unit setting, because its old context
+lines named a tool. ``signoff run signoff/oce_endpoint_slot96.toml --only
+faults`` at commit ``52c3442`` caught all four faults again (``PASS faults 4 of
+4 items passed``).
+

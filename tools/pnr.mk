@@ -163,7 +163,7 @@ route-image: $(PNR_DIR)/6_final.gds
 	@echo "route-image: wrote $(PNR_DIR)/6_final.png"
 
 # Every setting that the layout's settings files give, as the stock flow reads it
-FLOW_SETTINGS_FILES = flow/config.mk flow/route.mk $(filter-out flow/config.mk,$(PNR_CONFIG))
+FLOW_SETTINGS_FILES = flow/config.mk flow/route.mk $(filter-out flow/config.mk,$(LAYOUT_CONFIGS))
 
 flow-settings: $(PNR_DIR)/flow_settings.txt
 

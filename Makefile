@@ -5,8 +5,10 @@ ROUND_UNITS ?= 1
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG = signoff/oce_endpoint.toml
 SLOT96_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96.toml
+LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96_lp.toml
 
-.PHONY: all help model model-test signoff-function signoff-early signoff-function-slot96 signoff-early-slot96 ci ci-1x ci-2x
+.PHONY: all help model model-test signoff-function signoff-early signoff-function-slot96 signoff-early-slot96 \
+	signoff-function-lp signoff-early-lp ci ci-1x ci-2x ci-21
 
 all: help
 
@@ -17,7 +19,9 @@ help:
 	@echo "eco:       eco-tree eco-synth eco-unit-test eco-fourstate eco-layout eco-views eco-handoff eco-checks signoff-function-eco"
 	@echo "2.0:       slot96-tree slot96-synth slot96-equiv slot96-place slot96-check-floorplan slot96-final slot96-views"
 	@echo "           slot96-checks slot96-rx-recovery slot96-unit-test signoff-function-slot96 signoff-early-slot96"
-	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 handoff-1.0 handoff-1.1 handoff-2.0"
+	@echo "2.1:       lp-tree lp-synth lp-equiv lp-place lp-check-floorplan lp-final lp-views lp-checks lp-reset-clear"
+	@echo "           lp-unit-test lp-rx-recovery signoff-function-lp signoff-early-lp"
+	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1"
 	@echo "ci:        everything that runs at every landing"
 
 # Murphi protocol models, outside CI
@@ -45,11 +49,20 @@ signoff-early-slot96: slot96-place
 	signoff run $(SLOT96_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot96/pnr/3_place.def \
 		--out $(BUILD)/signoff_early_slot96
 
+# The same on the 2.1 source and its placed layout
+signoff-function-lp: lp-tree
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff_function_lp
+
+signoff-early-lp: lp-place
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot96_lp/pnr/3_place.def \
+		--out $(BUILD)/signoff_early_lp
+
 # Landing checks
-# The 1.x and 2.0 steps run side by side, each step's output printed whole when it ends. Each step runs on
+# The 1.x, 2.0 and 2.1 steps run side by side, each step's output printed whole when it ends. Each step runs on
 # one job, because the stock flow's floorplan stage fails to find its own SDC when make runs it in parallel.
 ci:
-	$(MAKE) -j2 --output-sync=line ci-1x ci-2x
+	$(MAKE) -j3 --output-sync=line ci-1x ci-2x ci-21
 
 ci-1x:
 	$(MAKE) -j1 model-test
@@ -73,6 +86,15 @@ ci-2x:
 	$(MAKE) -j1 slot96-equiv SLOT96_EQUIV_NETLIST=$(BUILD)/slot96/pnr/3_place.v
 	$(MAKE) -j1 signoff-early-slot96
 
+ci-21:
+	$(MAKE) -j1 lp-unit-test
+	$(MAKE) -j1 lp-rx-recovery
+	$(MAKE) -j1 signoff-function-lp
+	$(MAKE) -j1 lp-place
+	$(MAKE) -j1 lp-check-floorplan
+	$(MAKE) -j1 lp-equiv LP_EQUIV_NETLIST=$(BUILD)/slot96_lp/pnr/3_place.v
+	$(MAKE) -j1 signoff-early-lp
+
 -include tools/tools.mk
 -include tools/unit.mk
 -include tools/synth.mk
@@ -83,6 +105,7 @@ ci-2x:
 -include tools/correlate.mk
 -include tools/eco.mk
 -include tools/slot96.mk
+-include tools/slot96_lp.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk
 -include scripts/paths.mk

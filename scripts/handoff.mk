@@ -5,7 +5,7 @@ HANDOFF_NEGATIVE_DIR = $(BUILD)/handoff_negative
 HANDOFF_VIEWS = oce_endpoint.gds oce_endpoint.lef oce_endpoint_slow.lib oce_endpoint_fast.lib oce_endpoint.v \
 	oce_endpoint.spef oce_endpoint_func.sdc oce_endpoint_shift.sdc
 
-.PHONY: handoff handoff-negative handoff-1.0 handoff-1.1 handoff-2.0
+.PHONY: handoff handoff-negative handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1
 
 # Collect the views, the technology set-up and the hooks, check them and write the manifest
 handoff handoff-1.0: views
@@ -19,6 +19,12 @@ handoff-2.0: slot96-views slot96-flow-settings
 	tclsh scripts/handoff.tcl build $(BUILD)/slot96 $(BUILD)/slot96/handoff oce_endpoint_slot96 \
 		-settings slot96/config.mk -resolved $(BUILD)/slot96/pnr/flow_settings.txt \
 		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch))"
+
+# Release 2.1 is packaged the same way, with the 2.0 and 2.1 settings files and the patches of all three.
+handoff-2.1: lp-views lp-flow-settings
+	tclsh scripts/handoff.tcl build $(BUILD)/slot96_lp $(BUILD)/slot96_lp/handoff oce_endpoint_slot96_lp \
+		-settings "slot96_lp/config.mk slot96/config.mk slot96_lp/place_power.tcl" -resolved $(BUILD)/slot96_lp/pnr/flow_settings.txt \
+		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch)) $(sort $(wildcard slot96_lp/patches/*.patch))"
 
 # Show that the checks fail on bad input
 # Each bad copy is made from the package's own files, which must pass unchanged first. The budget case asks

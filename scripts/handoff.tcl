@@ -754,14 +754,20 @@ proc build {build_dir out_dir record_name options} {
 
 # Copy a layout's own settings file and the settings that the flow read, and check the die against them
 # The resolved file holds one "NAME: value" line for each setting, as the stock flow prints it.
-proc copy_settings {out_dir die settings_path resolved_path} {
-    foreach path [list $settings_path $resolved_path] {
+# Where several files are given, the first is the layout's own settings file, and the files that it reads
+# follow it, each copied under its folder's name.
+proc copy_settings {out_dir die settings_paths resolved_path} {
+    foreach path [concat $settings_paths [list $resolved_path]] {
         if {![file exists $path]} {
             fail "no settings file $path"
             return {}
         }
     }
+    set settings_path [lindex $settings_paths 0]
     file copy $settings_path [file join $out_dir hooks config.mk]
+    foreach path [lrange $settings_paths 1 end] {
+        file copy $path [file join $out_dir hooks [file tail [file dirname $path]]_[file tail $path]]
+    }
     set values {}
     foreach line [split [read_file $resolved_path] \n] {
         if {[regexp {^([A-Z][A-Z_0-9]*): ?(.*)$} $line -> name value]} {
@@ -786,7 +792,7 @@ proc copy_settings {out_dir die settings_path resolved_path} {
     }
     write_file [file join $out_dir hooks settings.txt] $text
     puts "handoff: settings file $settings_path, [dict size $values] settings, die [dict get $values DIE_AREA]"
-    return [list $settings_path [dict get $values DIE_AREA] [dict get $values CORE_AREA]]
+    return [list $settings_path [dict get $values DIE_AREA] [dict get $values CORE_AREA] [lrange $settings_paths 1 end]]
 }
 
 # Manifest
@@ -811,10 +817,14 @@ proc write_manifest {out_dir die held results record_name settings patches} {
     append text "Written      [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}]\n\n"
 
     if {[llength $settings]} {
-        lassign $settings settings_path die_setting core_setting
+        lassign $settings settings_path die_setting core_setting read_paths
         append text "Layout settings and source\n\n"
         append text "The layout was built with the settings file $settings_path (hooks/config.mk, sha256\n"
         append text "[sha256 $settings_path]), read over the 1.0 settings, which the package does not hold.\n"
+        foreach path $read_paths {
+            append text "It reads $path (hooks/[file tail [file dirname $path]]_[file tail $path], sha256\n"
+            append text "[sha256 $path]).\n"
+        }
         append text "hooks/settings.txt lists every setting that the flow read. DIE_AREA is $die_setting and\n"
         append text "CORE_AREA is $core_setting.\n"
     }

@@ -1,14 +1,17 @@
-# Full sign-off of releases 1.0, 1.1 (the counter ECO) and 2.0 (the 96-cycle grade)
+# Full sign-off of releases 1.0, 1.1 (the counter ECO), 2.0 (the 96-cycle grade) and 2.1 (its clock gates)
 
 SIGNOFF_CONFIG ?= signoff/oce_endpoint.toml
 ECO_SIGNOFF_CONFIG = signoff/oce_endpoint-satcount.toml
 SLOT96_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96.toml
+LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96_lp.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS = check-floorplan scan-flush clock-report slvt-share fourstate correlate-rc correlate-slack
 ECO_PROJECT_CHECKS = eco-scan-flush eco-clock-report eco-slvt-share eco-correlate-rc eco-fourstate
 SLOT96_PROJECT_CHECKS = slot96-check-floorplan slot96-scan-flush slot96-clock-report slot96-slvt-share slot96-fourstate \
 	slot96-correlate-rc slot96-correlate-slack slot96-rx-recovery
+LP_PROJECT_CHECKS = lp-check-floorplan lp-scan-flush lp-reset-clear lp-clock-report lp-slvt-share lp-fourstate \
+	lp-correlate-rc lp-correlate-slack lp-rx-recovery
 
 # Configurations run one after another. SIGNOFF_PARALLEL=1 runs them side by side, each with its own log,
 # which can need more than the machine's 47 GB: in the 2.0 release run the kernel stopped one of the three
@@ -17,7 +20,7 @@ SLOT96_PROJECT_CHECKS = slot96-check-floorplan slot96-scan-flush slot96-clock-re
 SIGNOFF_PARALLEL ?= 0
 override SIGNOFF_PARALLEL := $(if $(findstring --record,$(SIGNOFF_ARGS)),0,$(SIGNOFF_PARALLEL))
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-clean signoff-function-eco
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-clean signoff-function-eco
 
 # The sign-off configurations read their layouts from build/, so these targets always build there. Each
 # empties the folder first (keeping it, since it may be a link), so that every stage from synthesis to the GDS
@@ -70,9 +73,10 @@ signoff: signoff-clean
 	$(MAKE) BUILD=build final views
 	$(MAKE) BUILD=build eco-layout eco-views
 	$(MAKE) BUILD=build slot96-final slot96-views
-	$(call signoff_judge,$(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(SLOT96_SIGNOFF_CONFIG),\
-		$(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) $(SLOT96_PROJECT_CHECKS))
-	@echo "signoff: check-floorplan and correlate-slack judged build/pnr and build/slot96/pnr; for build/eco/pnr they stand from 1.0"
+	$(MAKE) BUILD=build lp-final lp-views
+	$(call signoff_judge,$(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(SLOT96_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG),\
+		$(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) $(SLOT96_PROJECT_CHECKS) $(LP_PROJECT_CHECKS))
+	@echo "signoff: check-floorplan and correlate-slack judged build/pnr, build/slot96/pnr and build/slot96_lp/pnr; for build/eco/pnr they stand from 1.0"
 
 # One release each
 signoff-1.0: SHELL = /bin/bash
@@ -89,6 +93,13 @@ signoff-2.0: SHELL = /bin/bash
 signoff-2.0: signoff-clean
 	$(MAKE) BUILD=build slot96-final slot96-views
 	$(call signoff_judge,$(SLOT96_SIGNOFF_CONFIG),$(SLOT96_PROJECT_CHECKS))
+
+# The 2.1 sign-off compares its pins and outline with the 2.0 routed layout, which is built first.
+signoff-2.1: SHELL = /bin/bash
+signoff-2.1: signoff-clean
+	$(MAKE) BUILD=build slot96-final
+	$(MAKE) BUILD=build lp-final lp-views
+	$(call signoff_judge,$(LP_SIGNOFF_CONFIG),$(LP_PROJECT_CHECKS))
 
 # Testbench, coverage and mutants on the patched RTL and bench
 signoff-function-eco: eco-tree

@@ -7,8 +7,16 @@ LP_SETTINGS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(LP_SETTINGS_DIR)/../slot96/config.mk
 
 # Placement
+# The gates take the hold multiplexers out, so the placer sees 39.1% of the free area filled where 2.0 had
+# 43.3%. At 2.0's target density of 0.56 the cells then gathered more tightly than in 2.0, and one M3 gcell
+# edge at the pin edge of the receive staging buffer u_stage1 was one track over capacity after global
+# routing. The target keeps 2.0's ratio of density to fill: 0.56 x 39.1 / 43.3 = 0.51.
+export PLACE_DENSITY = 0.51
+
 # Cells are downsized and swapped to a higher threshold voltage for power once, after detailed placement and
 # under the placement margin, before the placement checks record the stage's slack. No later stage trades
 # slack for power, because the stage-slack correlation reads each stage's shift to the final layout.
+# The stock flow clears SETUP_SLACK_MARGIN by then, so the margin travels under a name of its own.
 export OCE_PLACE_CHECK_TCL := $(POST_DETAIL_PLACE_TCL)
+export OCE_SETUP_MARGIN_PLACE = $(TECH_SETUP_MARGIN_PLACE)
 export POST_DETAIL_PLACE_TCL = $(LP_SETTINGS_DIR)/place_power.tcl

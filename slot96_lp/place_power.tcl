@@ -4,7 +4,7 @@
 # The repair keeps the placement margin on every path, so the later stages start where 2.0 did.
 estimate_parasitics -placement
 report_power -corner slow > $::env(REPORTS_DIR)/3_place_power_before.rpt
-repair_timing -recover_power 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -recover_power 100 -setup_margin $::env(OCE_SETUP_MARGIN_PLACE)
 
 # Legalize the resized cells
 detailed_placement

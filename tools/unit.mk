@@ -3,6 +3,9 @@
 UNIT_DIR = $(BUILD)/unit
 UNIT_BENCHES = $(sort $(basename $(notdir $(wildcard tests/unit/*_tb.f))))
 UNIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate wrapper is read as a library beside the kit's cells, so a unit that gates its clock finds it
+# without a change to its file list.
+UNIT_LIBRARY = -v rtl/oce_clock_gate.v -v $(UNIT_CELLS)
 
 .PHONY: unit-test
 
@@ -13,7 +16,7 @@ unit-test:
 	@mkdir -p $(UNIT_DIR)
 	@set -o pipefail; for bench in $(UNIT_BENCHES); do \
 		echo "unit: $$bench"; \
-		poppy sim $$(grep -v '^#' tests/unit/$$bench.f) tests/unit/$$bench.sv -v $(UNIT_CELLS) --top $$bench --seed 1 \
+		poppy sim $$(grep -v '^#' tests/unit/$$bench.f) tests/unit/$$bench.sv $(UNIT_LIBRARY) --top $$bench --seed 1 \
 			> $(UNIT_DIR)/$$bench.log 2>&1 || { tail -20 $(UNIT_DIR)/$$bench.log; echo "unit: FAIL $$bench"; exit 1; }; \
 		grep -E '^PASS' $(UNIT_DIR)/$$bench.log | tail -1; \
 	done
@@ -37,7 +40,7 @@ RX_RECOVERY_BOUND = 105
 
 $(RX_RECOVERY_DIR)/oce_keystream_tb.log: tests/unit/oce_keystream_tb.sv tests/unit/oce_keystream_tb.f $(shell grep -v '^#' tests/unit/oce_keystream_tb.f)
 	@mkdir -p $(RX_RECOVERY_DIR)
-	poppy sim $$(grep -v '^#' tests/unit/oce_keystream_tb.f) tests/unit/oce_keystream_tb.sv -v $(UNIT_CELLS) \
+	poppy sim $$(grep -v '^#' tests/unit/oce_keystream_tb.f) tests/unit/oce_keystream_tb.sv $(UNIT_LIBRARY) \
 		--top oce_keystream_tb --seed 1 > $@.new 2>&1 || { tail -20 $@.new; echo "rx-recovery: FAIL the keystream unit test"; exit 1; }
 	mv $@.new $@
 

@@ -99,18 +99,19 @@ foreach clock [all_clocks] {
     set sinks {}
     set others {}
     set tree_cells 0
+    set gated_sinks {}
     set queue {}
     foreach source [get_property $clock sources] {
         if {[get_property $source is_port]} {
             set port_net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
-            lappend queue [get_nets [$port_net getName]]
+            lappend queue [list [get_nets [$port_net getName]] 0]
         } else {
-            lappend queue [get_nets -of_objects $source]
+            lappend queue [list [get_nets -of_objects $source] 0]
         }
     }
     set visited {}
     while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
+        lassign [lindex $queue 0] net gated
         set queue [lrange $queue 1 end]
         set net_name [get_full_name $net]
         if {[dict exists $visited $net_name]} {
@@ -130,12 +131,15 @@ foreach clock [all_clocks] {
                     set own_tree [expr {![dict exists $clock_sources $output_name] ||
                                         [dict get $clock_sources $output_name] eq $clock_name}]
                     if {$own_tree && $output_net ne ""} {
-                        lappend queue $output_net
+                        lappend queue [list $output_net [expr {$gated || [string match ICG* $ref]}]]
                     }
                 }
             } elseif {[get_property $load is_register_clock] || [get_property $load is_clock]} {
                 lappend sinks $load
                 lappend tree_pins $load
+                if {$gated} {
+                    dict set gated_sinks [get_full_name $load] 1
+                }
             } elseif {![regexp {^ANTENNA} $ref]} {
                 lappend others $load
                 lappend tree_pins $load
@@ -162,6 +166,26 @@ foreach clock [all_clocks] {
     puts [format "%s %s: %d sinks, %d tree cells, insertion %.1f min %.1f mean %.1f max, skew %.1f ps" \
               $prefix $clock_name [llength $sinks] $tree_cells $earliest $mean $latest [expr {$latest - $earliest}]]
     puts "$prefix $clock_name: earliest [lindex $arrivals 0 0], latest [lindex $arrivals end 0]"
+
+    # Gated against ungated sinks
+    # A sink is gated when a clock gate stands between it and the clock's source.
+    set means {}
+    foreach kind {gated ungated} {
+        set times [lmap entry $arrivals {
+            if {[dict exists $gated_sinks [lindex $entry 0]] != ($kind eq "gated")} continue
+            lindex $entry 1
+        }]
+        if {[llength $times] == 0} {
+            continue
+        }
+        dict set means $kind [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "%s %s: %d %s sinks, insertion %.1f min %.1f mean %.1f max" $prefix $clock_name [llength $times] \
+                  $kind [tcl::mathfunc::min {*}$times] [dict get $means $kind] [tcl::mathfunc::max {*}$times]]
+    }
+    if {[dict size $gated_sinks] > 0} {
+        puts [format "%s %s: gated sinks arrive %.1f ps after the ungated ones on average" $prefix $clock_name \
+                  [expr {[dict get $means gated] - [dict get $means ungated]}]]
+    }
 
     # Slew at every pin of the tree
     set limit {}

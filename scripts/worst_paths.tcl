@@ -116,3 +116,19 @@ if {$count < $path_count} {
     exit 1
 }
 puts "worst_paths: wrote $::env(OUTPUT) and $report"
+
+# Report the worst clock gate enable checks
+set enable_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+if {[llength $enable_pins] == 0} {
+    puts "worst_paths: FAIL no clock gate enable pin in the layout"
+    exit 1
+}
+set gates [open $::env(OUTPUT).gates w]
+foreach path [find_timing_paths -path_delay $::env(DELAY) -to $enable_pins -group_path_count $path_count \
+        -endpoint_path_count 1 -sort_by_slack] {
+    puts $gates [format "%-45s %-58s slack %7.1f ps" [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $gates
+puts "worst_paths: [llength $enable_pins] clock gate enables, the worst in $::env(OUTPUT).gates"
+

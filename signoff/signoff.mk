@@ -101,6 +101,16 @@ signoff-2.1: signoff-clean
 	$(MAKE) BUILD=build lp-final lp-views
 	$(call signoff_judge,$(LP_SIGNOFF_CONFIG),$(LP_PROJECT_CHECKS))
 
+# Rebuild the 1.0, 1.1 and 2.0 layouts and compare their final DEFs with the released ones
+# runs/release_defs.sha256 holds the SHA-256 of each release's final DEF, as its release run rebuilt it.
+.PHONY: release-layouts
+
+release-layouts:
+	$(MAKE) BUILD=build final
+	$(MAKE) BUILD=build eco-layout
+	$(MAKE) BUILD=build slot96-final
+	sha256sum -c runs/release_defs.sha256
+
 # Testbench, coverage and mutants on the patched RTL and bench
 signoff-function-eco: eco-tree
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function_eco

@@ -55,3 +55,36 @@ start = "build/slot96/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Planted faults
+
+# Review row P1 and the plan's first 2.1 fault: a gate whose enable misses one load condition
+[[fault]]
+patch = "tests/faults/lp_enable_misses_tag.patch"
+build = "make lp-tree"
+fails = "bench"
+
+# Review row P3: a gate that stays shut while reset is asserted, on the transmit keystream buffers, caught by
+# the reset-clear check on the final netlist
+[[fault]]
+patch = "tests/faults/lp_keystream_gate_shut_in_reset.patch"
+build = "make lp-final"
+command = "make lp-reset-clear"
+says = "bits differ from the unload after a plain reset"
+
+# A gate whose test input is tied off, caught by the scan flush
+[[fault]]
+patch = "tests/faults/lp_gate_test_input_tied.patch"
+build = "make lp-final"
+command = "make lp-scan-flush"
+says = "scan-flush: FAIL on"
+
+# Review row P5: a pin moved by one track, caught by frozen and by the floorplan check against the 2.0 table
+[[fault]]
+patch = "tests/faults/lp_pin_moved.patch"
+build = "make lp-final"
+fails = "frozen"
+
+[[fault]]
+patch = "tests/faults/lp_pin_moved.patch"
+build = "make lp-place"
+command = "make lp-check-floorplan"
+says = "location is"

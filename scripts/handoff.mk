@@ -23,7 +23,7 @@ handoff-2.0: slot96-views slot96-flow-settings
 # Release 2.1 is packaged the same way, with the 2.0 and 2.1 settings files and the patches of all three.
 handoff-2.1: lp-views lp-flow-settings
 	tclsh scripts/handoff.tcl build $(BUILD)/slot96_lp $(BUILD)/slot96_lp/handoff oce_endpoint_slot96_lp \
-		-settings "slot96_lp/config.mk slot96/config.mk slot96_lp/place_power.tcl" -resolved $(BUILD)/slot96_lp/pnr/flow_settings.txt \
+		-settings "slot96_lp/config.mk slot96/config.mk slot96_lp/place_post.tcl" -resolved $(BUILD)/slot96_lp/pnr/flow_settings.txt \
 		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch)) $(sort $(wildcard slot96_lp/patches/*.patch))"
 
 # Show that the checks fail on bad input

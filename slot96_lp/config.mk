@@ -13,10 +13,11 @@ include $(LP_SETTINGS_DIR)/../slot96/config.mk
 # routing. The target keeps 2.0's ratio of density to fill: 0.56 x 39.1 / 43.3 = 0.51.
 export PLACE_DENSITY = 0.51
 
-# Cells are downsized and swapped to a higher threshold voltage for power once, after detailed placement and
-# under the placement margin, before the placement checks record the stage's slack. No later stage trades
-# slack for power, because the stage-slack correlation reads each stage's shift to the final layout.
-# The stock flow clears SETUP_SLACK_MARGIN by then, so the margin travels under a name of its own.
+# After detailed placement, a hook renames the tie nets that the scan stitch leaves with a scan output's name,
+# and recovers power once: cells are downsized and swapped to a higher threshold voltage under the placement
+# margin, before the placement checks record the stage's slack. No later stage trades slack for power,
+# because the stage-slack correlation reads each stage's shift to the final layout. The stock flow clears
+# SETUP_SLACK_MARGIN by then, so the margin travels under a name of its own.
 export OCE_PLACE_CHECK_TCL := $(POST_DETAIL_PLACE_TCL)
 export OCE_SETUP_MARGIN_PLACE = $(TECH_SETUP_MARGIN_PLACE)
-export POST_DETAIL_PLACE_TCL = $(LP_SETTINGS_DIR)/place_power.tcl
+export POST_DETAIL_PLACE_TCL = $(LP_SETTINGS_DIR)/place_post.tcl

@@ -21,10 +21,17 @@ handoff-2.0: slot96-views slot96-flow-settings
 		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch))"
 
 # Release 2.1 is packaged the same way, with the 2.0 and 2.1 settings files and the patches of all three.
-handoff-2.1: lp-views lp-flow-settings
+# Its abstract is then compared with 2.0's, which a chip built around 2.0 already places.
+handoff-2.1: lp-views lp-flow-settings slot96-views
 	tclsh scripts/handoff.tcl build $(BUILD)/slot96_lp $(BUILD)/slot96_lp/handoff oce_endpoint_slot96_lp \
 		-settings "slot96_lp/config.mk slot96/config.mk slot96_lp/place_post.tcl" -resolved $(BUILD)/slot96_lp/pnr/flow_settings.txt \
 		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch)) $(sort $(wildcard slot96_lp/patches/*.patch))"
+	@sha256sum $(BUILD)/slot96/views/oce_endpoint.lef $(BUILD)/slot96_lp/handoff/oce_endpoint.lef
+	@if cmp -s $(BUILD)/slot96/views/oce_endpoint.lef $(BUILD)/slot96_lp/handoff/oce_endpoint.lef; then \
+		echo "handoff-2.1: the LEF equals 2.0's"; \
+	else \
+		echo "handoff-2.1: the LEF differs from 2.0's:"; diff $(BUILD)/slot96/views/oce_endpoint.lef $(BUILD)/slot96_lp/handoff/oce_endpoint.lef | head -40; \
+	fi
 
 # Show that the checks fail on bad input
 # Each bad copy is made from the package's own files, which must pass unchanged first. The budget case asks

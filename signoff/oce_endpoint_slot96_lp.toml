@@ -79,11 +79,13 @@ says = "scan-flush: FAIL on"
 
 # Review row P5: a pin moved by one track, caught by frozen and by the floorplan check against the 2.0 table
 [[fault]]
+name = "lp_pin_moved_frozen"
 patch = "tests/faults/lp_pin_moved.patch"
 build = "make lp-final"
 fails = "frozen"
 
 [[fault]]
+name = "lp_pin_moved_floorplan"
 patch = "tests/faults/lp_pin_moved.patch"
 build = "make lp-place"
 command = "make lp-check-floorplan"

@@ -8,9 +8,10 @@ gives a case that broke the plan, its severity, the change that closes it,
 and the test or run that covers it. Rows 1 to 12 come from the first review,
 rows 13 to 17 from the second, rows C1 to C3 from the review of the
 change to one round unit, rows E1 to E4 from the review of the
-functional ECO to saturating event counters (release 1.1), and rows G1 to G4
-from the review of the 96-cycle grade (release 2.0). The status column says
-whether the test or run exists.
+functional ECO to saturating event counters (release 1.1), rows G1 to G4
+from the review of the 96-cycle grade (release 2.0), and rows P1 to P5 from
+the review of the power recovery at the 96-cycle grade (release 2.1). The
+status column says whether the test or run exists.
 
 Row 16 was found open once more on the RTL: with ``test_mode`` changing at a
 clock edge the guard armed on that same edge, so no clearing edge came and
@@ -349,4 +350,80 @@ the second edge.
        die, core and patches and checks the die in the settings against the
        layout. ``make handoff-1.0`` and ``make handoff-1.1`` build their
        packages from their own databases in the release run.
+     - exists
+   * - P1
+     - A gate's test input needs ``scan_en`` in units that have no such port
+       (reorder, transmit and receive paths, write buffer, commit, keystream
+       engine). The locked unit testbenches that connect with ``.*`` fail to
+       elaborate, and those that connect by name leave the port floating, so
+       the gate's enable is X and a bank without its hold multiplexer reloads
+       every cycle. The receive-recovery bound reads the keystream unit test.
+     - high
+     - 2.1 patch 02, applied only in the 2.1 copy, ties ``scan_en`` low in the
+       six affected unit testbenches and changes nothing else. The unit tests
+       read the clock gate wrapper as a library module, so the locked file
+       lists stay as they are. ``make lp-patch-check`` refuses a 2.1 patch
+       that touches ``tb/``, an earlier patch or a unit testbench beyond that
+       tie.
+     - Every unit testbench passes in the 2.1 copy (``make lp-unit-test``),
+       and ``make lp-rx-recovery`` reads 105 cycles. Each locked unit
+       testbench of the six units was run once against the 2.1 RTL and
+       failed, either at elaboration (reorder, transmit path, write buffer)
+       or on wrong data with the enable at X (commit, receive path,
+       keystream). Both run in CI.
+     - exists
+   * - P2
+     - Power recovered after routing slows paths on purpose, and those
+       endpoints join the 1,000 worst that the stage-slack correlation
+       reads, so the global-route need would pass its 50 ps margin, or
+       margins re-derived from it would grow every stage's sizing.
+     - high
+     - Downsizing and threshold swaps for power run once, in the detailed
+       placement hook, under the placement margin and before the placement
+       checks record the stage's slack. No later stage trades slack for
+       power.
+     - The stage-slack correlation on the 2.1 layout passes with its needs
+       under the margins, in the same sign-off run that reads ``power_mw``
+       at most 72.
+     - exists
+   * - P3
+     - A gate that stays shut while reset is asserted, on the transmit
+       keystream buffer, passes the four-state run, because the enable is X
+       before the first reset and the bank clears anyway. On silicon the
+       keystream survives the test-mode clearing edges and can be shifted
+       out.
+     - high
+     - A reset-clear check starts the final netlist from a random two-state
+       state, applies the test-mode entry, unloads every chain and requires
+       the unload to equal the one after a plain reset from another random
+       start. The clock divider's two free-running flip-flops are not
+       compared.
+     - The planted fault ``lp_keystream_gate_shut_in_reset`` is caught by
+       ``make lp-reset-clear``, which passes on the clean 2.1 netlist.
+       ``make reset-clear-negative`` ties one gate's enable low in a copy of
+       a netlist and must find that gate's flip-flops.
+     - exists
+   * - P4
+     - Spare flip-flops created after global placement are either plain
+       flip-flops, which the floorplan check reports as not swapped, or scan
+       flip-flops in no chain, which the check and the chain preparation
+       refuse. Spare cells also serve no function.
+     - medium
+     - 2.1 adds no spare cells.
+     - The floorplan check and the scan flush pass on the 2.1 layout with
+       8 chains of 1,766 and 1,767 flip-flops, as in 2.0.
+     - exists
+   * - P5
+     - The 2.1 floorplan check compares pins with 2.0's, which exist only in
+       the 2.0 DEF. In CI's side-by-side lanes it would read a missing or
+       stale 2.0 DEF, or two lanes would run layout stages in one folder.
+     - medium
+     - ``slot96_lp/outline_2_0.tsv``, generated once from the released 2.0
+       DEF and naming its SHA-256, is what the 2.1 floorplan check compares
+       die, core, rows and pins with. 2.1 builds in ``build/slot96_lp``, and
+       CI runs its placement, floorplan check and early sign-off in a lane of
+       its own.
+     - ``make ci`` on a clean clone with the three lanes side by side, and
+       the planted fault ``lp_pin_moved`` caught by
+       ``make lp-check-floorplan`` and by the sign-off's ``frozen`` check.
      - exists

@@ -128,6 +128,62 @@ the flow read, and not the 1.0 settings files. Its ``patches`` folder holds
 the 1.1 and 2.0 source patches, and its manifest lists the settings file,
 the die and core that it sets, and each patch with its checksum.
 
+Release 2.1, the 96-cycle grade with clock gates
+------------------------------------------------
+
+Release 2.1 is release 2.0 with clock gates on its idle register banks. It
+drops into a chip floorplanned around 2.0: function, ports, registers, the
+96-cycle slot, die, core, pins, pin order, pin layers and the M9 supply
+straps are those of 2.0, and its LEF is byte for byte the 2.0 LEF (SHA-256
+``184f548f...``). The 2.1 figures come from the 2.1 sign-off of record in
+the release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 2.0
+     - 2.1
+   * - Die, core, pins and M9 straps
+     - as in the section on 2.0
+     - the same, held to a table of the released 2.0 DEF
+   * - LEF
+     - SHA-256 ``184f548f...``
+     - the same file
+   * - Power on the workload, typical corner
+     - 80.7 mW
+     - 69.8 mW
+   * - Static drop, worst rail
+     - 1.15% (VDD)
+     - 1.15% (the 2.0 figure to within 0.01 point, because the SRAMs draw most of the current)
+   * - Setup slack at SS, hold slack at FF
+     - 75.0 ps, 12.2 ps
+     - 84.6 ps, 9.3 ps
+   * - Clock insertion at SS, mean
+     - 341.7 (188.6 at FF) ps
+     - 362.9 (201.3 at FF) ps
+
+What a chip built around 2.0 changes:
+
+- Replace the timing views (slow and fast Liberty), the netlist, the SPEF and
+  the GDS with those of the 2.1 package. The LEF and the floorplan stay.
+- Budget 69.8 mW for each endpoint on the workload, 10.9 mW less than 2.0,
+  and rerun the chip's static drop with the 2.1 power. The block's own drop
+  stays at 1.15%.
+- Rerun the chip's timing with the 2.1 views. The port budgets are the same,
+  and the block's mean clock insertion grows by 21.2 ps at SS and 12.7 ps at
+  FF, so the chip's balance to the block's clock pin moves by that much.
+
+Nothing changes at the ports, in the registers or in the drivers. The scan
+chains have the 2.0 lengths (8 chains of 1,766 and 1,767 flip-flops), and
+every gate opens while ``scan_en`` is asserted, so the chains shift through
+them. ``make handoff-2.1`` builds the 2.1 package into
+``build/slot96_lp/handoff`` from the 2.1 routed database, with the 2.1 and
+2.0 settings files, the detailed-placement hook, every setting the flow read,
+the technology folder and the 1.1, 2.0 and 2.1 source patches, and compares
+its LEF with the 2.0 one.
+
 Outline and placement
 ---------------------
 

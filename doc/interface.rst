@@ -25,12 +25,15 @@ Each release is one speed grade, built at the default of its source:
      - 1
      - 192 cycles
      - 176 cycles, within the slot
-   * - 2.0
+   * - 2.0 and 2.1
      - 2
      - 96 cycles
      - 105 cycles, longer than the slot
 
-Everything else in this document holds for both grades. At two units the
+Release 2.1 is release 2.0 with clock gates inside the block. Nothing at
+the ports, in the registers or in the cycle-by-cycle behaviour changes, so
+every statement about 2.0 holds for 2.1. Everything else in this document
+holds for both grades. At two units the
 wait after a header that was not predicted can last past the next slot
 boundary, so the link adapter must hold its beats under backpressure for up
 to 105 cycles. The transmit side keeps its slot in that case, because the

@@ -7,7 +7,8 @@ worst over both corners, on global route estimates or, for a routed layout,
 after extraction. DRC counts the detailed router's violations. A run that
 decided something has its own record. The rows from the 2:1 die on are at
 one round unit, the rows above at two. The 2.0 rows at the end are at two
-round units on the 2.0 die.
+round units on the 2.0 die, and the 2.1 rows after them on the same die with
+the clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -298,3 +299,44 @@ round units on the 2.0 die.
      - 0
      - 0
      - 12,609
+   * - 2.1, first gated netlist: patches 01 to 04, 07 and 08, before they
+       were committed in ``791a0d5`` (2.1 closure record)
+     - Final report
+     - 95.5
+     - 0
+     - 12.7
+     - 0
+     - 0
+     - not counted
+   * - 2.1, all 118 gates at 2.0's density of 0.56
+     - Global route
+     - 82.9
+     - 0
+     - 15.0
+     - 1 edge, one track
+     - not run
+     - not counted
+   * - 2.1 at a target density of 0.51, commit ``791a0d5``
+     - Final report
+     - 79.4
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - not counted
+   * - 2.1 with the tie net renamed, commit ``c821616`` (layout of record)
+     - Final report
+     - 79.4
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - not counted
+   * - 2.1 sign-off with ``--record`` on that layout (power record)
+     - Sign-off
+     - 84.6
+     - 0
+     - 9.3
+     - 0
+     - 0
+     - 12,257

@@ -66,6 +66,7 @@ fails = "bench"
 # the reset-clear check on the final netlist
 [[fault]]
 patch = "tests/faults/lp_keystream_gate_shut_in_reset.patch"
+needs = ["build/slot96_lp/pnr/6_final.v"]
 build = "make lp-final"
 command = "make lp-reset-clear"
 says = "bits differ from the unload after a plain reset"
@@ -73,15 +74,19 @@ says = "bits differ from the unload after a plain reset"
 # A gate whose test input is tied off, caught by the scan flush
 [[fault]]
 patch = "tests/faults/lp_gate_test_input_tied.patch"
+needs = ["build/slot96_lp/pnr/6_final.v"]
 build = "make lp-final"
 command = "make lp-scan-flush"
 says = "scan-flush: FAIL on"
 
 # Review row P5: a pin moved by one track, caught by frozen and by the floorplan check against the 2.0 table
+# The moved pin stands in the placed DEF already, so for frozen the build puts that DEF in the final one's
+# place. A full route of the moved pin was tried once and overflowed global routing by one track.
 [[fault]]
 name = "lp_pin_moved_frozen"
 patch = "tests/faults/lp_pin_moved.patch"
-build = "make lp-final"
+needs = ["build/slot96/pnr/6_final.def"]
+build = "make lp-place && cp build/slot96_lp/pnr/3_place.def build/slot96_lp/pnr/6_final.def"
 fails = "frozen"
 
 [[fault]]

@@ -6,6 +6,14 @@ LP_SETTINGS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(LP_SETTINGS_DIR)/../slot96/config.mk
 
+# Floorplan
+# The clock gates' test-input net is kept whole through the floorplan's timing repair and freed for the scan
+# swap, which recognizes the scan enable by its driver. A netlist whose repaired net left no such copy
+# stopped the flow there.
+export PRE_FLOORPLAN_TCL = $(LP_SETTINGS_DIR)/floorplan_pre.tcl
+export OCE_FLOORPLAN_TCL := $(POST_FLOORPLAN_TCL)
+export POST_FLOORPLAN_TCL = $(LP_SETTINGS_DIR)/floorplan_post.tcl
+
 # Placement
 # The gates take the hold multiplexers out, so the placer sees 39.1% of the free area filled where 2.0 had
 # 43.3%. At 2.0's target density of 0.56 the cells then gathered more tightly than in 2.0, and one M3 gcell

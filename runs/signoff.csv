@@ -42,16 +42,16 @@ oce_endpoint_slot96,synth_cells,80616
 oce_endpoint_slot96,timed_endpoints,73964
 oce_endpoint_slot96,wire_length_um,680043
 oce_endpoint_slot96_lp,bench_packet_cycles,96
-oce_endpoint_slot96_lp,cell_area_um2,12256.5
+oce_endpoint_slot96_lp,cell_area_um2,12225.9
 oce_endpoint_slot96_lp,core_area_um2,36742.2
 oce_endpoint_slot96_lp,die_area_um2,39121.6
 oce_endpoint_slot96_lp,excepted_endpoints,8
 oce_endpoint_slot96_lp,exceptions,5
-oce_endpoint_slot96_lp,hold_slack_ns,0.009306
+oce_endpoint_slot96_lp,hold_slack_ns,0.013358
 oce_endpoint_slot96_lp,max_delays_ns,1.176
 oce_endpoint_slot96_lp,period_ns,1.176
-oce_endpoint_slot96_lp,power_mw,69.8155
-oce_endpoint_slot96_lp,setup_slack_ns,0.084609
+oce_endpoint_slot96_lp,power_mw,69.6663
+oce_endpoint_slot96_lp,setup_slack_ns,0.11702
 oce_endpoint_slot96_lp,synth_cells,66248
 oce_endpoint_slot96_lp,timed_endpoints,74210
-oce_endpoint_slot96_lp,wire_length_um,665112
+oce_endpoint_slot96_lp,wire_length_um,653829

@@ -153,26 +153,26 @@ the release record.
      - the same file
    * - Power on the workload, typical corner
      - 80.7 mW
-     - 69.8 mW
+     - 69.7 mW
    * - Static drop, worst rail
-     - 1.15% (VDD)
-     - 1.15% (the 2.0 figure to within 0.01 point, because the SRAMs draw most of the current)
+     - 1.15% (VDD), 1.06% on VSS
+     - the same, because the SRAMs draw most of the current
    * - Setup slack at SS, hold slack at FF
      - 75.0 ps, 12.2 ps
-     - 84.6 ps, 9.3 ps
+     - 117.0 ps, 13.4 ps
    * - Clock insertion at SS, mean
-     - 341.7 (188.6 at FF) ps
-     - 362.9 (201.3 at FF) ps
+     - 341.7 ps (188.6 ps at FF)
+     - 368.8 ps (203.9 ps at FF)
 
 What a chip built around 2.0 changes:
 
 - Replace the timing views (slow and fast Liberty), the netlist, the SPEF and
   the GDS with those of the 2.1 package. The LEF and the floorplan stay.
-- Budget 69.8 mW for each endpoint on the workload, 10.9 mW less than 2.0,
+- Budget 69.7 mW for each endpoint on the workload, 11.0 mW less than 2.0,
   and rerun the chip's static drop with the 2.1 power. The block's own drop
   stays at 1.15%.
 - Rerun the chip's timing with the 2.1 views. The port budgets are the same,
-  and the block's mean clock insertion grows by 21.2 ps at SS and 12.7 ps at
+  and the block's mean clock insertion grows by 27.1 ps at SS and 15.3 ps at
   FF, so the chip's balance to the block's clock pin moves by that much.
 
 Nothing changes at the ports, in the registers or in the drivers. The scan

@@ -1303,10 +1303,11 @@ chains shift through every gate. A gate serves eight flip-flops or more.
 
 The enables come from flip-flops or a few levels of logic. The deepest, the
 receive path's ciphertext buffers, run through a 3-bit subtraction. On the
-2.1 layout the worst gate enable checks at SS keep 97.8 ps, on the reorder
-table's read skids, whose enables come from the input ``mc_rdata_valid`` at
-its 590 ps budget. Of the enables from inside the block, the receive target
-gate's keeps the least, 246.3 ps (``make lp-worst-paths``). The banks left on the free clock either load in most
+2.1 layout the worst gate enable checks at SS keep 151.9 ps, on the write
+buffer's output gate, whose enable comes from the input ``mc_wdata_ready`` at
+its 590 ps budget, and 172.3 ps on the reorder table's read skids from
+``mc_rdata_valid``. Of the enables from inside the block, those of the
+keystream buffer slots keep the least, 230.0 ps (``make lp-worst-paths``). The banks left on the free clock either load in most
 cycles (AES round state and keys, GHASH accumulators, search stages, the
 receive sequence compare), have an enable that fans out per flip-flop (the
 reorder ranks and the busy, complete and sending bits, six or fewer
@@ -1327,7 +1328,12 @@ Layout
 
 The 2.1 layout is a full implementation in ``build/slot96_lp`` with the 2.0
 settings and scripts. ``slot96_lp/config.mk`` reads ``slot96/config.mk`` and
-changes two things:
+changes three things:
+
+- Floorplan hooks keep the clock gates' test-input net whole through the
+  floorplan's timing repair and free it for the scan swap, which finds the
+  scan enable by its driver. A netlist whose repaired net had no copy left
+  on that driver stopped the flow.
 
 - The target density falls from 0.56 to 0.51. The gates take the hold
   multiplexers out, so the placer sees 39.1% of the free area filled where

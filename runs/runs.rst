@@ -324,7 +324,7 @@ the clock gates.
      - 0
      - 0
      - not counted
-   * - 2.1 with the tie net renamed, commit ``c821616`` (layout of record)
+   * - 2.1 with the tie net renamed, commit ``c821616``
      - Final report
      - 79.4
      - 0
@@ -332,7 +332,7 @@ the clock gates.
      - 0
      - 0
      - not counted
-   * - 2.1 sign-off with ``--record`` on that layout (power record)
+   * - 2.1 sign-off with ``--record`` on that layout
      - Sign-off
      - 84.6
      - 0
@@ -340,3 +340,11 @@ the clock gates.
      - 0
      - 0
      - 12,257
+   * - 2.1 with the floorplan hooks, commit ``2fe4fb8`` (layout of record)
+     - Final report
+     - 98.8
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - not counted

@@ -143,3 +143,51 @@ net kept the port's name. The flow's own netlist renames it, but a netlist
 written from the DEF joins it to the port, which then has two drivers. The
 detailed-placement hook now renames such a net before the placement checks
 (``scan_out_0_tie``), and the three checks pass.
+
+A netlist that stopped the flow
+-------------------------------
+
+The planted fault that keeps the transmit keystream gates shut in reset
+stopped its own build in the floorplan stage:
+
+.. code-block:: text
+
+   Error: floorplan.tcl, 157 scan_swap: no single scan enable among 8 nets on clock-gate test inputs
+
+Its netlist was sound. The floorplan's timing repair had split the gates'
+test-input net into eight buffered copies, none of them on the driver that
+the scan swap looks for. On the clean netlist the same repair had left 43 of
+the 117 gates on that driver, so the flow had passed by chance. The 2.1
+settings now keep the net whole through the floorplan repair
+(``slot96_lp/floorplan_pre.tcl``) and free it before the scan swap
+(``slot96_lp/floorplan_post.tcl``), and both netlists reach the swap with the
+enable on all 117 gates. The clean layout built again with these hooks at
+commit ``2fe4fb8`` is the layout of record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage (flow report)
+     - Worst setup (ps)
+     - Hold (ps)
+     - Overflow or violations
+   * - Placement, ideal clocks
+     - 35.9
+     - not repaired
+     - not counted
+   * - Clock tree
+     - 103.4
+     - 15.0
+     - not counted
+   * - Global route
+     - 82.0
+     - 15.0
+     - 0
+   * - Detailed route and final report
+     - 98.8
+     - 12.9
+     - 0
+
+The placement's worst path from ``test_mode`` is gone, because the
+floorplan repair no longer times buffers on the test-input net.

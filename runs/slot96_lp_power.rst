@@ -352,57 +352,58 @@ Release 2.1 beside 2.0
 ----------------------
 
 The 2.1 figures are those of the 2.1 sign-off run with ``--record`` on the
-layout built at commit ``c821616``, set beside the 2.0 run of record by
-``scripts/power_breakdown.py build/signoff/oce_endpoint_slot96
-build/signoff/oce_endpoint_slot96_lp``:
+layout built at commit ``2fe4fb8`` (SIGNOFF PASS, 30 passed), set beside the
+2.0 run of record by ``scripts/power_breakdown.py
+build/signoff/oce_endpoint_slot96 build/signoff/oce_endpoint_slot96_lp``:
 
 .. code-block:: text
 
    power-breakdown: 210095 instances draw 63.71 mW, the macros' assumed power is 17.00 mW, together 80.71 mW against power_mw 80.71
-   power-breakdown: 203122 instances draw 52.82 mW, the macros' assumed power is 17.00 mW, together 69.82 mW against power_mw 69.82
+   power-breakdown: 203196 instances draw 52.67 mW, the macros' assumed power is 17.00 mW, together 69.67 mW against power_mw 69.67
 
 .. csv-table::
    :header: "Group", "2.0 (mW)", "2.1 (mW)", "Change (mW)"
 
-   "Total", "80.71", "69.82", "-10.89"
-   "Internal", "54.22", "45.50", "-8.72"
-   "Switching", "8.13", "5.96", "-2.17"
-   "Leakage", "1.35", "1.35", "+0.00"
-   "Clock", "5.43", "3.16", "-2.26"
-   "Sequential", "14.15", "5.51", "-8.63"
-   "Combinational", "6.04", "6.03", "-0.00"
-   "Macro", "55.10", "55.11", "+0.01"
+   "Total", "80.71", "69.67", "-11.04"
+   "Internal", "54.22", "45.36", "-8.86"
+   "Switching", "8.13", "5.95", "-2.19"
+   "Leakage", "1.35", "1.36", "+0.01"
+   "Clock", "5.43", "3.04", "-2.39"
+   "Sequential", "14.15", "5.53", "-8.62"
+   "Combinational", "6.04", "5.98", "-0.05"
+   "Macro", "55.10", "55.11", "+0.02"
 
 .. csv-table::
    :header: "Class", "Cells, 2.0", "Cells, 2.1", "2.0 (mW)", "2.1 (mW)", "Change (mW)"
 
-   "Flip-flops", "14,141", "14,141", "14.15", "5.51", "-8.63"
+   "Flip-flops", "14,141", "14,141", "14.15", "5.53", "-8.62"
    "Clock gates", "2", "118", "0.00", "0.04", "+0.04"
-   "Clock-tree buffers", "283", "1,143", "5.42", "3.12", "-2.30"
-   "Other combinational", "75,771", "68,867", "6.04", "6.03", "-0.00"
-   "Fill, decap and tap", "119,888", "118,843", "0.00", "0.00", "+0.00"
-   "Macros", "10", "10", "38.10", "38.11", "+0.01"
+   "Clock-tree buffers", "283", "1,169", "5.42", "3.00", "-2.42"
+   "Other combinational", "75,771", "68,374", "6.04", "5.98", "-0.05"
+   "Fill, decap and tap", "119,888", "119,384", "0.00", "0.00", "+0.00"
+   "Macros", "10", "10", "38.10", "38.11", "+0.02"
    "Macros, assumed", "10", "10", "17.00", "17.00", "+0.00"
-   "Total", "210,105", "203,132", "80.71", "69.82", "-10.89"
+   "Total", "210,105", "203,206", "80.71", "69.67", "-11.04"
 
 .. csv-table::
    :header: "Unit", "Flip-flop mW, 2.0", "Flip-flop mW, 2.1", "Total mW, 2.0", "Total mW, 2.1", "Change mW"
 
    "u_reorder", "4.07", "0.86", "4.10", "0.90", "-3.20"
-   "(clock tree)", "0.00", "0.00", "5.42", "3.12", "-2.30"
-   "u_keystream_engine", "3.88", "1.93", "8.13", "6.17", "-1.96"
-   "u_rx_path", "2.25", "0.58", "2.37", "0.70", "-1.67"
+   "(clock tree)", "0.00", "0.00", "5.42", "3.00", "-2.42"
+   "u_keystream_engine", "3.88", "1.94", "8.13", "6.17", "-1.97"
+   "u_rx_path", "2.25", "0.58", "2.37", "0.69", "-1.68"
    "u_write_buffer", "0.82", "0.05", "0.83", "0.06", "-0.77"
    "u_tx_path", "0.98", "0.22", "1.05", "0.29", "-0.76"
    "u_commit", "0.31", "0.03", "0.32", "0.04", "-0.28"
-   "u_ghash", "0.73", "0.74", "2.15", "2.19", "+0.04"
+   "u_ghash", "0.73", "0.74", "2.15", "2.15", "-0.00"
 
-The gates save 8.63 mW at the flip-flops' clock pins and 2.30 mW in the
+The gates save 8.62 mW at the flip-flops' clock pins and 2.42 mW in the
 clock tree. The tree has four times as many buffers, because each gated
 branch has its own, but the buffers behind a shut gate are quiet. The other
-logic draws the same, so the hold multiplexers that went drew little: their
-inputs hardly toggled. The macros' 55.1 mW do not move, and are now 79% of
-the total.
+logic draws about the same, so the hold multiplexers that went drew little:
+their inputs hardly toggled. The macros' 55.1 mW do not move, and are now 79%
+of the total. An earlier record run on the layout of commit ``c821616``,
+before the floorplan hooks, read 69.82 mW.
 
 Not covered
 -----------

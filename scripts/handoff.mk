@@ -20,11 +20,12 @@ handoff-2.0: slot96-views slot96-flow-settings
 		-settings slot96/config.mk -resolved $(BUILD)/slot96/pnr/flow_settings.txt \
 		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch))"
 
-# Release 2.1 is packaged the same way, with the 2.0 and 2.1 settings files and the patches of all three.
+# Release 2.1 is packaged the same way, with the 2.1 and 2.0 settings files, the 2.1 hooks and the patches of
+# all three releases.
 # Its abstract is then compared with 2.0's, which a chip built around 2.0 already places.
 handoff-2.1: lp-views lp-flow-settings slot96-views
 	tclsh scripts/handoff.tcl build $(BUILD)/slot96_lp $(BUILD)/slot96_lp/handoff oce_endpoint_slot96_lp \
-		-settings "slot96_lp/config.mk slot96/config.mk slot96_lp/place_post.tcl" -resolved $(BUILD)/slot96_lp/pnr/flow_settings.txt \
+		-settings "slot96_lp/config.mk slot96/config.mk $(sort $(wildcard slot96_lp/*.tcl))" -resolved $(BUILD)/slot96_lp/pnr/flow_settings.txt \
 		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch)) $(sort $(wildcard slot96_lp/patches/*.patch))"
 	@sha256sum $(BUILD)/slot96/views/oce_endpoint.lef $(BUILD)/slot96_lp/handoff/oce_endpoint.lef
 	@if cmp -s $(BUILD)/slot96/views/oce_endpoint.lef $(BUILD)/slot96_lp/handoff/oce_endpoint.lef; then \

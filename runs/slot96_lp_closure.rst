@@ -82,8 +82,10 @@ mode. The clock tree stage's repair takes the flow's worst slack to
 .. image:: ../doc/slot96_lp_place.png
    :width: 100%
 
-The reorder table's entries stand out as small round clusters in the west:
-each is one gate with its 43 flip-flops.
+The small round clusters in the west are taken to be the reorder table's
+entries, each a gate with its 43 flip-flops. That is read from their number
+and place in the picture, not traced cell by cell. The picture is of the
+layout of record, with the floorplan hooks.
 
 .. list-table::
    :header-rows: 1

@@ -348,3 +348,19 @@ the clock gates.
      - 0
      - 0
      - not counted
+   * - 2.1 sign-off with ``--record`` on the layout of commit ``2fe4fb8``
+     - Sign-off
+     - 117.0
+     - 0
+     - 13.4
+     - 0
+     - 0
+     - 12,226
+   * - Release 2.1 sign-off, clean checkout of ``d59f4c7`` (release record)
+     - Sign-off
+     - 117.0
+     - 0
+     - 13.4
+     - 0
+     - 0
+     - 12,226

@@ -30,11 +30,14 @@ unit-test:
 		echo "unit: FAIL a changed byte was not caught"; exit 1; fi
 	@echo "unit: PASS"
 
-# Receive recovery of the 96-cycle grade
-# The keystream unit test runs alone in poppy, and its printed two-unit wait after a header that was not
-# predicted must lie within the bound of the interface document, section Receive recovery.
+# Receive recovery of the 96-cycle and 64-cycle grades
+# The keystream unit test runs alone in poppy, and its printed wait at the grade's unit count after a header
+# that was not predicted must lie within the bound of the interface document, section Receive recovery.
+# The negative run lowers the bound below the measured wait, which must fail.
 RX_RECOVERY_DIR = $(BUILD)/rx_recovery
-RX_RECOVERY_BOUND = 105
+RX_RECOVERY_UNITS ?= 2
+RX_RECOVERY_BOUND ?= 105
+RX_RECOVERY_LOWERED ?= 104
 
 .PHONY: rx-recovery rx-recovery-negative
 
@@ -45,12 +48,12 @@ $(RX_RECOVERY_DIR)/oce_keystream_tb.log: tests/unit/oce_keystream_tb.sv tests/un
 	mv $@.new $@
 
 rx-recovery: $(RX_RECOVERY_DIR)/oce_keystream_tb.log
-	python3 scripts/rx_recovery.py $< $(RX_RECOVERY_BOUND)
+	python3 scripts/rx_recovery.py $< $(RX_RECOVERY_BOUND) $(RX_RECOVERY_UNITS)
 
 # A bound one cycle under the measured wait must fail.
 rx-recovery-negative: $(RX_RECOVERY_DIR)/oce_keystream_tb.log
-	@if python3 scripts/rx_recovery.py $< 104 > $(RX_RECOVERY_DIR)/negative.log; then \
-		cat $(RX_RECOVERY_DIR)/negative.log; echo "rx-recovery-negative: FAIL a bound of 104 cycles passed"; exit 1; fi
+	@if python3 scripts/rx_recovery.py $< $(RX_RECOVERY_LOWERED) $(RX_RECOVERY_UNITS) > $(RX_RECOVERY_DIR)/negative.log; then \
+		cat $(RX_RECOVERY_DIR)/negative.log; echo "rx-recovery-negative: FAIL a bound of $(RX_RECOVERY_LOWERED) cycles passed"; exit 1; fi
 	@grep '^rx-recovery: FAIL .* over the bound' $(RX_RECOVERY_DIR)/negative.log || { cat $(RX_RECOVERY_DIR)/negative.log; \
 		echo "rx-recovery-negative: FAIL the check stopped before it read the figure"; exit 1; }
-	@echo "rx-recovery-negative: PASS, a bound of 104 cycles was caught"
+	@echo "rx-recovery-negative: PASS, a bound of $(RX_RECOVERY_LOWERED) cycles was caught"

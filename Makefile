@@ -106,6 +106,7 @@ ci-21:
 -include tools/eco.mk
 -include tools/slot96.mk
 -include tools/slot96_lp.mk
+-include tools/slot64.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk
 -include scripts/paths.mk

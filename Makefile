@@ -6,9 +6,10 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG = signoff/oce_endpoint.toml
 SLOT96_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96.toml
 LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96_lp.toml
+S64_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64.toml
 
 .PHONY: all help model model-test signoff-function signoff-early signoff-function-slot96 signoff-early-slot96 \
-	signoff-function-lp signoff-early-lp ci ci-1x ci-2x ci-21
+	signoff-function-lp signoff-early-lp signoff-function-s64 signoff-early-s64 ci ci-1x ci-2x ci-21 ci-30
 
 all: help
 
@@ -21,7 +22,10 @@ help:
 	@echo "           slot96-checks slot96-rx-recovery slot96-unit-test signoff-function-slot96 signoff-early-slot96"
 	@echo "2.1:       lp-tree lp-synth lp-equiv lp-place lp-check-floorplan lp-final lp-views lp-checks lp-reset-clear"
 	@echo "           lp-unit-test lp-rx-recovery signoff-function-lp signoff-early-lp"
-	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1"
+	@echo "3.0:       s64-tree s64-synth s64-equiv s64-place s64-check-floorplan s64-final s64-views s64-checks s64-reset-clear"
+	@echo "           s64-unit-test s64-new-unit-test s64-rx-recovery slot-record signoff-function-s64 signoff-early-s64"
+	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 release-layouts"
+	@echo "           handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0"
 	@echo "ci:        everything that runs at every landing"
 
 # Murphi protocol models, outside CI
@@ -58,11 +62,20 @@ signoff-early-lp: lp-place
 	signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot96_lp/pnr/3_place.def \
 		--out $(BUILD)/signoff_early_lp
 
+# The same on the 3.0 source and its placed layout
+signoff-function-s64: s64-tree
+	signoff run $(S64_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff_function_s64
+
+signoff-early-s64: s64-place
+	signoff run $(S64_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot64/pnr/3_place.def \
+		--out $(BUILD)/signoff_early_s64
+
 # Landing checks
-# The 1.x, 2.0 and 2.1 steps run side by side, each step's output printed whole when it ends. Each step runs on
+# The 1.x, 2.0, 2.1 and 3.0 steps run side by side, each step's output printed whole when it ends. Each step runs on
 # one job, because the stock flow's floorplan stage fails to find its own SDC when make runs it in parallel.
 ci:
-	$(MAKE) -j3 --output-sync=line ci-1x ci-2x ci-21
+	$(MAKE) -j4 --output-sync=line ci-1x ci-2x ci-21 ci-30
 
 ci-1x:
 	$(MAKE) -j1 model-test
@@ -94,6 +107,15 @@ ci-21:
 	$(MAKE) -j1 lp-check-floorplan
 	$(MAKE) -j1 lp-equiv LP_EQUIV_NETLIST=$(BUILD)/slot96_lp/pnr/3_place.v
 	$(MAKE) -j1 signoff-early-lp
+
+ci-30:
+	$(MAKE) -j1 s64-unit-test
+	$(MAKE) -j1 s64-rx-recovery
+	$(MAKE) -j1 signoff-function-s64
+	$(MAKE) -j1 s64-place
+	$(MAKE) -j1 s64-check-floorplan
+	$(MAKE) -j1 s64-equiv S64_EQUIV_NETLIST=$(BUILD)/slot64/pnr/3_place.v
+	$(MAKE) -j1 signoff-early-s64
 
 -include tools/tools.mk
 -include tools/unit.mk

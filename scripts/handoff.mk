@@ -5,7 +5,7 @@ HANDOFF_NEGATIVE_DIR = $(BUILD)/handoff_negative
 HANDOFF_VIEWS = oce_endpoint.gds oce_endpoint.lef oce_endpoint_slow.lib oce_endpoint_fast.lib oce_endpoint.v \
 	oce_endpoint.spef oce_endpoint_func.sdc oce_endpoint_shift.sdc
 
-.PHONY: handoff handoff-negative handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1
+.PHONY: handoff handoff-negative handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0
 
 # Collect the views, the technology set-up and the hooks, check them and write the manifest
 handoff handoff-1.0: views
@@ -33,6 +33,14 @@ handoff-2.1: lp-views lp-flow-settings slot96-views
 	else \
 		echo "handoff-2.1: the LEF differs from 2.0's:"; diff $(BUILD)/slot96/views/oce_endpoint.lef $(BUILD)/slot96_lp/handoff/oce_endpoint.lef | head -40; \
 	fi
+
+# Release 3.0 is packaged with the 3.0, 2.1 and 2.0 settings files, the 3.0 macro script, the 2.1 hooks and
+# the patches of all four releases. Its outline is its own, so its abstract is not compared with an earlier one.
+handoff-3.0: s64-views s64-flow-settings
+	tclsh scripts/handoff.tcl build $(BUILD)/slot64 $(BUILD)/slot64/handoff oce_endpoint_slot64 \
+		-settings "slot64/config.mk slot96_lp/config.mk slot96/config.mk $(sort $(wildcard slot64/*.tcl)) $(sort $(wildcard slot96_lp/*.tcl))" \
+		-resolved $(BUILD)/slot64/pnr/flow_settings.txt \
+		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch)) $(sort $(wildcard slot96_lp/patches/*.patch)) $(sort $(wildcard slot64/patches/*.patch))"
 
 # Show that the checks fail on bad input
 # Each bad copy is made from the package's own files, which must pass unchanged first. The budget case asks

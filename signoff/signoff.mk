@@ -1,9 +1,11 @@
-# Full sign-off of releases 1.0, 1.1 (the counter ECO), 2.0 (the 96-cycle grade) and 2.1 (its clock gates)
+# Full sign-off of releases 1.0, 1.1 (the counter ECO), 2.0 (the 96-cycle grade), 2.1 (its clock gates) and 3.0
+# (the 64-cycle grade)
 
 SIGNOFF_CONFIG ?= signoff/oce_endpoint.toml
 ECO_SIGNOFF_CONFIG = signoff/oce_endpoint-satcount.toml
 SLOT96_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96.toml
 LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96_lp.toml
+S64_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS = check-floorplan scan-flush clock-report slvt-share fourstate correlate-rc correlate-slack
@@ -12,6 +14,8 @@ SLOT96_PROJECT_CHECKS = slot96-check-floorplan slot96-scan-flush slot96-clock-re
 	slot96-correlate-rc slot96-correlate-slack slot96-rx-recovery
 LP_PROJECT_CHECKS = lp-check-floorplan lp-scan-flush lp-reset-clear lp-clock-report lp-slvt-share lp-fourstate \
 	lp-correlate-rc lp-correlate-slack lp-rx-recovery
+S64_PROJECT_CHECKS = s64-check-floorplan s64-scan-flush s64-reset-clear s64-clock-report s64-slvt-share s64-fourstate \
+	s64-correlate-rc s64-correlate-slack s64-rx-recovery
 
 # Configurations run one after another. SIGNOFF_PARALLEL=1 runs them side by side, each with its own log,
 # which can need more than the machine's 47 GB: in the 2.0 release run the kernel stopped one of the three
@@ -20,7 +24,7 @@ LP_PROJECT_CHECKS = lp-check-floorplan lp-scan-flush lp-reset-clear lp-clock-rep
 SIGNOFF_PARALLEL ?= 0
 override SIGNOFF_PARALLEL := $(if $(findstring --record,$(SIGNOFF_ARGS)),0,$(SIGNOFF_PARALLEL))
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-clean signoff-function-eco
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-clean signoff-function-eco
 
 # The sign-off configurations read their layouts from build/, so these targets always build there. Each
 # empties the folder first (keeping it, since it may be a link), so that every stage from synthesis to the GDS
@@ -74,9 +78,10 @@ signoff: signoff-clean
 	$(MAKE) BUILD=build eco-layout eco-views
 	$(MAKE) BUILD=build slot96-final slot96-views
 	$(MAKE) BUILD=build lp-final lp-views
-	$(call signoff_judge,$(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(SLOT96_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG),\
-		$(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) $(SLOT96_PROJECT_CHECKS) $(LP_PROJECT_CHECKS))
-	@echo "signoff: check-floorplan and correlate-slack judged build/pnr, build/slot96/pnr and build/slot96_lp/pnr; for build/eco/pnr they stand from 1.0"
+	$(MAKE) BUILD=build s64-final s64-views
+	$(call signoff_judge,$(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(SLOT96_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) $(S64_SIGNOFF_CONFIG),\
+		$(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) $(SLOT96_PROJECT_CHECKS) $(LP_PROJECT_CHECKS) $(S64_PROJECT_CHECKS))
+	@echo "signoff: check-floorplan and correlate-slack judged build/pnr, build/slot96/pnr, build/slot96_lp/pnr and build/slot64/pnr; for build/eco/pnr they stand from 1.0"
 
 # One release each
 signoff-1.0: SHELL = /bin/bash
@@ -101,7 +106,13 @@ signoff-2.1: signoff-clean
 	$(MAKE) BUILD=build lp-final lp-views
 	$(call signoff_judge,$(LP_SIGNOFF_CONFIG),$(LP_PROJECT_CHECKS))
 
-# Rebuild the 1.0, 1.1 and 2.0 layouts and compare their final DEFs with the released ones
+# Release 3.0 stands on an outline of its own, so no earlier layout is built for its sign-off.
+signoff-3.0: SHELL = /bin/bash
+signoff-3.0: signoff-clean
+	$(MAKE) BUILD=build s64-final s64-views
+	$(call signoff_judge,$(S64_SIGNOFF_CONFIG),$(S64_PROJECT_CHECKS))
+
+# Rebuild the 1.0, 1.1, 2.0 and 2.1 layouts and compare their final DEFs with the released ones
 # runs/release_defs.sha256 holds the SHA-256 of each release's final DEF, as its release run rebuilt it.
 .PHONY: release-layouts
 
@@ -109,6 +120,7 @@ release-layouts:
 	$(MAKE) BUILD=build final
 	$(MAKE) BUILD=build eco-layout
 	$(MAKE) BUILD=build slot96-final
+	$(MAKE) BUILD=build lp-final
 	sha256sum -c runs/release_defs.sha256
 
 # Testbench, coverage and mutants on the patched RTL and bench

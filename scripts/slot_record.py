@@ -222,7 +222,7 @@ def figures(name, text, found, status):
         ("Longest link_rx_ready wait after a header not predicted", "link_rx_valid and not link_rx_ready after "
          "u_rx_path.set_target_header", f"{shown(max(waits) if waits else None)} ({len(waits)} headers)",
          f"{slot_length}"),
-        ("Longest link_rx_ready wait outside those windows", "link_rx_valid and not link_rx_ready",
+        ("Longest link_rx_ready wait that began outside those windows", "link_rx_valid and not link_rx_ready",
          f"{shown(max(stalls) if stalls else None)} ({len(stalls)} waits)", ""),
         ("Testbench result", "BENCH line and exit status",
          ("PASS" if passed else f"FAIL ({len(errors)} errors)"), "PASS"),

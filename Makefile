@@ -23,7 +23,7 @@ help:
 	@echo "2.1:       lp-tree lp-synth lp-equiv lp-place lp-check-floorplan lp-final lp-views lp-checks lp-reset-clear"
 	@echo "           lp-unit-test lp-rx-recovery signoff-function-lp signoff-early-lp"
 	@echo "3.0:       s64-tree s64-synth s64-equiv s64-place s64-check-floorplan s64-final s64-views s64-checks s64-reset-clear"
-	@echo "           s64-unit-test s64-new-unit-test s64-rx-recovery slot-record signoff-function-s64 signoff-early-s64"
+	@echo "           s64-unit-test s64-new-unit-test s64-rx-recovery s64-slot-record signoff-function-s64 signoff-early-s64"
 	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 release-layouts"
 	@echo "           handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0"
 	@echo "ci:        everything that runs at every landing"
@@ -61,6 +61,12 @@ signoff-function-lp: lp-tree
 signoff-early-lp: lp-place
 	signoff run $(LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot96_lp/pnr/3_place.def \
 		--out $(BUILD)/signoff_early_lp
+
+# Slot figures of the 3.0 copy's bench runs workload and gaps, with the slot probe bound into the endpoint
+.PHONY: s64-slot-record
+
+s64-slot-record: s64-tree
+	python3 scripts/slot_record.py --tree $(BUILD)/slot64/tree --out $(BUILD)/slot64/slot_record
 
 # The same on the 3.0 source and its placed layout
 signoff-function-s64: s64-tree

@@ -1,0 +1,126 @@
+Second transmit keystream buffer at three round units
+=====================================================
+
+With the first two 3.0 patches (three round units and the 64-bit GHASH
+digit) the bench in the 3.0 copy gave 11 of 12 runs. The transmit tag was on
+time in every slot, but ``gaps`` failed on receive stalls under headers that
+the engine had predicted:
+
+.. code-block:: text
+
+   bench: test=gaps,seed=4                         FAIL   0.20 s (exit 1)
+   ERROR gaps cycle 708 (833.196 ns): link_rx_ready low under a predicted header (receive, stall only after a header that was not predicted)
+
+At three units the engine has 12 blocks a slot to compute, three in each
+14-cycle frame. The transmit target steps at cycle 11 of the slot and needs
+its six blocks by the next boundary, so the receive-first limit of the 2.0
+engine comes to 2 cycles and transmit is chosen first almost always. The
+slot probe showed the receive target moving every 68 cycles at the median
+and 70 at most in ``workload``, against the 64-cycle slot. The new engine
+testbench (``tests/slot64/oce_keystream_slot_tb.sv``) sweeps the receive
+packet over all 64 cycles of the transmit slot and failed at every phase:
+
+.. code-block:: text
+
+   slot: worst receive target period 70 cycles (phase 0), target moved up to 89 cycles after its header
+   slot: worst link stall 28 cycles, block 1 up to 47 cycles after its header, blocks 1 to 5 up to 62
+   slot: transmit ready at cycle 59 of the slot at the latest, 1472 packets sent, 1534 received
+   FATAL: tests/slot64/oce_keystream_slot_tb.sv:532: FAIL: 1512 errors
+
+Fix
+---
+
+The third 3.0 patch (``03_keystream_second_transmit_buffer.patch``) gives
+the engine a second buffer of six blocks for the next transmit number. The
+engine fills it in the frames that receive leaves, and the discard of a step
+copies it into the transmit buffer, so transmit seldom has a block to compute
+when its target moves. The receive-first limit now counts the frames that
+transmit still needs: 2 cycles with four to six blocks to choose, 16 with at
+most three. The patch header gives the derivation. The buffer is gated per
+block like the transmit buffer, and every new gate is open in reset with the
+scan enable as its test input.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Patches 01 and 02
+     - Patches 01 to 03
+   * - Bench runs passed
+     - 11 of 12
+     - 12 of 12
+   * - ``workload`` ``FIGURE packet_cycles``
+     - 64
+     - 67
+   * - ``workload`` receive tag after the last beat (median, max)
+     - 36, 48
+     - 20, 46
+   * - ``workload`` receive target period (median, max)
+     - 68, 70
+     - 64, 68
+   * - ``workload`` slots without a reply after real packet 8
+     - 0 of 31
+     - 1 of 32
+   * - ``gaps`` receive target period (median, max)
+     - 56, 80
+     - 48, 76
+   * - ``gaps`` longest wait after a header not predicted
+     - 43 (18 headers)
+     - 48 (20 headers)
+   * - Transmit tag ready, latest cycle (``workload``, ``gaps``)
+     - 21, 29
+     - 17, 29
+   * - Keystream unit test, three units: transmit ready, receive block 1, blocks 1 to 5
+     - 50, 62, 77
+     - 36, 39, 54
+   * - Keystream unit test, three-unit slot traffic, longest receive wait
+     - 69
+     - 45
+   * - Engine slot testbench, 64 phases
+     - FAIL at every phase
+     - PASS, period at most 64, no stall, transmit ready by cycle 44
+   * - Synthesis: registers, clock gates, cell area (µm²)
+     - 14,831, 118, 17,849
+     - 15,676, 124, 18,249
+
+The synthesis rows compare the copy with patch 01 alone and with patches 01
+and 03, before the 64-bit digit was applied, so the difference (845
+flip-flops, six clock gates, 400 µm²) is the buffer's own. The plan estimated
+about 900 flip-flops and 300 µm².
+
+The three-unit figure of 54 cycles for blocks 1 to 5 is the receive wait
+after a header that was not predicted, which the 3.0 specification and
+integration notes state as the receive-recovery bound.
+
+Open: ``workload`` at 67 cycles a packet
+----------------------------------------
+
+Every run passes, but ``workload`` reads 67 cycles a packet against the goal
+of 64. One read reply misses its slot after real packet 8 (the dummy at cycle
+1550), and the lead of every later reply is then three slots. The request's
+last beat was taken at cycle 1407, its command issued at 1438 and its data
+returned at 1558, after a memory latency of 120 cycles. With the lead of two
+slots that the requests have before the first miss, a reply must be complete
+at the pick, nine cycles before its boundary, 134 cycles after the last beat.
+The receive tag (20 cycles), commit and issue (11) and the reply beats leave
+about 98 cycles for the memory, which the model draws between 16 and 140. A
+miss at a lead of two slots therefore cannot be avoided in the RTL, and the
+figure depends on whether the first miss falls before or after packet 8.
+With patches 01 and 02 alone the receive tag passed 16 cycles later, the
+first miss came at cycle 1166, before packet 8, and the figure was 64. The
+engine is not the cause, so no further RTL patch was written for it.
+
+Not checked
+-----------
+
+The engine testbench models the receive path's skid buffer, decrypt order
+and target moves, but not GHASH, so a header waits only for the keystream of
+the packet before it. The GHASH slot testbench covers the tags. The
+equivalence check of the synthesized copy with patches 01 to 03 passes
+(``make s64-equiv``). The reset-clear check needs a stitched 3.0 netlist and
+was not run with this patch. Timing was seen only in the synthesis estimate,
+whose worst paths start at the ``test_mode`` port and lie outside the engine.

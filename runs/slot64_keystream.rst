@@ -114,6 +114,13 @@ With patches 01 and 02 alone the receive tag passed 16 cycles later, the
 first miss came at cycle 1166, before packet 8, and the figure was 64. The
 engine is not the cause, so no further RTL patch was written for it.
 
+The engine testbench was seen to fail on two bad inputs: the copy with
+patches 01 and 02 alone (above), and the planted fault
+``s64_engine_one_transmit_buffer``, which leaves the buffer unused and fails
+at every phase with the same figures. A copy that chooses the ahead blocks
+before receive also failed at every phase, with link stalls up to 43 cycles.
+The fault fails the ``gaps`` bench run too.
+
 Not checked
 -----------
 

@@ -111,8 +111,32 @@ about 98 cycles for the memory, which the model draws between 16 and 140. A
 miss at a lead of two slots therefore cannot be avoided in the RTL, and the
 figure depends on whether the first miss falls before or after packet 8.
 With patches 01 and 02 alone the receive tag passed 16 cycles later, the
-first miss came at cycle 1166, before packet 8, and the figure was 64. The
-engine is not the cause, so no further RTL patch was written for it.
+first miss came at cycle 1166, before packet 8, and the figure was 64.
+
+The same testbench binaries were run on ``workload`` with seeds 1 to 24. The
+figure is 64 or 67 in every run, one lost slot at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Copy
+     - Seeds at 64
+     - Seeds at 67
+   * - Patches 01 and 02
+     - 15
+     - 9
+   * - Patches 01 to 03
+     - 8
+     - 16
+
+A faster receive path makes a miss at a lead of two slots rarer, so the one
+miss that moves the lead to three slots comes later and more often falls
+after packet 8. No receive path can remove it, because the memory model alone
+can take longer than the lead leaves. The goal of 64 in ``workload`` therefore
+needs the lead of three slots before packet 8, or a pick later than nine
+cycles before the boundary, and neither is in the keystream engine, so no
+further RTL patch was written.
 
 The engine testbench was seen to fail on two bad inputs: the copy with
 patches 01 and 02 alone (above), and the planted fault

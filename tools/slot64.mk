@@ -181,3 +181,23 @@ s64-checks:
 	@failed=""; for check in $(S64_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "s64-checks: FAIL$$failed"; exit 1; fi; echo "s64-checks: PASS"
+
+# GHASH alone at both digit widths, in the 3.0 copy, for the synthesis record
+# Each width is synthesized on its own with the endpoint's libraries and technology set-up. The record reads
+# cells, registers, area and the worst register-to-register slack of each.
+.PHONY: s64-ghash-synth
+
+s64-ghash-synth: SHELL = /bin/bash
+s64-ghash-synth: s64-synth
+	@for digit in 32 64; do \
+		mkdir -p $(S64_WORK)/ghash_synth/$$digit; \
+		( cd $(S64_TREE) && gatesyn $(CURDIR)/tools/ghash_synth.tcl $(S64_WORK) $(S64_WORK)/ghash_synth/$$digit $$digit \
+			$(SYNTH_THREADS) $(SYNTH_LIBS) ) > $(S64_WORK)/ghash_synth/$$digit/synth.log 2>&1 || \
+			{ tail -20 $(S64_WORK)/ghash_synth/$$digit/synth.log; echo "s64-ghash-synth: FAIL at $$digit bits"; exit 1; }; \
+		grep -q "^ghash-synth: reading rtl/oce_ghash.v with DIGIT_WIDTH = $$digit$$" $(S64_WORK)/ghash_synth/$$digit/synth.log || \
+			{ echo "s64-ghash-synth: FAIL the log does not show the unit read at $$digit bits"; exit 1; }; \
+		for key in cells registers area "worst slack"; do \
+			grep -q "^$$key " $(S64_WORK)/ghash_synth/$$digit/results.txt || \
+				{ echo "s64-ghash-synth: FAIL no $$key in the $$digit-bit results"; exit 1; }; done; \
+		echo "s64-ghash-synth: $$digit-bit digit: $$(grep -E '^(cells|registers|area|worst slack) ' $(S64_WORK)/ghash_synth/$$digit/results.txt | tr '\n' ' ')"; \
+	done

@@ -48,3 +48,50 @@ modes = ["func"]
 reason = "both resets are asynchronous inputs released through the reset synchronizers"
 
 # Planted faults
+
+# Review row T5: a 3.0 source that leaves ROUND_UNITS at 2, which synthesis, given three units, does not notice,
+# caught by the equivalence check against the RTL elaborated at its default
+[[fault]]
+patch = "tests/faults/s64_units_left_at_two.patch"
+command = "make s64-equiv"
+says = "s64-equiv: FAIL the netlist is not equivalent to the 3.0 RTL"
+
+# A 3.0 outline off 2:1, and one off 52%, caught by the floorplan check
+[[fault]]
+patch = "tests/faults/s64_die_not_two_to_one.patch"
+build = "make s64-place"
+command = "make s64-check-floorplan"
+says = "not exactly 2:1"
+
+[[fault]]
+patch = "tests/faults/s64_core_off_utilization.patch"
+build = "make s64-place"
+command = "make s64-check-floorplan"
+says = "not 52% within 2 points"
+
+# Review row T1: GHASH left at the 32-bit digit, which fails every bench run
+[[fault]]
+patch = "tests/faults/s64_ghash_left_at_32.patch"
+build = "make s64-tree"
+fails = "bench"
+
+# Review row T2: an engine that never fills the second transmit buffer, which fails the bench run gaps
+[[fault]]
+patch = "tests/faults/s64_engine_one_buffer.patch"
+build = "make s64-tree"
+fails = "bench"
+
+# The second transmit buffer's gates shut while reset is asserted, caught by the reset-clear check on the
+# final netlist
+[[fault]]
+patch = "tests/faults/s64_ahead_gate_shut_in_reset.patch"
+needs = ["build/slot64/pnr/6_final.v"]
+build = "make s64-final"
+command = "make s64-reset-clear"
+says = "bits differ from the unload after a plain reset"
+
+# The hash key gates without their test-mode term, caught by the 3.0 hash key gate testbench
+[[fault]]
+patch = "tests/faults/s64_h_gate_loads_in_test_mode.patch"
+command = "make s64-new-unit-test"
+says = "s64-new-unit-test: FAIL oce_h_gate_tb"

@@ -1,0 +1,326 @@
+Release history
+===============
+
+The Nelson-OCE endpoint has been released in two speed grades, and every
+release stays buildable from the same checkout. Releases 1.0 and 1.1 have
+one AES round unit and a 192-cycle slot. Releases 2.0 and 2.1 have two round
+units and a 96-cycle slot. Release 3.0 adds a third grade at three round
+units and a 64-cycle slot. A release is signed off only by a run of the
+sign-off command that ends in SIGNOFF PASS, with every project check passing
+on the same layout.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``16a0ba0``, the block at one round unit, which
+carries one packet every 192 cycles in each direction. Its sign-off of
+record is ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=6`` on a clean
+checkout of that commit made beside the project, so that the lock check was
+judged. It rebuilt the layout from the RTL to the GDS, ran the sign-off
+command with its release bars and then every project check (Release 1.0
+sign-off):
+
+.. code-block:: text
+
+   SIGNOFF PASS oce_endpoint: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff: PASS
+
+The 1.0 figures in ``runs/signoff.csv`` were recorded by a run with
+``--record`` on a clean checkout of commit ``137afb8``, and the release run
+gave the same figures. To build the release and its hand-off package from a
+clean checkout of ``16a0ba0``:
+
+.. code-block:: sh
+
+   make signoff
+   make handoff
+
+At that commit ``make signoff`` rebuilds the layout from the RTL to the GDS,
+runs the sign-off command and the project's own checks, and fails if any of
+them fails. From release 1.1 on it builds and signs off the ECO as well.
+``make handoff`` then collects into ``build/handoff`` the GDS, the LEF,
+Liberty at the slow and fast corners, the netlist, the SPEF, a standalone
+SDC for each mode (``func`` and ``shift``), the technology set-up's outputs,
+a copy of the layout hooks, and a manifest with each file's checksum, the
+commit and the sign-off run. The integration notes describe the package and
+what the chip must provide.
+
+Known limits of 1.0
+~~~~~~~~~~~~~~~~~~~
+
+- The block places 80,967 instances, taps and macros included, well over
+  the 50,000 that the requirements estimate. The round unit is not the
+  cause. The reorder table, the keystream engine's packets of keystream
+  and the receive path's buffers hold two thirds of the 13,434 flip-flops
+  (design plan, Size and round units).
+- One mutant of the last draw survives, within the bars. It is the constant
+  of the receive path's skip pop. The ``replay`` run reaches the only state
+  where it acts, a packet whose seventh beat lacks ``last``, but the mutant
+  only rewrites the held tag of a packet that has already failed its
+  framing, and the next packet rewrites it again before its own check. It
+  is taken as equivalent at the ports.
+- Hold at the fast corner has 13.3 ps of slack. A chip that times the block
+  flat may read a few ps less than the block alone.
+- DRC runs on the windows that the sign-off command samples. The kit has no
+  antenna rules, so antenna was not checked. No ATPG or capture test was
+  run, and the scan flush shifts every chain.
+- Power and IR drop rest on the SRAM macros' typical-only views and are
+  estimates, as is every timing figure of a path into or out of a macro.
+- Only setup at the slow corner in the functional mode was correlated
+  between the stages and sign-off. Hold, the fast corner and the shift mode
+  were not.
+- Two instances were not laid out together on one chip. The integration
+  notes give what the chip must do for them.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``c000009``. It is release 1.0 with one functional
+change, made as an ECO on the 1.0 routed database. ``DROP_COUNT``,
+``REPLAY_COUNT`` and ``STRAY_COUNT`` stop at 0xFFFF instead of wrapping, and
+a write with all strobes subtracts the written value from a counter,
+stopping at 0 (interface, Registers). Drivers read a counter and
+write the value back, and a 1.0 driver that adds read differences must
+change (integration notes, Event counters from release 1.1). The outline,
+pins, clock tree and the placement of every unchanged cell are those of 1.0.
+The ECO added 640 cells, removed 152, moved none and routed 988 nets again.
+
+Its sign-off of record, ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=6`` on a clean checkout of ``c000009``, gave (Release 1.1
+sign-off):
+
+.. code-block:: text
+
+   SIGNOFF PASS oce_endpoint: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS oce_endpoint-satcount: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: PASS
+
+The ECO's figures in ``runs/signoff.csv`` were recorded by a run with
+``--record`` on the layout built from commit ``0c927ae``, and the release
+checkout rebuilt both layouts with the same DEFs. To build both releases and
+the 1.1 hand-off package from a clean checkout of ``c000009``:
+
+.. code-block:: sh
+
+   make signoff
+   make eco-handoff
+
+``make signoff`` rebuilds the 1.0 layout from the RTL to the GDS, makes the
+patched copy in ``build/eco/tree``, synthesizes it, runs the ECO stage on the
+1.0 routed database and writes the ECO's GDS and views. It then runs the
+sign-off command on ``signoff/oce_endpoint.toml`` (1.0) and
+``signoff/oce_endpoint-satcount.toml`` (1.1), and the project's checks on
+both layouts, and fails if any of them fails. ``make eco-handoff`` collects
+the 1.1 package into ``build/eco/handoff``, with the same files as 1.0's
+and the ECO stage and its patches under ``hooks/eco``. ``make handoff``
+still builds the 1.0 package. The ECO is recorded in Counter ECO on the 1.0
+routed database.
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- In the ECO, the counters' new logic is 34 cells deep and keeps 115.6 ps of
+  setup slack at SS, where 1.0 had 370.7 ps. The block's worst paths are
+  elsewhere and did not move.
+- No mutant of the sign-off's draw falls in the changed counter lines, so
+  the mutant score says nothing about the change. Hand-made variants were
+  run instead, and one survives the top-level testbench. It is
+  ``DROP_COUNT`` alone wrapping, because saturating it through the link is
+  too slow for the testbench. The patched unit testbench catches it, and it
+  runs in CI but not under the sign-off command.
+- The sign-off's DRC samples windows. The default draw judged three of the
+  ten windows that hold changed cells, and draws with ``--seed 1`` and
+  ``--seed 6`` judged the rest (Counter ECO on the 1.0 routed database).
+- The floorplan check and the stage-slack correlation were not run on the
+  ECO's layout, which has no floorplan or placement stage. They stand from
+  1.0, because the ECO's frozen check holds the outline, pins, pin order and
+  placement (design review, row E3).
+
+Release 2.0
+-----------
+
+Release 2.0 is commit ``7694613``, the 96-cycle speed grade. It is the 1.1
+block at two round units, which carries one packet every 96 cycles in each
+direction, on a die of its own, 279.72 x 139.86 µm (39,122 µm², exactly
+2:1). Its source is the checkout with the 1.1 patches of ``eco/patches`` and
+the 2.0 patches of ``slot96/patches`` applied, which make builds in
+``build/slot96/tree``. The 2.0 patches set the default of ``ROUND_UNITS`` to
+2, let the receive keystream go first while transmit has time to spare, and
+let GHASH take turns between the directions. The last two were needed
+because the 1.1 testbench failed ``gaps`` and measured 97 cycles a packet at
+two units (Two-unit bench misses and the scheduling patches). The layout is a full implementation from
+the 2.0 netlist with the settings file ``slot96/config.mk``, which holds
+only the core and the die. A header that was not predicted can hold
+``link_rx_ready`` low for up to 105 cycles at two units, longer than the
+slot (interface, Receive), and the integration notes give what a chip built
+around 1.x must change.
+
+The sign-off of record of release 2.0 is ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` on a clean checkout of commit
+``7694613`` made beside the project, so that the lock check was judged. It
+built all three layouts, ran the three configurations side by side and every
+project check on each layout. The kernel stopped the 1.0 configuration's run
+out of memory, so that configuration was run again with ``--release`` in the
+same checkout (Release 2.0 sign-off). The verdicts of record were:
+
+.. code-block:: text
+
+   SIGNOFF PASS oce_endpoint: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS oce_endpoint-satcount: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS oce_endpoint_slot96: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every project check passed on each layout. From the next commit on, ``make
+signoff`` runs the configurations one after another unless
+``SIGNOFF_PARALLEL=1`` is given.
+
+The 2.0 figures in ``runs/signoff.csv`` were recorded by a run with
+``--record`` on the 2.0 layout of commit ``5e6c0f4``, which ended in SIGNOFF
+PASS with 29 checks passed. Release 2.0 sign-off gives the verdicts, the
+figures of 1.1 and 2.0 side by side, the five worst setup and hold paths and
+the DRC coverage. To build and sign off all three releases and build the 2.0
+hand-off package from a clean checkout of ``7694613``:
+
+.. code-block:: sh
+
+   make signoff
+   make handoff-2.0
+
+``make signoff`` rebuilds the 1.0 layout and the 1.1 ECO as before, makes the
+2.0 copy in ``build/slot96/tree``, synthesizes it at two round units and
+runs the whole layout flow in ``build/slot96/pnr`` with the 2.0 settings
+file. It then runs the sign-off command on the three configurations,
+``signoff/oce_endpoint_slot96.toml`` being 2.0's, and every project check on
+each layout. ``make signoff-1.0``, ``make signoff-1.1`` and ``make
+signoff-2.0`` sign off one release each. ``make handoff-2.0`` collects the
+2.0 package into ``build/slot96/handoff``, with its own settings file, the
+settings that its flow read, its technology folder and its source patches,
+and ``make handoff-1.0`` and ``make handoff-1.1`` still build the 1.x
+packages. The limits of 2.0 are listed with those of 2.1 below.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit ``d59f4c7``. It recovers power at the 96-cycle grade
+and is release 2.0 with 118 clock gates, 116 of them new, on the register
+banks that load in few cycles of the workload. These are the reorder table's
+entries, the keystream buffers, the receive staging and ciphertext
+registers, the transmit beats, the write buffer and the commit captures.
+Each gated bank loads on every edge of its gated clock, so its hold
+multiplexers go, and its gate stays open while reset is asserted. Function,
+ports, registers, the 96-cycle slot, the die, core, pins and M9 supply pins
+are those of 2.0, and the LEF is the 2.0 LEF, so a chip built around 2.0
+changes only its timing and power views (integration notes). Power on the
+workload falls from 80.7 mW to 69.7 mW, and cell area from 12,609 µm² to
+12,226 µm².
+
+.. image:: slot96_lp_route.png
+   :width: 480
+
+The picture is the routed layout of release 2.1. Its source is the checkout
+with the patches of ``eco/patches``, ``slot96/patches`` and
+``slot96_lp/patches`` applied, which make builds in
+``build/slot96_lp/tree``. The 2.1 patches add a ``scan_en`` port for the
+gates' test input to six units, tie it low in those units' testbenches and
+add the gates. The layout is a full implementation in ``build/slot96_lp``
+with ``slot96_lp/config.mk``, which reads the 2.0 settings and changes the
+target density and the detailed-placement hook (2.1 layout and closure). The
+gates, their enable duty and the area each saves are in the design plan.
+At the 2.1 commit, releases 1.0, 1.1 and 2.0 stay buildable and unchanged
+from the same checkout. Their RTL, testbench, unit testbenches, constraints,
+layout scripts, design file, synthesis script and the 1.1 and 2.0 patches
+and settings are locked.
+
+The sign-off of record of release 2.1 is ``make signoff-2.1
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` on a clean checkout of commit
+``d59f4c7`` made beside the project, so that the lock check was judged. It
+built the 2.0 layout as the start of the ``frozen`` check and the 2.1 layout
+from the RTL, ran the sign-off command with its release bars, and then every
+project check on the 2.1 layout, in 54 minutes (Release 2.1 sign-off):
+
+.. code-block:: text
+
+   SIGNOFF PASS oce_endpoint_slot96_lp: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: PASS
+
+The 2.1 figures in ``runs/signoff.csv`` were recorded by a run with
+``--record`` on the 2.1 layout of commit ``2fe4fb8``, and the release run
+rebuilt the same DEF and judged its figures against them. In the same
+checkout ``make release-layouts`` rebuilt the 1.0, 1.1 and 2.0 layouts, each
+with the DEF of its release run. A clean clone's ``.ci/run`` with an
+empty ``HOME`` took 14 min 4 s at commit ``2fe4fb8``, with the 1.x, 2.0 and
+2.1 lanes side by side. To sign off 2.1 and build its hand-off package from
+a clean checkout, and to rebuild the earlier releases' layouts:
+
+.. code-block:: sh
+
+   make signoff-2.1
+   make handoff-2.1
+   make release-layouts
+
+``make signoff-2.1`` builds the 2.0 layout, which the ``frozen`` check
+starts from, then makes the 2.1 copy in ``build/slot96_lp/tree``,
+synthesizes it and runs the layout flow in ``build/slot96_lp/pnr`` with the
+2.1 settings file. It runs the sign-off command on
+``signoff/oce_endpoint_slot96_lp.toml`` and every project check on the 2.1
+layout. ``make handoff-2.1`` collects the 2.1 package into
+``build/slot96_lp/handoff``, with the 2.1 and 2.0 settings files, the
+detailed-placement hook, the settings that the flow read, the technology
+folder and the patches of 1.1, 2.0 and 2.1, and compares its LEF with 2.0's.
+The package of record was built at commit ``6291ba3``, which adds the
+floorplan hooks to the package's list and changes nothing in the layout. At
+that commit ``make signoff`` builds and signs off all four releases one
+after another, and it was not run for this release.
+
+Known limits of 2.0 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In 2.1, hold at the fast corner has 13.4 ps of slack, on scan hops. It is
+  12.2 ps in 2.0 and 13.3 ps in 1.x.
+- The power recovery step at placement changed no cell in 2.1. The
+  placement misses its margin with ideal clocks, and the repair takes itself
+  back (2.1 layout and closure). The goal was met by the clock gates alone.
+- The SRAM macros draw 55.1 of the 69.7 mW in 2.1, 38.1 mW of it on their
+  clock pins at every edge by the kit's Liberty. The 2.1 gates do not reach
+  the macros' clocks, so that share is left as it was (Power of releases 2.0 and 2.1).
+- The bench does not notice a receive target gate whose enable misses its
+  prediction term, but the receive-path unit testbench does. The bench also
+  misses a gate that stays shut in reset at the RTL, which is left to the
+  reset-clear check on the final netlist.
+- DRC of 2.1 judged 254 of the 392 windows over eight draws, all passing.
+  The 138 unchecked windows are listed in Release 2.1 sign-off, 70 of them
+  mostly over the SRAM macros.
+- The layout is close to its routing capacity at the receive staging
+  buffer's pin edge. A one-track move of one pin, in a planted fault, left
+  one gcell edge one track over capacity after global routing.
+- The reset-clear check does not compare the clock divider's two
+  free-running flip-flops, which take no reset by design. From random starts
+  a single flip-flop that a gate keeps shut differs in half the runs, so the
+  check relies on banks of eight or more.
+- A change that drops ``~test_mode`` from the enables of the keystream
+  engine's H gates, so that H also loads in test mode, is noticed by no
+  test. The load condition of 2.0 had the same term and the same gap.
+- At two round units a header that was not predicted can hold
+  ``link_rx_ready`` low for up to 105 cycles, longer than the 96-cycle slot
+  (design review, row G3). ``make slot96-rx-recovery`` holds the keystream
+  unit test's figure to that bound.
+- The 2.0 scheduling patches were judged on the testbench's traffic. The
+  phase between the testbench's requests and the transmit slot is set by
+  the testbench, and in ``workload`` a read reply at the longest memory
+  latency has about 10 cycles of margin (Two-unit bench misses and the scheduling patches).
+- The sign-off command does not take ``goals`` as the check of a planted
+  fault, so the 2.0 source that leaves ``ROUND_UNITS`` at 1 is caught by the
+  2.0 synthesis check, which finds the unpatched ``oce_endpoint.v`` read.
+  Its throughput of 192 cycles against the goal of 96 was shown by hand
+  (Planted faults).
+
+Release 3.0
+-----------
+
+Release 3.0 is the 64-cycle speed grade. It is the 2.1 block at three round
+units, with a 64-bit GHASH digit and a second transmit keystream buffer, and
+it carries one packet per 64-cycle slot in each direction, on an outline of
+its own. Its source is the checkout with the patches of ``eco/patches``,
+``slot96/patches``, ``slot96_lp/patches`` and ``slot64/patches`` applied,
+which make builds in ``build/slot64/tree``. The layout settings are in
+``slot64/config.mk``, and the sign-off configuration is
+``signoff/oce_endpoint_slot64.toml``.

@@ -106,7 +106,7 @@ Figures
      - every one caught
 
 The mutant that survives in 2.0 is the one of 1.x, the constant of the
-receive path's skip pop (README, Known limits).
+receive path's skip pop (release history, Known limits of 1.0).
 
 Checks with nothing to judge
 ----------------------------

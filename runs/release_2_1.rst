@@ -332,7 +332,7 @@ enables were also mutated by hand while the patches were written: each
 gate's load term removed, one at a time, with the bench and the unit
 testbenches run. Every such mutant failed the bench except the receive target
 gate's prediction term, which only its unit testbench catches, and the reset
-terms, which are left to the reset-clear check (README, Known limits).
+terms, which are left to the reset-clear check (release history, Known limits of 2.0 and 2.1).
 
 DRC coverage
 ------------

@@ -140,10 +140,69 @@ further RTL patch was written.
 
 The engine testbench was seen to fail on two bad inputs: the copy with
 patches 01 and 02 alone (above), and the planted fault
-``s64_engine_one_transmit_buffer``, which leaves the buffer unused and fails
+``s64_engine_one_buffer``, which leaves the buffer unused and fails
 at every phase with the same figures. A copy that chooses the ahead blocks
 before receive also failed at every phase, with link stalls up to 43 cycles.
 The fault fails the ``gaps`` bench run too.
+
+Attempts at 64
+--------------
+
+Three changes were tried in copies of the 3.0 source, each from a measured
+cause, with ``workload`` at seed 1 and the count of seeds 1 to 24 that read
+64. None reached 64 at seed 1, so none was kept, and the goal stands in
+``signoff/pending`` with the figure of 67.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Attempt
+     - Seed 1
+     - Seeds at 64
+     - Bench
+   * - Patches 01 to 03, as released
+     - 67
+     - 8 of 24
+     - 12 of 12
+   * - Pick at the slot boundary
+     - 67
+     - 7 of 24
+     - ``workload`` fails the reply order check in 10 of 24 seeds
+   * - Shorter receive command path
+     - 67
+     - 11 of 24
+     - 11 of 12, ``rotation`` fails
+   * - Shorter path from the last memory beat to completion
+     - not built
+     -
+     -
+
+The transmit path needs nothing between its pick and the send at the slot
+boundary, and the pick sees completions only up to eight cycles before the
+boundary, because the reorder search is loaded three cycles before it from a
+three-stage search. A copy that loads the pick one cycle before the boundary
+broke the specified cut-off (interface document, Reply order: a reply is
+eligible when its last beat came eight or more cycles before the boundary),
+which the testbench checks exactly.
+
+In seed 1 the command of the missed request left 31 cycles after the
+request's last beat. Six of them were waits with no reason: the header's
+GHASH block waited a cycle for H, the end of the body a cycle for the hash to
+clear, the commit a cycle after the staging push and another in its entry
+wait, and a command for an empty bank queue spent two cycles in the queue
+memory. A copy without those waits issued the command 25 cycles after the
+last beat, but the miss moved to a later request whose memory latency was
+144 cycles, 34 cycles past its cut-off. The same copy failed ``rotation``:
+the enable reaches the transmit path about three cycles after the register
+write is accepted, so a boundary one or two cycles after a disable write
+still sends, and the shorter path moved a disable write onto such a
+boundary. That race is in the released RTL and is listed among the known
+limits of 3.0.
+
+The completion of a reply is measured from the memory's last read beat on
+``mc_rdata``, and the testbench already holds the design exact at the
+cut-off, so the third path had no cycle to give.
 
 Not checked
 -----------

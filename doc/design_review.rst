@@ -9,9 +9,10 @@ and the test or run that covers it. Rows 1 to 12 come from the first review,
 rows 13 to 17 from the second, rows C1 to C3 from the review of the
 change to one round unit, rows E1 to E4 from the review of the
 functional ECO to saturating event counters (release 1.1), rows G1 to G4
-from the review of the 96-cycle grade (release 2.0), and rows P1 to P5 from
-the review of the power recovery at the 96-cycle grade (release 2.1). The
-status column says whether the test or run exists.
+from the review of the 96-cycle grade (release 2.0), rows P1 to P5 from
+the review of the power recovery at the 96-cycle grade (release 2.1), and
+rows T1 to T5 from the review of the 64-cycle grade at three round units
+(release 3.0). The status column says whether the test or run exists.
 
 Row 16 was found open once more on the RTL: with ``test_mode`` changing at a
 clock edge the guard armed on that same edge, so no clearing edge came and
@@ -426,4 +427,76 @@ the second edge.
      - ``make ci`` on a clean clone with the three lanes side by side, and
        the planted fault ``lp_pin_moved`` caught by
        ``make lp-check-floorplan`` and by the sign-off's ``frozen`` check.
+     - exists
+   * - T1
+     - ``workload`` queues three requests and then offers one a slot, so a
+       read reply has two slots and the phase from its request's last beat.
+       About half the reads miss a slot, and after one miss the lead of three
+       slots holds only if the receive tag passes within about 40 cycles of
+       the last beat. With the 32-bit digit a receive packet that ends near
+       cycle 3 and a transmit packet that needs 28 GHASH cycles before cycle
+       45 cannot both be served.
+     - high
+     - 3.0 patch 02 gives GHASH a 64-bit digit (two cycles a block, 28 busy
+       cycles a slot) through the parameter ``DIGIT_WIDTH``, whose default
+       stays 32, with the 2.0 rule of turns. The budgets are the transmit
+       header taken by cycle 7, the transmit tag by cycle 45 and the receive
+       tag within 40 cycles of the last beat.
+     - The slot record of the copy with patch 01 alone and after each fix
+       (transmit tag latest at cycle 49, then 21). The GHASH slot testbench
+       ``oce_ghash_slot_tb`` at all 64 phases (transmit tag by cycle 31,
+       receive tag within 29 cycles), which failed at 33 of 64 phases with the
+       32-bit digit. The planted fault ``s64_ghash_left_at_32`` fails every
+       bench run. ``make s64-ghash-synth`` gives GHASH's cells and area at
+       both digits. The figure of ``workload`` is 67 at seed 1, not 64, and is
+       listed as pending (3.0 keystream record).
+     - exists
+   * - T2
+     - A transmit target that moves at cycle 11 is ready at cycle 59 of 64 at
+       the worst frame alignment, so the receive-first limit works out to 2
+       cycles at three units. Receive waits behind transmit frames and its
+       target moves every 70 cycles against the 64-cycle slot.
+     - high
+     - 3.0 patch 03 adds a second transmit keystream buffer of six blocks for
+       the next transmit number, behind six clock gates that are open in
+       reset, so the engine computes the next slot's transmit blocks a slot
+       ahead. The receive-first limit is derived again: 2 cycles with four to
+       six transmit blocks left to choose, 16 with at most three.
+     - The slot record (receive target period 68 to 70 cycles with patches 01
+       and 02, 64 at most after patch 03). The engine slot testbench
+       ``oce_keystream_slot_tb`` at all 64 phases, which failed at every phase
+       without patch 03. The planted faults ``s64_engine_one_buffer`` (bench
+       run ``gaps``) and ``s64_ahead_gate_shut_in_reset``
+       (``make s64-reset-clear``).
+     - exists
+   * - T3
+     - Keeping every 2.x limit read as keeping 2.1's goals of at most
+       72.0 mW and 12,610 µm² of cells, which three units cannot meet.
+     - high
+     - The 3.0 goals replace 2.1's: ``bench_packet_cycles`` at most 64,
+       ``die_area_um2`` at most 45,000 and ``power_mw`` at most 80.7. No cell
+       area goal is carried over.
+     - The goals item of the 3.0 sign-off.
+     - exists
+   * - T4
+     - The margin rule allows needs measured at other margins, but a need
+       depends on the margin a layout was built with, so a 3.0 layout at the
+       rule's floor would fail its stage-slack check.
+     - medium
+     - The 3.0 margins are derived from 3.0 layouts built at candidate
+       margins, each margin at or above the largest need of any layout built
+       at or below it, and the layout of record is judged against the
+       margins it used.
+     - The 3.0 correlation record with every candidate's needs, and
+       ``make s64-correlate-slack`` on the layout of record.
+     - exists
+   * - T5
+     - A 3.0 source that leaves ``ROUND_UNITS`` at 2 passes the 3.0 synthesis
+       check, because synthesis is given the unit count and the 2.x patches
+       already change ``oce_endpoint.v``.
+     - medium
+     - The 3.0 equivalence check elaborates its reference at the copy's RTL
+       default.
+     - The planted fault ``s64_units_left_at_two``, caught by
+       ``make s64-equiv``.
      - exists

@@ -137,8 +137,8 @@ s64-route-image: s64-synth
 	$(S64_MAKE) route-image
 
 # Receive recovery at three units, from the keystream unit test of the 3.0 copy
-S64_RX_BOUND ?= 105
-S64_RX_LOWERED ?= 104
+S64_RX_BOUND ?= 54
+S64_RX_LOWERED ?= 53
 
 s64-rx-recovery s64-rx-recovery-negative: s64-tree
 	$(S64_MAKE) $(patsubst s64-%,%,$@)

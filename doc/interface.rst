@@ -29,11 +29,17 @@ Each release is one speed grade, built at the default of its source:
      - 2
      - 96 cycles
      - 105 cycles, longer than the slot
+   * - 3.0
+     - 3
+     - 64 cycles
+     - 54 cycles, within the slot
 
 Release 2.1 is release 2.0 with clock gates inside the block. Nothing at
 the ports, in the registers or in the cycle-by-cycle behaviour changes, so
-every statement about 2.0 holds for 2.1. Everything else in this document
-holds for both grades. At two units the
+every statement about 2.0 holds for 2.1. Release 3.0 is the 2.1 block at
+three units, with a wider GHASH digit and a second transmit keystream
+buffer inside. Its ports, registers and rules are those of 2.1 at a 64-cycle
+slot. Everything else in this document holds for every grade. At two units the
 wait after a header that was not predicted can last past the next slot
 boundary, so the link adapter must hold its beats under backpressure for up
 to 105 cycles. The transmit side keeps its slot in that case, because the
@@ -265,8 +271,11 @@ after a header that was not predicted. That wait is longest when the
 transmit keystream is being computed at the same time. The keystream
 engine's unit test (``oce_keystream_tb``) measures it as 176 cycles at one
 round unit, which is within the 192-cycle slot, and as 105 cycles at two
-units and 77 at three. The two-unit figure is the bound of release 2.0, and
-``make slot96-rx-recovery`` fails when the unit test measures more.
+units. The two-unit figure is the bound of releases 2.0 and 2.1, and
+``make slot96-rx-recovery`` fails when the unit test measures more. The 3.0
+engine, with its second transmit keystream buffer, measures 54 cycles at
+three units, which is the bound of release 3.0, held by
+``make s64-rx-recovery``. The 2.x engine at three units would take 77.
 
 A packet passes its check only if all of these hold:
 

@@ -18,10 +18,10 @@ export DIE_AREA = 0 0 289.98 144.99
 # Macros
 # The key band holds three round units between the key stores' pin edges, so it is wider than the 110 um of
 # 1.x and 2.x. At 110 um the three units crowded the 43 um between the stores and placement missed the path
-# from the engine's block register to a unit's state by 117 ps. At 130 um (63 um between the stores) the
-# units' registers centre 22 um from the west store and 41 um from the east one, and global routing ended
-# with 74.6 ps of setup slack and no overflow. At 150 um the units drew 65 um away from the east store and
-# global routing ended at 63.4 ps (3.0 layout record).
+# from the engine's block register to a unit's state by 117 ps. At 130 um (63 um between the stores) the units'
+# registers centre 17 um from the west store's pins and 46 um from the east one's, and global routing ends with
+# 74.6 ps of setup slack and no overflow. At 150 um global routing ended at 63.4 ps, with the units 65 um from
+# the east store (3.0 layout record).
 export MACRO_PLACEMENT_TCL = $(S64_SETTINGS_DIR)/macros.tcl
 export OCE_KEY_BAND ?= 130
 

@@ -2,6 +2,8 @@
 
 WORST_LAYOUT ?= $(BUILD)/pnr/6_final.def
 WORST_DIR ?= $(BUILD)/paths
+# Named path groups whose worst setup path is reported beside the five worst (name=from=to, see the script)
+PATH_GROUPS ?=
 
 .PHONY: worst-paths eco-worst-paths
 
@@ -12,7 +14,7 @@ worst-paths:
 	@mkdir -p $(WORST_DIR)
 	@echo "worst-paths: $(WORST_LAYOUT)"
 	@set -o pipefail; LAYOUT=$(WORST_LAYOUT) LIBERTY="$(CLOCK_LIBS_slow)" SDC=constraints/func.sdc LAYER_RC=$(BUILD)/tech/layer_rc.tcl \
-		DELAY=max OUTPUT=$(WORST_DIR)/setup_slow.txt openroad -no_init -threads 4 -exit scripts/worst_paths.tcl 2>&1 \
+		$(if $(PATH_GROUPS),PATH_GROUPS="$(PATH_GROUPS)") DELAY=max OUTPUT=$(WORST_DIR)/setup_slow.txt openroad -no_init -threads 4 -exit scripts/worst_paths.tcl 2>&1 \
 		| tee $(WORST_DIR)/setup_slow.log | grep '^worst_paths:'
 	@set -o pipefail; LAYOUT=$(WORST_LAYOUT) LIBERTY="$(CLOCK_LIBS_fast)" SDC=constraints/func.sdc LAYER_RC=$(BUILD)/tech/layer_rc.tcl \
 		DELAY=min OUTPUT=$(WORST_DIR)/hold_fast.txt openroad -no_init -threads 4 -exit scripts/worst_paths.tcl 2>&1 \

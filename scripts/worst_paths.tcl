@@ -65,6 +65,39 @@ if {[info exists ::env(ENDPOINTS)]} {
     }
 }
 
+# Report the worst path of each named group
+# PATH_GROUPS holds entries of the form name=from=to, separated by spaces, with * in the patterns and an empty
+# side for any. A group that matches no path fails, so a renamed register cannot pass unseen.
+if {[info exists ::env(PATH_GROUPS)]} {
+    foreach entry $::env(PATH_GROUPS) {
+        lassign [split $entry =] name from to
+        set options [list -path_delay $::env(DELAY) -group_path_count 1 -sort_by_slack]
+        if {$from ne ""} {
+            set starts [concat [get_pins -quiet $from] [get_cells -quiet $from]]
+            if {[llength $starts] == 0} {
+                puts "worst_paths: FAIL group $name: no pin or cell matches $from"
+                exit 1
+            }
+            lappend options -from $starts
+        }
+        if {$to ne ""} {
+            set ends [get_pins -quiet $to]
+            if {[llength $ends] == 0} {
+                puts "worst_paths: FAIL group $name: no pin matches $to"
+                exit 1
+            }
+            lappend options -to $ends
+        }
+        set worst [lindex [find_timing_paths {*}$options] 0]
+        if {$worst eq ""} {
+            puts "worst_paths: FAIL group $name: no path from $from to $to"
+            exit 1
+        }
+        puts [format "worst_paths: group %-12s slack %6.1f ps from %s to %s" $name [sta::time_sta_ui [$worst slack]] \
+            [get_full_name [get_property $worst startpoint]] [get_full_name [$worst pin]]]
+    }
+}
+
 # Report the worst endpoint paths of every group together
 set report $::env(OUTPUT).full
 report_checks -path_delay $::env(DELAY) -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack \

@@ -1352,3 +1352,131 @@ from the released 2.0 DEF by ``scripts/outline_table.py``, which names that
 DEF's SHA-256, and records the utilization instead of holding it to 52%.
 The clock tree is built through the gates by the 2.0 tree settings, and the
 clock report gives the arrivals of gated and ungated registers apart.
+
+The 64-cycle grade at three round units (release 3.0)
+-----------------------------------------------------
+
+Release 3.0 is the 2.1 block at three round units, which carries one packet
+a 64-cycle slot in each direction, on an outline of its own. It keeps the
+function, registers, ports, pin sides and order, clocks, constraints, the
+2.1 clock gates and every timing, layer, drop and macro-power limit of 2.x.
+Its goals replace those of 2.1: at most 64 cycles a packet on the workload,
+a die of at most 45,000 µm² and at most 80.7 mW, the figure of 2.0. Releases
+1.0 to 2.1 stay buildable from the same checkout.
+
+Source
+~~~~~~
+
+The 3.0 source is the checkout with the patches of ``eco/patches``,
+``slot96/patches``, ``slot96_lp/patches`` and ``slot64/patches`` applied in
+that order, which ``make s64-tree`` builds in ``build/slot64/tree``. A 3.0
+patch changes RTL only, and ``make s64-patch-check`` refuses one that touches
+anything else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Patch
+     - Change and reason
+   * - ``01_round_units_default``
+     - The default of ``ROUND_UNITS`` in ``oce_endpoint`` is 3. With this
+       patch alone every bench run failed, because the transmit tag was not
+       ready when the tag beat had to leave at cycle 46.
+   * - ``02_ghash_64_bit_digit``
+     - GHASH takes a 64-bit digit, two cycles a block, through the parameter
+       ``DIGIT_WIDTH`` of ``oce_ghash``, whose default stays 32. The rule of
+       turns of 2.0 is unchanged.
+   * - ``03_keystream_second_transmit_buffer``
+     - A second buffer of six transmit keystream blocks holds the next
+       transmit number, filled in the frames that receive leaves and copied
+       into the transmit buffer when the number steps. The receive-first limit
+       is 2 cycles while transmit has four to six blocks to choose and 16 with
+       at most three.
+
+The slot record and the 3.0 keystream record give the measurements behind
+patches 02 and 03. Two new unit testbenches in ``tests/slot64`` run against
+the copy: ``oce_ghash_slot_tb`` drives GHASH with both directions at every
+phase of the slot, and ``oce_keystream_slot_tb`` runs the engine in 64-cycle
+slot traffic at every phase. A third, ``oce_h_gate_tb``, checks that the hash
+key registers never load in test mode, in the 2.1 and 3.0 copies.
+
+Slot budget at three units
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Work in a 64-cycle slot
+     - Limit
+     - Measured
+   * - Keystream, 12 blocks, three a 14-cycle frame
+     - 56 of 64 cycles
+     - ``oce_keystream_slot_tb``: the receive target moves at least once a
+       slot at every phase, transmit ready by cycle 44
+   * - Transmit header taken by GHASH
+     - cycle 7
+     - cycle 3 at the latest, ``oce_ghash_slot_tb``
+   * - Transmit tag ready
+     - cycle 45
+     - cycle 31 at the latest, ``oce_ghash_slot_tb``
+   * - Receive tag after the last beat
+     - 40 cycles
+     - 29 at the latest, ``oce_ghash_slot_tb``. 20 (median) in ``workload``
+   * - GHASH, seven blocks each way
+     - 28 of 64 cycles
+     - two cycles a block
+   * - Receive blocks 1 to 5 after a header that was not predicted
+     - 54 cycles
+     - keystream unit test, the bound of the interface document
+
+The ``workload`` run reads 67 cycles a packet, not 64. While the replies
+lead their requests by two slots, the window from a request's last beat to
+its reply's cut-off is 135 cycles at the run's phase, and the memory model
+alone can take up to 140, so one reply after packet 8 misses its slot. Once
+a reply has missed, the lead is three slots and no later reply misses. The
+3.0 keystream record gives the three attempts at 64 and why none was kept.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 86,395, of which 15,675 are flip-flops and 124 clock gates
+   * - Cell area after the scan swap
+     - 13,268 µm²
+   * - Macro area
+     - 7,326 µm²
+   * - Core area at 52%
+     - (13,268 + 7,326) / 0.52 = 39,604 µm²
+   * - Core at 2:1
+     - 521 rows of 0.27 µm (140.67 µm) and 5,210 sites of 0.054 µm
+       (281.34 µm), 52.0% utilization
+   * - Die
+     - The 1.0 margins: 289.98 x 144.99 µm, 42,044 µm²
+
+The macros keep their places relative to the core's edges, and the pins keep
+their sides and order, spread to the new width. The key band is 130 µm wide
+(``slot64/macros.tcl`` with ``OCE_KEY_BAND``), so 63.5 µm lie between the key
+stores' pin edges for the three units. At 110 µm placement missed a unit's
+state path by 117 ps, and at 150 µm global routing ended 11 ps worse than at
+130 µm (3.0 layout record). The stage margins stay at 105, 90 and 50 ps,
+derived from 3.0 layouts built at candidate margins (3.0 correlation
+record).
+
+Checks
+~~~~~~
+
+Every project check runs on the 3.0 layout and source through ``make
+s64-checks``: the floorplan check at 52%, the scan flush, the reset-clear
+check, the clock report, the SLVT share, the four-state run, the layer RC and
+stage-slack correlations, and the receive recovery at 54 cycles, which
+``make s64-rx-recovery-negative`` sees fail at 53. CI runs the 3.0 unit tests,
+the function sign-off, the flow through placement, the floorplan check, the
+equivalence check and the early sign-off in a lane of its own.

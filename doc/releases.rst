@@ -297,8 +297,10 @@ Known limits of 2.0 and 2.1
   a single flip-flop that a gate keeps shut differs in half the runs, so the
   check relies on banks of eight or more.
 - A change that drops ``~test_mode`` from the enables of the keystream
-  engine's H gates, so that H also loads in test mode, is noticed by no
-  test. The load condition of 2.0 had the same term and the same gap.
+  engine's H gates, so that H also loads in test mode, was noticed by no
+  test of 2.1. The load condition of 2.0 had the same term and the same gap.
+  The hash key gate testbench of 3.0 (``oce_h_gate_tb``) catches it, and
+  passes on the 2.1 copy too, but it is not part of the 2.1 sign-off.
 - At two round units a header that was not predicted can hold
   ``link_rx_ready`` low for up to 105 cycles, longer than the 96-cycle slot
   (design review, row G3). ``make slot96-rx-recovery`` holds the keystream

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Drawn mutants in the lines that the 2.0 and 2.1 patches changed"""
+"""Drawn mutants in the lines that two releases' patches changed"""
 
 import argparse
 import csv
@@ -44,11 +44,13 @@ def carried_lines(changed_middle, middle, new):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("mutants", type=Path, help="mutants.csv of a sign-off run on the 2.1 source")
-    parser.add_argument("--base", type=Path, required=True, help="1.1 source tree")
-    parser.add_argument("--middle", type=Path, required=True, help="2.0 source tree")
-    parser.add_argument("--new", type=Path, required=True, help="2.1 source tree")
+    parser.add_argument("mutants", type=Path, help="mutants.csv of a sign-off run on the newest source")
+    parser.add_argument("--base", type=Path, required=True, help="source tree before both releases (1.1)")
+    parser.add_argument("--middle", type=Path, required=True, help="source tree of the first release (2.0)")
+    parser.add_argument("--new", type=Path, required=True, help="source tree of the second release (2.1)")
+    parser.add_argument("--labels", nargs=2, default=["2.0", "2.1"], help="names of the two releases")
     args = parser.parse_args()
+    first, second = args.labels
 
     if not args.mutants.is_file():
         fail(f"no mutants file {args.mutants}")
@@ -58,7 +60,7 @@ def main():
         fail(f"{args.mutants} lists no mutant")
 
     print(f"patch-mutants: {len(rows)} mutants in {args.mutants}")
-    counts = {"2.0": [0, 0], "2.1": [0, 0]}
+    counts = {first: [0, 0], second: [0, 0]}
     cache = {}
     for row in rows:
         for key in ("number", "verdict", "run", "change"):
@@ -76,7 +78,7 @@ def main():
             by_middle = carried_lines(changed_lines(base, middle), middle, new)
             cache[name] = (by_middle, by_new)
         by_middle, by_new = cache[name]
-        release = "2.1" if line in by_new else "2.0" if line in by_middle else None
+        release = second if line in by_new else first if line in by_middle else None
         if release is None:
             continue
         counts[release][0] += 1

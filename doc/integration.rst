@@ -184,6 +184,93 @@ them. ``make handoff-2.1`` builds the 2.1 package into
 the technology folder and the 1.1, 2.0 and 2.1 source patches, and compares
 its LEF with the 2.0 one.
 
+Release 3.0, the 64-cycle grade
+-------------------------------
+
+Release 3.0 is the 2.1 block at three round units. It sends and accepts one
+packet every 64 cycles in each direction, one and a half times the rate of
+2.x, and has an outline of its own, so the chip places it anew. Ports, pin
+sides and order, pin layers, clocks, resets, test mode, registers and drivers
+are those of 2.1, and the rest of this guide holds for 3.0 except where this
+section says otherwise. The 3.0 figures come from the 3.0 sign-off run with
+``--record`` (3.0 release record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 2.0 and 2.1
+     - 3.0
+   * - Die (the LEF outline)
+     - 279.72 x 139.86 µm, 39,122 µm²
+     - 289.98 x 144.99 µm, 42,044 µm², exactly 2:1
+   * - Core inside the die
+     - 4.32 to 275.40 µm, 2.16 to 137.70 µm
+     - 4.32 to 285.66 µm, 2.16 to 142.83 µm
+   * - Link pins, south
+     - 1.068 to 101.292 µm
+     - 1.068 to 101.292 µm, unchanged
+   * - Read-data pins, south
+     - 101.676 to 153.900 µm
+     - 101.676 to 153.900 µm, unchanged
+   * - Write-data and command pins, south
+     - 184.140 to 268.812 µm
+     - 194.364 to 279.036 µm
+   * - North pins
+     - 129.324 to 190.716 µm, ``clk`` at 139.884 µm
+     - 134.412 to 195.852 µm, ``clk`` at 144.972 µm
+   * - Supply straps on M9
+     - 25 a net, pitch 10.8 µm
+     - 26 a net, VSS from 10.82 µm and VDD from 12.62 µm, pitch 10.8 µm
+   * - Slot
+     - 96 cycles
+     - 64 cycles
+   * - ``link_rx_ready`` low after a header that was not predicted
+     - up to 105 cycles, longer than the slot
+     - up to 54 cycles, within the slot
+   * - Power on the workload, typical corner
+     - 80.7 mW (2.0), 69.7 mW (2.1)
+     - 74.1 mW
+   * - Static drop, worst rail
+     - 1.15% (VDD)
+     - 1.15% (VDD)
+   * - Setup slack at SS, hold slack at FF
+     - 117.0 ps, 13.4 ps (2.1)
+     - 90.0 ps, 10.9 ps
+   * - Clock insertion at SS, mean
+     - 368.8 ps (2.1)
+     - 375.4 ps (205.4 ps at FF)
+
+The link adapter keeps its place against the west part of the south edge,
+because the link and read-data pins have not moved. The DRAM controller's
+write-data and command buses must reach their pins 10.224 µm further east
+than on 2.x, and the north pins move east by 5.088 µm with the middle of the
+wider die. The chip's M9 mesh must cover the 26th pair of straps.
+
+What a chip built around 2.x must change:
+
+- Place the 3.0 LEF and GDS with its new outline, and reroute the DRAM
+  controller's write-data and command buses and the north signals to the new
+  pin positions.
+- Extend the chip's M9 straps over the block's 26 strap pairs.
+- Feed the link at one packet every 64 cycles each way. The link adapter
+  still holds its beats after a header that was not predicted, now for up to
+  54 cycles, which ``make s64-rx-recovery`` holds.
+- Budget 74.1 mW for each endpoint on the workload, within the 80.7 mW of
+  2.0, and rerun the chip's static drop with the 3.0 power.
+- Rerun the chip's timing with the 3.0 views. The port budgets are the same.
+
+At the memory model's longest latency of 140 cycles a read reply can miss
+the slot two slots after its request, and a dummy then goes in its place
+(3.0 keystream record). The DRAM controller's read latency therefore sets
+how often a reply waits a third slot. The scan chains are 8 chains of 1,957
+and 1,958 flip-flops. ``make handoff-3.0`` builds the 3.0 package into
+``build/slot64/handoff`` from the 3.0 routed database, with the 3.0, 2.1 and
+2.0 settings files, the 3.0 macro script, the 2.1 hooks, every setting the
+flow read, the technology folder and the 1.1, 2.0, 2.1 and 3.0 source
+patches.
+
 Outline and placement
 ---------------------
 

@@ -29,7 +29,8 @@ override SIGNOFF_PARALLEL := $(if $(findstring --record,$(SIGNOFF_ARGS)),0,$(SIG
 # The sign-off configurations read their layouts from build/, so these targets always build there. Each
 # empties the folder first (keeping it, since it may be a link), so that every stage from synthesis to the GDS
 # runs again. Every check runs even after a failure, and the target fails if any of them failed or has no
-# target. SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+# target, or if a run ends in any verdict but SIGNOFF PASS: SIGNOFF OPEN exits 0 with items still pending.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 signoff-clean:
 	mkdir -p build
 	find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
@@ -55,6 +56,7 @@ define signoff_judge
 		name=$$(basename $$config .toml); \
 		if [ "$(SIGNOFF_PARALLEL)" = 1 ]; then echo "signoff: log of $$config"; cat build/signoff_$$name.log; fi; \
 		test "$$(cat build/signoff_$$name.status 2>/dev/null)" = 0 || failed="$$failed signoff-run:$$config"; \
+		grep -q '^SIGNOFF PASS ' build/signoff_$$name.log || failed="$$failed not-signed-off:$$config"; \
 	done; \
 	for check in $(2); do \
 		if echo "$$targets" | grep -qx "$$check"; then \

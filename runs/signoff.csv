@@ -27,6 +27,20 @@ oce_endpoint-satcount,setup_slack_ns,0.084928
 oce_endpoint-satcount,synth_cells,71084
 oce_endpoint-satcount,timed_endpoints,70429
 oce_endpoint-satcount,wire_length_um,604102
+oce_endpoint_slot64,bench_packet_cycles,67
+oce_endpoint_slot64,cell_area_um2,15215.7
+oce_endpoint_slot64,core_area_um2,39576.1
+oce_endpoint_slot64,die_area_um2,42044.2
+oce_endpoint_slot64,excepted_endpoints,8
+oce_endpoint_slot64,exceptions,5
+oce_endpoint_slot64,hold_slack_ns,0.010892
+oce_endpoint_slot64,max_delays_ns,1.176
+oce_endpoint_slot64,period_ns,1.176
+oce_endpoint_slot64,power_mw,74.0666
+oce_endpoint_slot64,setup_slack_ns,0.090009
+oce_endpoint_slot64,synth_cells,86385
+oce_endpoint_slot64,timed_endpoints,81886
+oce_endpoint_slot64,wire_length_um,846128
 oce_endpoint_slot96,bench_packet_cycles,96
 oce_endpoint_slot96,cell_area_um2,12609.4
 oce_endpoint_slot96,core_area_um2,36742.2

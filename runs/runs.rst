@@ -8,7 +8,8 @@ after extraction. DRC counts the detailed router's violations. A run that
 decided something has its own record. The rows from the 2:1 die on are at
 one round unit, the rows above at two. The 2.0 rows at the end are at two
 round units on the 2.0 die, and the 2.1 rows after them on the same die with
-the clock gates.
+the clock gates. The 3.0 rows at the end are at three round units on the 3.0
+die (3.0 layout record).
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +365,59 @@ the clock gates.
      - 0
      - 0
      - 12,226
+   * - 3.0, patch 01 alone, key band 110 µm, the plan's estimated outline
+     - Placement
+     - -117.0
+     - not counted
+     - not run
+     - not run
+     - not run
+     - not counted
+   * - 3.0, patches 01 to 03, key band 130 µm, the plan's estimated outline
+     - Final report
+     - 79.3
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - not counted
+   * - 3.0 on the derived outline, key band 150 µm
+     - Global route
+     - 63.4
+     - 0
+     - 15.0
+     - 0
+     - not run
+     - not counted
+   * - 3.0 on the derived outline, key band 130 µm, commit ``5e1d240`` (layout of record)
+     - Final report
+     - 80.6
+     - 0
+     - 11.0
+     - 0
+     - 0
+     - not counted
+   * - 3.0 at margins of 80, 65 and 30 ps (3.0 correlation record)
+     - Final report
+     - 70.5
+     - 0
+     - 12.8
+     - 0
+     - 0
+     - not counted
+   * - 3.0 at margins of 60, 40 and 10 ps (3.0 correlation record)
+     - Final report
+     - 37.8
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - not counted
+   * - 3.0 sign-off with ``--record`` on the layout of commit ``3205732``
+     - Sign-off
+     - 90.0
+     - 0
+     - 10.9
+     - 0
+     - 0
+     - 15,216

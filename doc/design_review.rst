@@ -449,7 +449,7 @@ the second edge.
        32-bit digit. The planted fault ``s64_ghash_left_at_32`` fails every
        bench run. ``make s64-ghash-synth`` gives GHASH's cells and area at
        both digits. The figure of ``workload`` is 67 at seed 1, not 64, and is
-       listed as pending (3.0 keystream record).
+       listed as pending (Second transmit keystream buffer at three round units).
      - exists
    * - T2
      - A transmit target that moves at cycle 11 is ready at cycle 59 of 64 at
@@ -487,7 +487,7 @@ the second edge.
        margins, each margin at or above the largest need of any layout built
        at or below it, and the layout of record is judged against the
        margins it used.
-     - The 3.0 correlation record with every candidate's needs, and
+     - The Correlation and stage margins of the 3.0 layout with every candidate's needs, and
        ``make s64-correlate-slack`` on the layout of record.
      - exists
    * - T5

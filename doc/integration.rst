@@ -193,7 +193,7 @@ packet every 64 cycles in each direction, one and a half times the rate of
 sides and order, pin layers, clocks, resets, test mode, registers and drivers
 are those of 2.1, and the rest of this guide holds for 3.0 except where this
 section says otherwise. The 3.0 figures come from the 3.0 sign-off run with
-``--record`` (3.0 release record).
+``--record`` (Release 3.0 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +263,7 @@ What a chip built around 2.x must change:
 
 At the memory model's longest latency of 140 cycles a read reply can miss
 the slot two slots after its request, and a dummy then goes in its place
-(3.0 keystream record). The DRAM controller's read latency therefore sets
+(Second transmit keystream buffer at three round units). The DRAM controller's read latency therefore sets
 how often a reply waits a third slot. The scan chains are 8 chains of 1,957
 and 1,958 flip-flops. ``make handoff-3.0`` builds the 3.0 package into
 ``build/slot64/handoff`` from the 3.0 routed database, with the 3.0, 2.1 and

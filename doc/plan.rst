@@ -1394,7 +1394,7 @@ anything else.
        is 2 cycles while transmit has four to six blocks to choose and 16 with
        at most three.
 
-The slot record and the 3.0 keystream record give the measurements behind
+The slot record and the Second transmit keystream buffer at three round units give the measurements behind
 patches 02 and 03. Two new unit testbenches in ``tests/slot64`` run against
 the copy: ``oce_ghash_slot_tb`` drives GHASH with both directions at every
 phase of the slot, and ``oce_keystream_slot_tb`` runs the engine in 64-cycle
@@ -1436,7 +1436,7 @@ lead their requests by two slots, the window from a request's last beat to
 its reply's cut-off is 135 cycles at the run's phase, and the memory model
 alone can take up to 140, so one reply after packet 8 misses its slot. Once
 a reply has missed, the lead is three slots and no later reply misses. The
-3.0 keystream record gives the three attempts at 64 and why none was kept.
+Second transmit keystream buffer at three round units gives the three attempts at 64 and why none was kept.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1466,7 +1466,7 @@ their sides and order, spread to the new width. The key band is 130 µm wide
 (``slot64/macros.tcl`` with ``OCE_KEY_BAND``), so 63.5 µm lie between the key
 stores' pin edges for the three units. At 110 µm placement missed a unit's
 state path by 117 ps, and at 150 µm global routing ended 11 ps worse than at
-130 µm (3.0 layout record). The stage margins stay at 105, 90 and 50 ps,
+130 µm (Layout of the 64-cycle grade). The stage margins stay at 105, 90 and 50 ps,
 derived from 3.0 layouts built at candidate margins (3.0 correlation
 record).
 

@@ -9,7 +9,7 @@ decided something has its own record. The rows from the 2:1 die on are at
 one round unit, the rows above at two. The 2.0 rows at the end are at two
 round units on the 2.0 die, and the 2.1 rows after them on the same die with
 the clock gates. The 3.0 rows at the end are at three round units on the 3.0
-die (3.0 layout record).
+die (Layout of the 64-cycle grade).
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,7 @@ die (3.0 layout record).
      - 0
      - 0
      - not counted
-   * - 3.0 at margins of 80, 65 and 30 ps (3.0 correlation record)
+   * - 3.0 at margins of 80, 65 and 30 ps (Correlation and stage margins of the 3.0 layout)
      - Final report
      - 70.5
      - 0
@@ -405,7 +405,7 @@ die (3.0 layout record).
      - 0
      - 0
      - not counted
-   * - 3.0 at margins of 60, 40 and 10 ps (3.0 correlation record)
+   * - 3.0 at margins of 60, 40 and 10 ps (Correlation and stage margins of the 3.0 layout)
      - Final report
      - 37.8
      - 0

@@ -179,7 +179,7 @@ Every project check passes on this layout (``make s64-checks``): the
 floorplan check at 52%, the scan flush through 8 chains of 1,957 and 1,958
 flip-flops, the reset-clear check on 15,661 bits, the clock report with 124
 gates, the SLVT share (4.6%), the four-state run, the layer RC and
-stage-slack correlations (3.0 correlation record) and the receive recovery
+stage-slack correlations (Correlation and stage margins of the 3.0 layout) and the receive recovery
 at 54 cycles. A sign-off run of slack, clocks, electrical and power on an
 earlier 3.0 layout, on the plan's estimated outline, read 73.9 mW.
 

@@ -8,6 +8,7 @@
 
 import argparse
 import glob
+import math
 import os
 import sys
 
@@ -46,7 +47,8 @@ def main():
     args = parser.parse_args()
 
     pitch = args.die[0] / args.columns
-    rows = int(round(args.die[1] / pitch))
+    # A die whose height is not a whole number of windows has a part row on top, which the sign-off samples too
+    rows = math.ceil(args.die[1] / pitch - 1e-6)
     every = {(column, row) for column in range(args.columns) for row in range(rows)}
     print(f"drc-coverage: {len(every)} windows of {pitch:.3f} um, {args.columns} columns and {rows} rows")
 

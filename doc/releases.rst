@@ -326,3 +326,26 @@ its own. Its source is the checkout with the patches of ``eco/patches``,
 which make builds in ``build/slot64/tree``. The layout settings are in
 ``slot64/config.mk``, and the sign-off configuration is
 ``signoff/oce_endpoint_slot64.toml``.
+
+Release 3.0 is commit ``47dd28b``. Its sign-off of record is ``make
+signoff-3.0 SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` on a clean checkout of
+that commit made beside the project. It built the 3.0 layout, ran the
+sign-off command with its release bars and every project check on the 3.0
+layout (Release 3.0 sign-off). Every check but ``goals`` passed, and every
+project check passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL oce_endpoint_slot64 (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+
+The goal ``bench_packet_cycles`` reads 67 against at most 64 and stands in
+``signoff/pending``, so without the release bars the run ends in SIGNOFF
+OPEN, and with them nothing may be open. Release 3.0 is therefore not signed
+off. The 3.0 figures in ``runs/signoff.csv`` were recorded by a run with
+``--record`` on the layout of commit ``3205732``, which ended in SIGNOFF OPEN
+with 28 checks passed, and the release run rebuilt the same DEF and judged
+its figures against them. ``make handoff-3.0`` built the 3.0 package in the
+same checkout.
+
+A clean clone's ``.ci/run`` with an empty HOME passed in 15 min 25 s at
+commit ``880fbe9``, with the 1.x, 2.0, 2.1 and 3.0 lanes side by side.

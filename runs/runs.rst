@@ -421,3 +421,11 @@ die (Layout of the 64-cycle grade).
      - 0
      - 0
      - 15,216
+   * - Release 3.0 sign-off, clean checkout of ``47dd28b`` (Release 3.0 sign-off)
+     - Sign-off
+     - 90.0
+     - 0
+     - 10.9
+     - 0
+     - 0
+     - 15,216

@@ -171,7 +171,10 @@ the second edge.
      - The first two edges in test mode clear every register with shifting held
        off (test guard), and key-store outputs are never captured in test mode.
      - Bench run ``testmode``, the clock unit testbench (no shift before the
-       second edge) and the scan flush on the routed netlist.
+       second edge) and the scan flush on the routed netlist. From 3.0 the
+       hash key gate testbench ``oce_h_gate_tb`` holds ``H`` through test mode
+       in the 2.1 and 3.0 copies, and the planted fault
+       ``s64_h_gate_loads_in_test_mode`` fails it.
      - exists
    * - 17
      - A write and a later read of the same line can be reordered by the

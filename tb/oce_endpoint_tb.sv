@@ -705,6 +705,7 @@ module oce_endpoint_tb;
   logic [511:0] dram_mem [int unsigned];
   int dram_min_latency;
   int dram_max_latency;
+  int dram_slowest_reads;
   bit dram_hold_reads;
   bit dram_hold_wdata;
   bit dram_cmd_stalls;
@@ -733,6 +734,7 @@ module oce_endpoint_tb;
     dram_current_beat = 0;
     dram_min_latency = 4;
     dram_max_latency = 40;
+    dram_slowest_reads = 0;
     dram_hold_reads = 1'b0;
     dram_hold_wdata = 1'b0;
     dram_cmd_stalls = 1'b0;
@@ -846,6 +848,11 @@ module oce_endpoint_tb;
     end
 
     command.ready_at = cycle + random_range(dram_min_latency, dram_max_latency);
+    // The next dram_slowest_reads reads take the maximum latency
+    if (!command.write && dram_slowest_reads > 0) begin
+      command.ready_at = cycle + dram_max_latency;
+      dram_slowest_reads--;
+    end
     dram_pending.push_back(command);
     if (command.write) begin
       dram_write_order.push_back(command.tag);
@@ -2241,6 +2248,91 @@ module oce_endpoint_tb;
   endtask
 
   // Runs
+
+  // Requests in flight at a slot boundary: requests whose last beat the block took before the boundary, less the
+  // replies chosen at it or before
+  function automatic int in_flight_at(input int boundary);
+    int taken;
+    int chosen;
+
+    taken = 0;
+    chosen = 0;
+    foreach (rx_real_done[k]) begin
+      if (rx_real_done[k] < boundary) begin
+        taken++;
+      end
+    end
+    foreach (tx_real_start[k]) begin
+      if (tx_real_start[k] - emit_offset - 1 <= boundary) begin
+        chosen++;
+      end
+    end
+    return taken - chosen;
+  endfunction
+
+  // The first slot boundary after a cycle
+  function automatic int boundary_after(input int at);
+    int boundary;
+
+    boundary = tx_phase - emit_offset - 1;
+    while (boundary <= at) begin
+      boundary += slot_cycles;
+    end
+    return boundary;
+  endfunction
+
+  // Print, as the workload runs, the requests in flight at the first boundary after the block takes request first
+  // and the last request, and each slot without a reply between real packets first and count - 1
+  int workload_in_flight_first;
+  int workload_in_flight_end;
+  int workload_empty_slots;
+
+  task automatic workload_watch(input int count, input int first);
+    int boundary;
+    int gap;
+
+    workload_in_flight_first = -1;
+    workload_in_flight_end = -1;
+    workload_empty_slots = 0;
+    while (rx_real_done.size() <= first) begin
+      @(posedge clk);
+    end
+    boundary = boundary_after(rx_real_done[first]);
+    while (cycle <= boundary + slot_cycles) begin
+      @(posedge clk);
+    end
+    workload_in_flight_first = in_flight_at(boundary);
+    note($sformatf("%0d requests in flight at the boundary at cycle %0d, the first after the block took request %0d",
+                   workload_in_flight_first, boundary, first));
+    for (int k = first + 1; k < count; k++) begin
+      while (tx_real_start.size() <= k) begin
+        @(posedge clk);
+      end
+      gap = tx_real_start[k] - tx_real_start[k - 1];
+      if (gap > slot_cycles) begin
+        workload_empty_slots += gap / slot_cycles - 1;
+        note($sformatf("%0d slot(s) without a reply between real packets %0d and %0d, in the window", gap / slot_cycles - 1,
+                       k - 1, k));
+      end
+      if (k == count - 1 || rx_real_done.size() < count || workload_in_flight_end >= 0) begin
+        continue;
+      end
+      boundary = boundary_after(rx_real_done[count - 1]);
+      while (cycle <= boundary + slot_cycles) begin
+        @(posedge clk);
+      end
+      workload_in_flight_end = in_flight_at(boundary);
+      note($sformatf("%0d requests in flight at the boundary at cycle %0d, the first after the block took request %0d",
+                     workload_in_flight_end, boundary, count - 1));
+    end
+    if (workload_in_flight_end < 0) begin
+      boundary = boundary_after(rx_real_done[count - 1]);
+      workload_in_flight_end = in_flight_at(boundary);
+      note($sformatf("%0d requests in flight at the boundary at cycle %0d, the first after the block took request %0d",
+                     workload_in_flight_end, boundary, count - 1));
+    end
+  endtask
+
   task automatic run_workload();
     int count;
     int start;
@@ -2249,6 +2341,7 @@ module oce_endpoint_tb;
     real rx_mean;
     real tx_mean;
     int figure;
+    int id;
 
     bring_up(4'd9, 4'd2);
     dram_min_latency = 16;
@@ -2258,15 +2351,29 @@ module oce_endpoint_tb;
     end
     clk_edge(slot_cycles);
 
-    // Queue three requests at once so that replies wait in every slot, then offer one a slot
+    // A host that offers one request a slot has as many requests in flight as there have been slots without a reply
+    // since traffic began. A read needs three in flight at a 64-cycle slot, two at 96 and one at 192 (workload record).
+    // The first three requests are queued at once and are reads that the memory answers at its maximum latency, so
+    // no reply can be chosen before the fourth slot at 64 cycles, the third at 96 or the second at 192, and the
+    // requests in flight reach what the slot needs before the window opens at packet 8. Every later request is
+    // offered one a slot and is a random read or write at a random latency.
     count = 40;
-    note($sformatf("sending %0d requests, one a slot", count));
+    first = 8;
+    note($sformatf("sending %0d requests, the first three reads at the memory's maximum latency, then one a slot", count));
+    dram_slowest_reads = 3;
+    fork
+      workload_watch(count, first);
+    join_none
     start = cycle;
     for (int n = 0; n < count; n++) begin
       while (n >= 3 && cycle < start + n * slot_cycles) begin
         @(posedge clk);
       end
-      send_random(0);
+      if (n < 3) begin
+        send_request(1'b0, pick_address(), 0, id);
+      end else begin
+        send_random(0);
+      end
       if (n == 8) begin
         stalls_at_start = rx_stall_cycles;
       end
@@ -2275,7 +2382,6 @@ module oce_endpoint_tb;
     note($sformatf("link_rx_ready low under a waiting beat for %0d cycles after the first eight requests",
                    rx_stall_cycles - stalls_at_start));
 
-    first = 8;
     if (rx_real_done.size() < count || tx_real_start.size() < count) begin
       fail($sformatf("workload saw %0d requests and %0d replies of %0d", rx_real_done.size(), tx_real_start.size(), count));
     end else begin
@@ -2287,6 +2393,8 @@ module oce_endpoint_tb;
       end
       note($sformatf("receive %.2f and transmit %.2f cycles per real packet, %0d slots skipped", rx_mean, tx_mean,
                      tx_skipped_slots));
+      note($sformatf("workload: in flight %0d at packet %0d and %0d at the end, %0d slots without a reply in the window",
+                     workload_in_flight_first, first, workload_in_flight_end, workload_empty_slots));
       $display("FIGURE packet_cycles %0d", figure);
     end
     check_counters();

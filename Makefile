@@ -68,6 +68,18 @@ signoff-early-lp: lp-place
 s64-slot-record: s64-tree
 	python3 scripts/slot_record.py --tree $(BUILD)/slot64/tree --out $(BUILD)/slot64/slot_record
 
+# Throughput run at seeds 1 to 24 on every release's copy, with the released and the corrected workload start
+.PHONY: workload-seeds
+WORKLOAD_RELEASED ?= 47dd28b
+
+workload-seeds: eco-tree slot96-tree lp-tree s64-tree
+	mkdir -p $(BUILD)/workload_seeds
+	git show $(WORKLOAD_RELEASED):tb/oce_endpoint_tb.sv > $(BUILD)/workload_seeds/oce_endpoint_tb_released.sv
+	python3 scripts/workload_seeds.py --out $(BUILD)/workload_seeds --jobs $(SIGNOFF_JOBS) \
+		--released $(BUILD)/workload_seeds/oce_endpoint_tb_released.sv \
+		--copy 1.0=.:192 --copy 1.1=$(BUILD)/eco/tree:192 --copy 2.0=$(BUILD)/slot96/tree:96 \
+		--copy 2.1=$(BUILD)/slot96_lp/tree:96 --copy 3.0=$(BUILD)/slot64/tree:64
+
 # The same on the 3.0 source and its placed layout
 signoff-function-s64: s64-tree
 	signoff run $(S64_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \

@@ -175,7 +175,129 @@ reply between real packets 8 and 39, and a summary line before the figure:
 
    workload: in flight I8 at packet 8 and IE at the end, E slots without a reply in the window
 
-At a steady lead, ``I8`` and ``IE`` are the ``j`` of the tables above, and
-``E`` is 0. A figure above the slot with ``E`` above 0 is a loss of rate in
+At a steady lead, ``I8`` and ``IE`` are at least the ``j`` of the tables
+above, and ``E`` is 0. A figure above the slot with ``E`` above 0 is a loss of rate in
 the window. A figure above the slot with ``E`` at 0 can come only from the
 receive side.
+
+Seeds
+-----
+
+You run the record with ``make workload-seeds``. It builds every release's
+copy (1.0 is the checkout, 1.1 to 3.0 the copies in ``build/``) with two
+starts of ``workload``:
+
+- The corrected start is the testbench as it stands.
+- The released start is the same file with the first three requests put back
+  to random requests at random latencies. ``scripts/workload_seeds.py`` makes
+  it by two replacements, and it stops if either one does not match exactly
+  once.
+
+The script also builds each copy with the testbench of release 3.0
+(``47dd28b``), and it fails unless that testbench gives the same figure as
+the released start at every seed. It then runs ``workload`` at seeds 1 to 24
+on each build and writes the tables below. It fails if a run prints no
+figure, summary or slot length, if a copy runs at another slot, or if the
+corrected start reads above the slot or fails the testbench at any seed.
+
+.. code-block:: text
+
+   workload-seeds: 1.0: released start 24 of 24 at 192, corrected start 24 of 24
+   workload-seeds: 1.1: released start 24 of 24 at 192, corrected start 24 of 24
+   workload-seeds: 2.0: released start 21 of 24 at 96, corrected start 24 of 24
+   workload-seeds: 2.1: released start 21 of 24 at 96, corrected start 24 of 24
+   workload-seeds: 3.0: released start 8 of 24 at 64, corrected start 24 of 24
+   workload-seeds: released testbench on 3.0: same figure as the restored start in 24 of 24 seeds
+   workload-seeds: PASS every copy reads its slot at every seed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Copy
+     - Released start, seeds at the slot
+     - Released start, in flight at the end
+     - Corrected start, seeds at the slot
+     - Corrected start, in flight at 8 and at the end
+   * - 1.0 (192)
+     - 24 of 24
+     - 2
+     - 24 of 24
+     - 2 and 2
+   * - 1.1 (192)
+     - 24 of 24
+     - 2
+     - 24 of 24
+     - 2 and 2
+   * - 2.0 (96)
+     - 21 of 24 (100 at seeds 14, 17, 22)
+     - 2 or 3
+     - 24 of 24
+     - 3 and 3
+   * - 2.1 (96)
+     - 21 of 24 (100 at seeds 14, 17, 22)
+     - 2 or 3
+     - 24 of 24
+     - 3 and 3
+   * - 3.0 (64)
+     - 8 of 24 (67 in 16)
+     - 2 or 3
+     - 24 of 24
+     - 4 and 4
+
+On the corrected start, no copy has a slot without a reply in the window at
+any seed, and every run passes the testbench.
+
+The released start also misses at the 96-cycle grade. At seeds 14, 17 and
+22, the 2.0 and 2.1 copies read 100 cycles a packet, each with one slot
+without a reply in the window. The release runs used seed 1, which reads 96.
+
+The derivation took the 3.0 receive path for every grade, and that is
+optimistic for 2.x. The slot probe on the 2.1 copy at seed 14, with the
+released start, shows why. The receive tag passes 46 cycles after the last
+beat in 37 of 40 packets, because GHASH has the 32-bit digit there. Request
+36 then issued its command 57 cycles after its last beat. The memory took
+140 cycles and the four beats took 4, so the request was complete 201 cycles
+after its last beat, against a window of ``2 * 96 + 6 = 198``. The slot at
+cycle 4429 went without a reply:
+
+.. code-block:: text
+
+   workload cycle 1646: 2 requests in flight at the boundary at cycle 1549, the first after the block took request 8
+   workload cycle 4605: 1 slot(s) without a reply between real packets 35 and 36, in the window
+   workload cycle 4622: 3 requests in flight at the boundary at cycle 4525, the first after the block took request 39
+   FIGURE packet_cycles 100
+
+With the 2.x path, ``P`` is ``46 + 11 + 144 + 4 = 205``, and the 96-cycle
+grade needs three requests in flight, not two. The corrected start gives it
+three at every seed, as the next paragraph explains.
+
+Every copy has one more request in flight than the derivation's least
+count, at every seed. The slot probe of the 3.0 copy on the corrected start
+(``make s64-slot-record``) shows why. The first request's header is the
+first after the bring-up, and the engine has not predicted it, so its
+receive tag passes 46 cycles after its last beat (65 or more on the 2.1
+copy):
+
+.. code-block:: text
+
+   SLOT_PROBE rx_tag packet 0 delay 46 result pass
+   SLOT_PROBE rx_miss header 0 wait 27
+   SLOT_PROBE rx_tag packet 1 delay 34 result pass
+   SLOT_PROBE rx_tag packet 3 delay 20 result pass
+
+The first read's path is then at least ``46 + 11 + 140 + 4 = 201`` cycles,
+which is past the pick at ``t0 + 198`` at every grade. Each grade starts
+with one more slot without a reply, so the counts are 4, 3 and 2. The
+windows are then 262, 294 and 390 cycles, and every one covers the longest
+path of its grade. The count of three does not depend on this. An extra
+request in flight only lengthens the window, by one slot.
+
+At the 96-cycle grade, the third request in flight depends on this extra
+slot. It has 3 cycles to spare, because on the 2.x copies every receive tag
+takes at least 46 cycles. The first read is complete no sooner than 201
+cycles after its last beat, and the third pick falls at 198.
+
+The figure tables, a row per seed, are generated:
+
+.. include:: workload_seeds.rst

@@ -23,7 +23,8 @@ help:
 	@echo "2.1:       lp-tree lp-synth lp-equiv lp-place lp-check-floorplan lp-final lp-views lp-checks lp-reset-clear"
 	@echo "           lp-unit-test lp-rx-recovery signoff-function-lp signoff-early-lp"
 	@echo "3.0:       s64-tree s64-synth s64-equiv s64-place s64-check-floorplan s64-final s64-views s64-checks s64-reset-clear"
-	@echo "           s64-unit-test s64-new-unit-test s64-rx-recovery s64-slot-record signoff-function-s64 signoff-early-s64"
+	@echo "           s64-unit-test s64-new-unit-test s64-rx-recovery s64-slot-record workload-lost-rate"
+	@echo "           signoff-function-s64 signoff-early-s64"
 	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 release-layouts"
 	@echo "           handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0"
 	@echo "ci:        everything that runs at every landing"
@@ -67,6 +68,18 @@ signoff-early-lp: lp-place
 
 s64-slot-record: s64-tree
 	python3 scripts/slot_record.py --tree $(BUILD)/slot64/tree --out $(BUILD)/slot64/slot_record
+
+# Workload figure of two 3.0 copies that lose rate, one on receive and one on transmit
+# Set WORKLOAD_UNPATCHED=1 to build the 3.0 copy without a patch, which must fail the target.
+WORKLOAD_SEEDS ?= 1 2 3 4 5 6
+WORKLOAD_PATCHES = $(sort $(wildcard tests/workload/*.patch))
+WORKLOAD_OUT = $(BUILD)/workload_lost_rate$(if $(WORKLOAD_UNPATCHED),_unpatched)
+
+.PHONY: workload-lost-rate
+
+workload-lost-rate: s64-tree
+	python3 scripts/workload_lost_rate.py --tree $(BUILD)/slot64/tree --out $(WORKLOAD_OUT) --seeds "$(WORKLOAD_SEEDS)" \
+		$(if $(WORKLOAD_UNPATCHED),--unpatched,$(WORKLOAD_PATCHES))
 
 # The same on the 3.0 source and its placed layout
 signoff-function-s64: s64-tree

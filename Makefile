@@ -23,7 +23,8 @@ help:
 	@echo "2.1:       lp-tree lp-synth lp-equiv lp-place lp-check-floorplan lp-final lp-views lp-checks lp-reset-clear"
 	@echo "           lp-unit-test lp-rx-recovery signoff-function-lp signoff-early-lp"
 	@echo "3.0:       s64-tree s64-synth s64-equiv s64-place s64-check-floorplan s64-final s64-views s64-checks s64-reset-clear"
-	@echo "           s64-unit-test s64-new-unit-test s64-rx-recovery s64-slot-record signoff-function-s64 signoff-early-s64"
+	@echo "           s64-unit-test s64-new-unit-test s64-rx-recovery s64-slot-record workload-seeds workload-lost-rate"
+	@echo "           signoff-function-s64 signoff-early-s64"
 	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 release-layouts"
 	@echo "           handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0"
 	@echo "ci:        everything that runs at every landing"
@@ -79,6 +80,18 @@ workload-seeds: eco-tree slot96-tree lp-tree s64-tree
 		--released $(BUILD)/workload_seeds/oce_endpoint_tb_released.sv \
 		--copy 1.0=.:192 --copy 1.1=$(BUILD)/eco/tree:192 --copy 2.0=$(BUILD)/slot96/tree:96 \
 		--copy 2.1=$(BUILD)/slot96_lp/tree:96 --copy 3.0=$(BUILD)/slot64/tree:64
+
+# Workload figure of two 3.0 copies that lose rate, one on receive and one on transmit
+# Set WORKLOAD_UNPATCHED=1 to build the 3.0 copy without a patch, which must fail the target.
+WORKLOAD_SEEDS ?= 1 2 3 4 5 6
+WORKLOAD_PATCHES = $(sort $(wildcard tests/workload/*.patch))
+WORKLOAD_OUT = $(BUILD)/workload_lost_rate$(if $(WORKLOAD_UNPATCHED),_unpatched)
+
+.PHONY: workload-lost-rate
+
+workload-lost-rate: s64-tree
+	python3 scripts/workload_lost_rate.py --tree $(BUILD)/slot64/tree --out $(WORKLOAD_OUT) --seeds "$(WORKLOAD_SEEDS)" \
+		$(if $(WORKLOAD_UNPATCHED),--unpatched,$(WORKLOAD_PATCHES))
 
 # The same on the 3.0 source and its placed layout
 signoff-function-s64: s64-tree

@@ -12,7 +12,8 @@ functional ECO to saturating event counters (release 1.1), rows G1 to G4
 from the review of the 96-cycle grade (release 2.0), rows P1 to P5 from
 the review of the power recovery at the 96-cycle grade (release 2.1), and
 rows T1 to T5 from the review of the 64-cycle grade at three round units
-(release 3.0). The status column says whether the test or run exists.
+(release 3.0), and row T6 from the review of the throughput workload after
+release 3.0 (release 3.0.1). The status column says whether the test or run exists.
 
 Row 16 was found open once more on the RTL: with ``test_mode`` changing at a
 clock edge the guard armed on that same edge, so no clearing edge came and
@@ -502,4 +503,28 @@ the second edge.
        default.
      - The planted fault ``s64_units_left_at_two``, caught by
        ``make s64-equiv``.
+     - exists
+   * - T6
+     - ``workload`` offers one request a slot, so its requests in flight
+       reach the three that a 64-cycle slot needs only when a read outlasts
+       a two-slot window (134 cycles from the last beat to the pick) while no
+       younger request is complete. That falls at a random packet. After
+       packet 8 the run reads 67 cycles a packet, in 16 of 24 seeds of the
+       3.0 copy. No RTL change removes it, and a faster receive path makes
+       it later.
+     - high
+     - The first three requests of ``workload`` are reads that the memory
+       model answers at its maximum latency of 140 cycles, so the warm-up
+       ends before the window at every grade. Every later request, the
+       window from packet 8, the rounding and every check stay, and every
+       slot without a reply in the window counts. The run prints the
+       requests in flight at packet 8 and at the end, and each slot without
+       a reply.
+     - ``make workload-seeds``: ``workload`` at seeds 1 to 24 on the 1.0,
+       1.1, 2.0, 2.1 and 3.0 copies with the released and the corrected
+       start (3.0 reads 64 in 24 of 24, against 8 of 24). ``make
+       workload-lost-rate``: 3.0 copies that take a packet every 72 cycles
+       or leave one transmit slot in 16 empty read 72 and 69. The 3.0.1
+       release run (Throughput workload that measures the steady state,
+       Workload figure of 3.0 copies that lose rate).
      - exists

@@ -248,6 +248,16 @@ corrected start reads above the slot or fails the testbench at any seed.
 On the corrected start, no copy has a slot without a reply in the window at
 any seed, and every run passes the testbench.
 
+The script was seen to fail on a bad input. It was given the receive copy of
+Workload figure of 3.0 copies that lose rate as the 3.0 copy, at seeds 1
+and 2:
+
+.. code-block:: text
+
+   workload-seeds: miss: 3.0rx seed 1: figure 72, pass
+   workload-seeds: miss: 3.0rx seed 2: figure 72, pass
+   workload-seeds: FAIL 2 runs read above their slot or failed the bench on the corrected workload
+
 The released start also misses at the 96-cycle grade. At seeds 14, 17 and
 22, the 2.0 and 2.1 copies read 100 cycles a packet, each with one slot
 without a reply in the window. The release runs used seed 1, which reads 96.

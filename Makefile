@@ -26,6 +26,7 @@ help:
 	@echo "           s64-unit-test s64-new-unit-test s64-rx-recovery s64-slot-record signoff-function-s64 signoff-early-s64"
 	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 release-layouts"
 	@echo "           handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0"
+	@echo "enable:    enable-timing enable-timing-negative enable-mutant-bench"
 	@echo "ci:        everything that runs at every landing"
 
 # Murphi protocol models, outside CI
@@ -76,6 +77,41 @@ signoff-function-s64: s64-tree
 signoff-early-s64: s64-place
 	signoff run $(S64_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot64/pnr/3_place.def \
 		--out $(BUILD)/signoff_early_s64
+
+# CTRL.ENABLE mutants of the 3.0 copy
+# Each patch in tests/enable moves the enable that the transmit path sees by one cycle. The copies stay in the
+# build folder. Every slot boundary of the testbench falls between axi_clk edges, so a boundary is never two
+# cycles after an accept, and the early mutant is seen only by the probe, which also runs with boundaries on
+# the edges.
+ENABLE_DIR = $(BUILD)/enable
+ENABLE_MUTANTS = $(basename $(notdir $(wildcard tests/enable/*.patch)))
+ENABLE_BENCH_MUTANTS = enable_one_cycle_late
+
+.PHONY: enable-mutant-trees enable-mutant-bench
+
+# Copy the 3.0 source and plant each mutant
+enable-mutant-trees: s64-tree
+	@test -n "$(ENABLE_MUTANTS)" || { echo "enable-mutant-trees: FAIL no patches in tests/enable"; exit 1; }
+	@for mutant in $(ENABLE_MUTANTS); do \
+		rm -rf $(ENABLE_DIR)/$$mutant; \
+		mkdir -p $(ENABLE_DIR)/$$mutant; \
+		cp -r $(S64_TREE) $(ENABLE_DIR)/$$mutant/tree; \
+		patch -p1 --no-backup-if-mismatch -s -d $(ENABLE_DIR)/$$mutant/tree < tests/enable/$$mutant.patch || \
+			{ echo "enable-mutant-trees: FAIL $$mutant does not apply"; exit 1; }; \
+		echo "enable-mutant-trees: $$mutant planted in $(ENABLE_DIR)/$$mutant/tree"; \
+	done
+
+# Run the whole testbench on the late mutant, which must fail
+enable-mutant-bench: enable-mutant-trees
+	@failed=""; for mutant in $(ENABLE_BENCH_MUTANTS); do \
+		echo "enable-mutant-bench: $$mutant"; \
+		if (cd $(ENABLE_DIR)/$$mutant/tree && tb/run_bench.sh $(abspath $(ENABLE_DIR))/$$mutant/bench) \
+			> $(ENABLE_DIR)/$$mutant/bench.log 2>&1; then failed="$$failed $$mutant"; fi; \
+		grep -E '^bench: .* FAIL|^bench: [0-9]+ passed' $(ENABLE_DIR)/$$mutant/bench.log | sed 's/^/  /'; \
+		grep -m 3 '^ERROR' $(ENABLE_DIR)/$$mutant/bench.log | sed 's/^/  /'; \
+	done; \
+	if [ -n "$$failed" ]; then echo "enable-mutant-bench: FAIL the testbench passed$$failed"; exit 1; fi; \
+	echo "enable-mutant-bench: PASS, the testbench failed $(ENABLE_BENCH_MUTANTS)"
 
 # Landing checks
 # The 1.x, 2.0, 2.1 and 3.0 steps run side by side, each step's output printed whole when it ends. Each step runs on
@@ -135,6 +171,7 @@ ci-30:
 -include tools/slot96.mk
 -include tools/slot96_lp.mk
 -include tools/slot64.mk
+-include tools/enable.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk
 -include scripts/paths.mk

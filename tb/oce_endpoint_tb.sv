@@ -7,6 +7,7 @@ module oce_endpoint_tb;
   import oce_crypto_pkg::*;
 
   localparam int ELIGIBLE_LEAD = 8;
+  localparam int ENABLE_LEAD = 3;
   localparam int KEY_LOAD_CYCLES = 200;
   localparam int RESET_CYCLES = 8;
 
@@ -255,6 +256,7 @@ module oce_endpoint_tb;
 
   // Shadow of the block's registers
   bit host_enabled;
+  int enable_cycle;
   logic [15:0] host_key_valid;
   logic [255:0] key_value [16];
   gcm_key_t key_prep [16];
@@ -535,13 +537,14 @@ module oce_endpoint_tb;
                      (tx_start - tx_phase) % slot_cycles));
     end
 
-    // A slot may stay empty only after a disable, a keystream discard or a late previous packet
+    // A slot may stay empty only while disabled, after a keystream discard or after a late previous packet
     if (tx_last_start >= 0) begin
       spacing = tx_start - tx_last_start;
       previous_boundary = tx_last_start - emit_offset - 1;
       if (spacing > slot_cycles) begin
         tx_skipped_slots += spacing / slot_cycles - 1;
-        if (tx_cause_at < previous_boundary - 2 && tx_last_end < previous_boundary + slot_cycles - 3) begin
+        if (tx_cause_at < previous_boundary - 2 && tx_last_end < previous_boundary + slot_cycles - 3
+            && enabled_within(previous_boundary + slot_cycles, tx_start - emit_offset - 1 - slot_cycles)) begin
           fail($sformatf("packet started %0d cycles after the previous one with nothing to delay it, expected exactly one slot of %0d (transmit)",
                          spacing, slot_cycles));
         end
@@ -571,8 +574,9 @@ module oce_endpoint_tb;
     if (header_version(packet[127:0]) != 4'd1 || packet[127:72] != '0) begin
       fail($sformatf("transmitted header %h has a bad version or nonzero bytes 9-15 (packet format)", packet[127:0]));
     end
-    if (!host_enabled && boundary > disable_cycle) begin
-      fail($sformatf("packet sent at boundary %0d, after the block was disabled at %0d (transmit)", boundary, disable_cycle));
+    if (!enabled_at(boundary)) begin
+      fail($sformatf("packet sent at boundary %0d, with CTRL.ENABLE written 0 at %0d and 1 at %0d (transmit, the boundary %0d cycles after the write's accept is the first to see it)",
+                     boundary, disable_cycle, enable_cycle, ENABLE_LEAD));
     end
     if (!host_key_valid[slot]) begin
       fail($sformatf("packet sent under key slot %0d, which holds no valid key (transmit)", slot));
@@ -1155,9 +1159,9 @@ module oce_endpoint_tb;
     end
   endtask
 
-  // Writes that stop transmit or discard its keystream, so that a slot may stay empty
+  // Writes that discard the transmit keystream, so that a slot may stay empty
   function automatic bit delays_transmit(input logic [11:0] addr);
-    return addr == REG_CTRL || addr == REG_KEY_CMD || (addr >= REG_TX_IV && addr <= REG_RX_SLOT && addr != REG_KEY_VALID);
+    return addr == REG_KEY_CMD || (addr >= REG_TX_IV && addr <= REG_RX_SLOT && addr != REG_KEY_VALID);
   endfunction
 
   task automatic axi_do_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp, output bit done);
@@ -1497,13 +1501,56 @@ module oce_endpoint_tb;
     endcase
   endtask
 
+  // Write CTRL.ENABLE, aimed two or three cycles ahead of a slot boundary once the grid is known, so that a
+  // boundary lands next to the first one that sees the write
   task automatic set_enable(input bit enable);
+    int boundary;
+
+    if (slot_cycles > 0 && tx_phase_known) begin
+      boundary = next_boundary(8);
+      do begin
+        @(negedge clk);
+      end while (axi_clk_phase !== 1'b1 || cycle < boundary - 6);
+    end
     write_reg(REG_CTRL, {31'd0, enable});
     host_enabled = enable;
-    if (!enable) begin
+    if (enable) begin
+      enable_cycle = axi_write_accepted;
+    end else begin
       disable_cycle = axi_write_accepted;
     end
+    if (slot_cycles > 0 && tx_phase_known) begin
+      note($sformatf("CTRL.ENABLE = %0d accepted at %0d, %0d cycles before the boundary at %0d", enable,
+                     axi_write_accepted, boundary - axi_write_accepted, boundary));
+    end
   endtask
+
+  // CTRL.ENABLE as the slot boundary at a cycle decides on it. The later of the last two writes wins, and a
+  // boundary before both sees the value that the earlier one replaced.
+  function automatic bit enabled_at(input int boundary);
+    bit on;
+    bit off;
+
+    on = boundary >= enable_cycle + ENABLE_LEAD;
+    off = boundary >= disable_cycle + ENABLE_LEAD;
+    if (on && off) begin
+      return enable_cycle > disable_cycle;
+    end
+    if (on || off) begin
+      return on;
+    end
+    return disable_cycle < enable_cycle;
+  endfunction
+
+  // Whether any slot boundary from first to last sees the block enabled
+  function automatic bit enabled_within(input int first, input int last);
+    for (int boundary = first; boundary <= last; boundary += slot_cycles) begin
+      if (enabled_at(boundary)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   task automatic set_tx_slot(input logic [3:0] slot);
     write_reg(REG_TX_KEY_SLOT, {28'd0, slot});

@@ -327,6 +327,16 @@ sequence number. Otherwise the packet is the oldest eligible reply (see
 `Reply order`_) or, if there is none, a dummy. It carries ``TX_SEQ`` and the key
 slot of the keystream used, and ``TX_SEQ`` then advances by one.
 
+A write to ``CTRL`` accepted at the rising edge that begins cycle ``A`` (the
+edge at which the later of its address and data transfers happens, with
+cycles numbered as in `Reply order`_) is seen by every slot boundary from
+cycle ``A + 3`` on. A boundary at ``A + 2`` or earlier still decides on the
+old value. A boundary one or two cycles after a disable is accepted therefore
+still sends, and one that close after an enable stays empty. This holds for
+both values, at either ``axi_clk`` phase, and whether the address and data
+arrive together or apart, as long as the slave has answered every earlier
+access when the write is accepted.
+
 The packet's beat 0 is presented on ``link_tx_data`` at cycle ``S - 24`` of
 the slot (cycle 0 is the boundary), and its seven beats follow in
 consecutive cycles while ``link_tx_ready`` is high. A dummy has the same

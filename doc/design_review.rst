@@ -452,8 +452,8 @@ the second edge.
        receive tag within 29 cycles), which failed at 33 of 64 phases with the
        32-bit digit. The planted fault ``s64_ghash_left_at_32`` fails every
        bench run. ``make s64-ghash-synth`` gives GHASH's cells and area at
-       both digits. The figure of ``workload`` is 67 at seed 1, not 64, and is
-       listed as pending (Second transmit keystream buffer at three round units).
+       both digits. With the workload start of release 3.0 the figure of
+       ``workload`` was 67 at seed 1, and it is 64 with the start of row T6.
      - exists
    * - T2
      - A transmit target that moves at cycle 11 is ready at cycle 59 of 64 at

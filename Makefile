@@ -141,8 +141,10 @@ enable-mutant-bench: enable-mutant-trees
 # Landing checks
 # The 1.x, 2.0, 2.1 and 3.0 steps run side by side, each step's output printed whole when it ends. Each step runs on
 # one job, because the stock flow's floorplan stage fails to find its own SDC when make runs it in parallel.
+# The enable probe reads every copy, so it runs after the lanes, which make the copies.
 ci:
 	$(MAKE) -j4 --output-sync=line ci-1x ci-2x ci-21 ci-30
+	$(MAKE) -j1 enable-timing
 
 ci-1x:
 	$(MAKE) -j1 model-test

@@ -114,7 +114,7 @@ signoff-3.0: signoff-clean
 	$(MAKE) BUILD=build s64-final s64-views
 	$(call signoff_judge,$(S64_SIGNOFF_CONFIG),$(S64_PROJECT_CHECKS))
 
-# Rebuild the 1.0, 1.1, 2.0 and 2.1 layouts and compare their final DEFs with the released ones
+# Rebuild the 1.0, 1.1, 2.0, 2.1 and 3.0 layouts and compare their final DEFs with the released ones
 # runs/release_defs.sha256 holds the SHA-256 of each release's final DEF, as its release run rebuilt it.
 .PHONY: release-layouts
 
@@ -123,6 +123,7 @@ release-layouts:
 	$(MAKE) BUILD=build eco-layout
 	$(MAKE) BUILD=build slot96-final
 	$(MAKE) BUILD=build lp-final
+	$(MAKE) BUILD=build s64-final
 	sha256sum -c runs/release_defs.sha256
 
 # Testbench, coverage and mutants on the patched RTL and bench

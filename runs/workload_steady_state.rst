@@ -308,6 +308,345 @@ slot. It has 3 cycles to spare, because on the 2.x copies every receive tag
 takes at least 46 cycles. The first read is complete no sooner than 201
 cycles after its last beat, and the third pick falls at 198.
 
+A loss of rate still shows
+--------------------------
+
+The warm-up absorbs a start-up latency, but it must not hide a lower rate.
+Workload figure of 3.0 copies that lose rate runs two 3.0 copies with
+``make workload-lost-rate`` at seeds 1 to 6 on the corrected start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Copy
+     - Figure
+     - Slots without a reply
+     - Testbench
+   * - Receive path takes a packet every 72 cycles
+     - 72
+     - 2 or 3
+     - passes
+   * - Transmit path leaves one slot in 16 empty
+     - 69
+     - 2
+     - fails the empty-slot check first, at cycle 1142
+
+Both read above 64 at every seed. The receive copy passes every other
+check of the run, so only the figure catches it. The example of the
+requirement, ``link_rx_ready`` held low for eight more cycles after each last
+beat, reads 64. The link is idle for 57 of every 64 cycles, so that hold
+takes no rate, and the receive copy holds ready low for 65 cycles instead.
+
+Testbench change
+----------------
+
+The testbench differs from release 3.0 only in ``run_workload`` with its
+watch of the requests in flight, the memory model's hook for the three
+slowest reads (``dram_slowest_reads``), and the enable allowance of
+CTRL.ENABLE at the slot boundary. ``git diff 47dd28b -- tb/`` gives:
+
+.. code-block:: diff
+
+   diff --git a/tb/oce_endpoint_tb.sv b/tb/oce_endpoint_tb.sv
+   index 0dc7088..b3b23b0 100644
+   --- a/tb/oce_endpoint_tb.sv
+   +++ b/tb/oce_endpoint_tb.sv
+   @@ -7,6 +7,7 @@ module oce_endpoint_tb;
+      import oce_crypto_pkg::*;
+    
+      localparam int ELIGIBLE_LEAD = 8;
+   +  localparam int ENABLE_LEAD = 3;
+      localparam int KEY_LOAD_CYCLES = 200;
+      localparam int RESET_CYCLES = 8;
+    
+   @@ -255,6 +256,7 @@ module oce_endpoint_tb;
+    
+      // Shadow of the block's registers
+      bit host_enabled;
+   +  int enable_cycle;
+      logic [15:0] host_key_valid;
+      logic [255:0] key_value [16];
+      gcm_key_t key_prep [16];
+   @@ -535,13 +537,14 @@ module oce_endpoint_tb;
+                         (tx_start - tx_phase) % slot_cycles));
+        end
+    
+   -    // A slot may stay empty only after a disable, a keystream discard or a late previous packet
+   +    // A slot may stay empty only while disabled, after a keystream discard or after a late previous packet
+        if (tx_last_start >= 0) begin
+          spacing = tx_start - tx_last_start;
+          previous_boundary = tx_last_start - emit_offset - 1;
+          if (spacing > slot_cycles) begin
+            tx_skipped_slots += spacing / slot_cycles - 1;
+   -        if (tx_cause_at < previous_boundary - 2 && tx_last_end < previous_boundary + slot_cycles - 3) begin
+   +        if (tx_cause_at < previous_boundary - 2 && tx_last_end < previous_boundary + slot_cycles - 3
+   +            && enabled_within(previous_boundary + slot_cycles, tx_start - emit_offset - 1 - slot_cycles)) begin
+              fail($sformatf("packet started %0d cycles after the previous one with nothing to delay it, expected exactly one slot of %0d (transmit)",
+                             spacing, slot_cycles));
+            end
+   @@ -571,8 +574,9 @@ module oce_endpoint_tb;
+        if (header_version(packet[127:0]) != 4'd1 || packet[127:72] != '0) begin
+          fail($sformatf("transmitted header %h has a bad version or nonzero bytes 9-15 (packet format)", packet[127:0]));
+        end
+   -    if (!host_enabled && boundary > disable_cycle) begin
+   -      fail($sformatf("packet sent at boundary %0d, after the block was disabled at %0d (transmit)", boundary, disable_cycle));
+   +    if (!enabled_at(boundary)) begin
+   +      fail($sformatf("packet sent at boundary %0d, with CTRL.ENABLE written 0 at %0d and 1 at %0d (transmit, the boundary %0d cycles after the write's accept is the first to see it)",
+   +                     boundary, disable_cycle, enable_cycle, ENABLE_LEAD));
+        end
+        if (!host_key_valid[slot]) begin
+          fail($sformatf("packet sent under key slot %0d, which holds no valid key (transmit)", slot));
+   @@ -705,6 +709,7 @@ module oce_endpoint_tb;
+      logic [511:0] dram_mem [int unsigned];
+      int dram_min_latency;
+      int dram_max_latency;
+   +  int dram_slowest_reads;
+      bit dram_hold_reads;
+      bit dram_hold_wdata;
+      bit dram_cmd_stalls;
+   @@ -733,6 +738,7 @@ module oce_endpoint_tb;
+        dram_current_beat = 0;
+        dram_min_latency = 4;
+        dram_max_latency = 40;
+   +    dram_slowest_reads = 0;
+        dram_hold_reads = 1'b0;
+        dram_hold_wdata = 1'b0;
+        dram_cmd_stalls = 1'b0;
+   @@ -846,6 +852,11 @@ module oce_endpoint_tb;
+        end
+    
+        command.ready_at = cycle + random_range(dram_min_latency, dram_max_latency);
+   +    // The next dram_slowest_reads reads take the maximum latency
+   +    if (!command.write && dram_slowest_reads > 0) begin
+   +      command.ready_at = cycle + dram_max_latency;
+   +      dram_slowest_reads--;
+   +    end
+        dram_pending.push_back(command);
+        if (command.write) begin
+          dram_write_order.push_back(command.tag);
+   @@ -1148,9 +1159,9 @@ module oce_endpoint_tb;
+        end
+      endtask
+    
+   -  // Writes that stop transmit or discard its keystream, so that a slot may stay empty
+   +  // Writes that discard the transmit keystream, so that a slot may stay empty
+      function automatic bit delays_transmit(input logic [11:0] addr);
+   -    return addr == REG_CTRL || addr == REG_KEY_CMD || (addr >= REG_TX_IV && addr <= REG_RX_SLOT && addr != REG_KEY_VALID);
+   +    return addr == REG_KEY_CMD || (addr >= REG_TX_IV && addr <= REG_RX_SLOT && addr != REG_KEY_VALID);
+      endfunction
+    
+      task automatic axi_do_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp, output bit done);
+   @@ -1490,14 +1501,57 @@ module oce_endpoint_tb;
+        endcase
+      endtask
+    
+   +  // Write CTRL.ENABLE, aimed two or three cycles ahead of a slot boundary once the grid is known, so that a
+   +  // boundary lands next to the first one that sees the write
+      task automatic set_enable(input bit enable);
+   +    int boundary;
+   +
+   +    if (slot_cycles > 0 && tx_phase_known) begin
+   +      boundary = next_boundary(8);
+   +      do begin
+   +        @(negedge clk);
+   +      end while (axi_clk_phase !== 1'b1 || cycle < boundary - 6);
+   +    end
+        write_reg(REG_CTRL, {31'd0, enable});
+        host_enabled = enable;
+   -    if (!enable) begin
+   +    if (enable) begin
+   +      enable_cycle = axi_write_accepted;
+   +    end else begin
+          disable_cycle = axi_write_accepted;
+        end
+   +    if (slot_cycles > 0 && tx_phase_known) begin
+   +      note($sformatf("CTRL.ENABLE = %0d accepted at %0d, %0d cycles before the boundary at %0d", enable,
+   +                     axi_write_accepted, boundary - axi_write_accepted, boundary));
+   +    end
+      endtask
+    
+   +  // CTRL.ENABLE as the slot boundary at a cycle decides on it. The later of the last two writes wins, and a
+   +  // boundary before both sees the value that the earlier one replaced.
+   +  function automatic bit enabled_at(input int boundary);
+   +    bit on;
+   +    bit off;
+   +
+   +    on = boundary >= enable_cycle + ENABLE_LEAD;
+   +    off = boundary >= disable_cycle + ENABLE_LEAD;
+   +    if (on && off) begin
+   +      return enable_cycle > disable_cycle;
+   +    end
+   +    if (on || off) begin
+   +      return on;
+   +    end
+   +    return disable_cycle < enable_cycle;
+   +  endfunction
+   +
+   +  // Whether any slot boundary from first to last sees the block enabled
+   +  function automatic bit enabled_within(input int first, input int last);
+   +    for (int boundary = first; boundary <= last; boundary += slot_cycles) begin
+   +      if (enabled_at(boundary)) begin
+   +        return 1'b1;
+   +      end
+   +    end
+   +    return 1'b0;
+   +  endfunction
+   +
+      task automatic set_tx_slot(input logic [3:0] slot);
+        write_reg(REG_TX_KEY_SLOT, {28'd0, slot});
+        host_tx_slot = slot;
+   @@ -2241,6 +2295,91 @@ module oce_endpoint_tb;
+      endtask
+    
+      // Runs
+   +
+   +  // Requests in flight at a slot boundary: requests whose last beat the block took before the boundary, less the
+   +  // replies chosen at it or before
+   +  function automatic int in_flight_at(input int boundary);
+   +    int taken;
+   +    int chosen;
+   +
+   +    taken = 0;
+   +    chosen = 0;
+   +    foreach (rx_real_done[k]) begin
+   +      if (rx_real_done[k] < boundary) begin
+   +        taken++;
+   +      end
+   +    end
+   +    foreach (tx_real_start[k]) begin
+   +      if (tx_real_start[k] - emit_offset - 1 <= boundary) begin
+   +        chosen++;
+   +      end
+   +    end
+   +    return taken - chosen;
+   +  endfunction
+   +
+   +  // The first slot boundary after a cycle
+   +  function automatic int boundary_after(input int at);
+   +    int boundary;
+   +
+   +    boundary = tx_phase - emit_offset - 1;
+   +    while (boundary <= at) begin
+   +      boundary += slot_cycles;
+   +    end
+   +    return boundary;
+   +  endfunction
+   +
+   +  // Print, as the workload runs, the requests in flight at the first boundary after the block takes request first
+   +  // and the last request, and each slot without a reply between real packets first and count - 1
+   +  int workload_in_flight_first;
+   +  int workload_in_flight_end;
+   +  int workload_empty_slots;
+   +
+   +  task automatic workload_watch(input int count, input int first);
+   +    int boundary;
+   +    int gap;
+   +
+   +    workload_in_flight_first = -1;
+   +    workload_in_flight_end = -1;
+   +    workload_empty_slots = 0;
+   +    while (rx_real_done.size() <= first) begin
+   +      @(posedge clk);
+   +    end
+   +    boundary = boundary_after(rx_real_done[first]);
+   +    while (cycle <= boundary + slot_cycles) begin
+   +      @(posedge clk);
+   +    end
+   +    workload_in_flight_first = in_flight_at(boundary);
+   +    note($sformatf("%0d requests in flight at the boundary at cycle %0d, the first after the block took request %0d",
+   +                   workload_in_flight_first, boundary, first));
+   +    for (int k = first + 1; k < count; k++) begin
+   +      while (tx_real_start.size() <= k) begin
+   +        @(posedge clk);
+   +      end
+   +      gap = tx_real_start[k] - tx_real_start[k - 1];
+   +      if (gap > slot_cycles) begin
+   +        workload_empty_slots += gap / slot_cycles - 1;
+   +        note($sformatf("%0d slot(s) without a reply between real packets %0d and %0d, in the window", gap / slot_cycles - 1,
+   +                       k - 1, k));
+   +      end
+   +      if (k == count - 1 || rx_real_done.size() < count || workload_in_flight_end >= 0) begin
+   +        continue;
+   +      end
+   +      boundary = boundary_after(rx_real_done[count - 1]);
+   +      while (cycle <= boundary + slot_cycles) begin
+   +        @(posedge clk);
+   +      end
+   +      workload_in_flight_end = in_flight_at(boundary);
+   +      note($sformatf("%0d requests in flight at the boundary at cycle %0d, the first after the block took request %0d",
+   +                     workload_in_flight_end, boundary, count - 1));
+   +    end
+   +    if (workload_in_flight_end < 0) begin
+   +      boundary = boundary_after(rx_real_done[count - 1]);
+   +      workload_in_flight_end = in_flight_at(boundary);
+   +      note($sformatf("%0d requests in flight at the boundary at cycle %0d, the first after the block took request %0d",
+   +                     workload_in_flight_end, boundary, count - 1));
+   +    end
+   +  endtask
+   +
+      task automatic run_workload();
+        int count;
+        int start;
+   @@ -2249,6 +2388,7 @@ module oce_endpoint_tb;
+        real rx_mean;
+        real tx_mean;
+        int figure;
+   +    int id;
+    
+        bring_up(4'd9, 4'd2);
+        dram_min_latency = 16;
+   @@ -2258,15 +2398,29 @@ module oce_endpoint_tb;
+        end
+        clk_edge(slot_cycles);
+    
+   -    // Queue three requests at once so that replies wait in every slot, then offer one a slot
+   +    // A host that offers one request a slot has as many requests in flight as there have been slots without a reply
+   +    // since traffic began. A read needs three in flight at a 64-cycle slot, two at 96 and one at 192 (workload record).
+   +    // The first three requests are queued at once and are reads that the memory answers at its maximum latency, so
+   +    // no reply can be chosen before the fourth slot at 64 cycles, the third at 96 or the second at 192, and the
+   +    // requests in flight reach what the slot needs before the window opens at packet 8. Every later request is
+   +    // offered one a slot and is a random read or write at a random latency.
+        count = 40;
+   -    note($sformatf("sending %0d requests, one a slot", count));
+   +    first = 8;
+   +    note($sformatf("sending %0d requests, the first three reads at the memory's maximum latency, then one a slot", count));
+   +    dram_slowest_reads = 3;
+   +    fork
+   +      workload_watch(count, first);
+   +    join_none
+        start = cycle;
+        for (int n = 0; n < count; n++) begin
+          while (n >= 3 && cycle < start + n * slot_cycles) begin
+            @(posedge clk);
+          end
+   -      send_random(0);
+   +      if (n < 3) begin
+   +        send_request(1'b0, pick_address(), 0, id);
+   +      end else begin
+   +        send_random(0);
+   +      end
+          if (n == 8) begin
+            stalls_at_start = rx_stall_cycles;
+          end
+   @@ -2275,7 +2429,6 @@ module oce_endpoint_tb;
+        note($sformatf("link_rx_ready low under a waiting beat for %0d cycles after the first eight requests",
+                       rx_stall_cycles - stalls_at_start));
+    
+   -    first = 8;
+        if (rx_real_done.size() < count || tx_real_start.size() < count) begin
+          fail($sformatf("workload saw %0d requests and %0d replies of %0d", rx_real_done.size(), tx_real_start.size(), count));
+        end else begin
+   @@ -2287,6 +2440,8 @@ module oce_endpoint_tb;
+          end
+          note($sformatf("receive %.2f and transmit %.2f cycles per real packet, %0d slots skipped", rx_mean, tx_mean,
+                         tx_skipped_slots));
+   +      note($sformatf("workload: in flight %0d at packet %0d and %0d at the end, %0d slots without a reply in the window",
+   +                     workload_in_flight_first, first, workload_in_flight_end, workload_empty_slots));
+          $display("FIGURE packet_cycles %0d", figure);
+        end
+        check_counters();
+
 The figure tables, a row per seed, are generated:
 
 .. include:: workload_seeds.rst

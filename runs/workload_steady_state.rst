@@ -333,10 +333,10 @@ Workload figure of 3.0 copies that lose rate runs two 3.0 copies with
      - fails the empty-slot check first, at cycle 1142
 
 Both read above 64 at every seed. The receive copy passes every other
-check of the run, so only the figure catches it. The example of the
-requirement, ``link_rx_ready`` held low for eight more cycles after each last
-beat, reads 64. The link is idle for 57 of every 64 cycles, so that hold
-takes no rate, and the receive copy holds ready low for 65 cycles instead.
+check of the run, so only the figure catches it. A copy that holds
+``link_rx_ready`` low for only eight more cycles after each last beat reads
+64, because the link is idle for 57 of every 64 cycles and the hold takes no
+rate. The receive copy therefore holds ready low for 65 cycles.
 
 Testbench change
 ----------------

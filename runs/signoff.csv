@@ -27,7 +27,7 @@ oce_endpoint-satcount,setup_slack_ns,0.084928
 oce_endpoint-satcount,synth_cells,71084
 oce_endpoint-satcount,timed_endpoints,70429
 oce_endpoint-satcount,wire_length_um,604102
-oce_endpoint_slot64,bench_packet_cycles,67
+oce_endpoint_slot64,bench_packet_cycles,64
 oce_endpoint_slot64,cell_area_um2,15215.7
 oce_endpoint_slot64,core_area_um2,39576.1
 oce_endpoint_slot64,die_area_um2,42044.2
@@ -36,7 +36,7 @@ oce_endpoint_slot64,exceptions,5
 oce_endpoint_slot64,hold_slack_ns,0.010892
 oce_endpoint_slot64,max_delays_ns,1.176
 oce_endpoint_slot64,period_ns,1.176
-oce_endpoint_slot64,power_mw,74.0666
+oce_endpoint_slot64,power_mw,73.9093
 oce_endpoint_slot64,setup_slack_ns,0.090009
 oce_endpoint_slot64,synth_cells,86385
 oce_endpoint_slot64,timed_endpoints,81886

@@ -231,7 +231,7 @@ section says otherwise. The 3.0 figures come from the 3.0 sign-off run with
      - up to 54 cycles, within the slot
    * - Power on the workload, typical corner
      - 80.7 mW (2.0), 69.7 mW (2.1)
-     - 74.1 mW
+     - 73.9 mW (74.1 mW on the workload of release 3.0)
    * - Static drop, worst rail
      - 1.15% (VDD)
      - 1.15% (VDD)
@@ -257,14 +257,18 @@ What a chip built around 2.x must change:
 - Feed the link at one packet every 64 cycles each way. The link adapter
   still holds its beats after a header that was not predicted, now for up to
   54 cycles, which ``make s64-rx-recovery`` holds.
-- Budget 74.1 mW for each endpoint on the workload, within the 80.7 mW of
+- Budget 73.9 mW for each endpoint on the workload, within the 80.7 mW of
   2.0, and rerun the chip's static drop with the 3.0 power.
 - Rerun the chip's timing with the 3.0 views. The port budgets are the same.
 
-At the memory model's longest latency of 140 cycles a read reply can miss
-the slot two slots after its request, and a dummy then goes in its place
-(Second transmit keystream buffer at three round units). The DRAM controller's read latency therefore sets
-how often a reply waits a third slot. The scan chains are 8 chains of 1,957
+A host that offers one request a slot gets one reply a slot only with enough
+requests in flight. A read is complete up to 205 cycles after its last beat
+with a memory latency of 140 cycles, and the reply of the oldest request is
+picked ``j * 64 + 6`` cycles after its last beat with ``j`` requests in
+flight. At 64 cycles you therefore need at least three in flight (Throughput
+workload that measures the steady state). With two, a slow read leaves a slot
+without a reply, and a dummy goes in its place. The DRAM controller's read
+latency sets how often this happens. The scan chains are 8 chains of 1,957
 and 1,958 flip-flops. ``make handoff-3.0`` builds the 3.0 package into
 ``build/slot64/handoff`` from the 3.0 routed database, with the 3.0, 2.1 and
 2.0 settings files, the 3.0 macro script, the 2.1 hooks, every setting the

@@ -262,13 +262,14 @@ What a chip built around 2.x must change:
 - Rerun the chip's timing with the 3.0 views. The port budgets are the same.
 
 A host that offers one request a slot gets one reply a slot only with enough
-requests in flight. A read is complete up to 205 cycles after its last beat
-with a memory latency of 140 cycles, and the reply of the oldest request is
-picked ``j * 64 + 6`` cycles after its last beat with ``j`` requests in
-flight. At 64 cycles you therefore need at least three in flight (Throughput
-workload that measures the steady state). With two, a slow read leaves a slot
-without a reply, and a dummy goes in its place. The DRAM controller's read
-latency sets how often this happens. The scan chains are 8 chains of 1,957
+requests in flight. With ``j`` requests in flight, the oldest one's reply is
+picked ``j * 64 + 6`` cycles after its last beat in the testbench's phase. A
+read with a memory latency of 140 cycles is complete 179 cycles after its
+last beat with a typical receive tag, and up to 205 with the slowest.
+Therefore you need at least three in flight at 64 cycles, and four cover the
+slowest case (Throughput workload that measures the steady state). With two,
+a slow read leaves a slot without a reply, and a dummy goes in its place. The
+DRAM controller's read latency sets how often this happens. The scan chains are 8 chains of 1,957
 and 1,958 flip-flops. ``make handoff-3.0`` builds the 3.0 package into
 ``build/slot64/handoff`` from the 3.0 routed database, with the 3.0, 2.1 and
 2.0 settings files, the 3.0 macro script, the 2.1 hooks, every setting the

@@ -1,11 +1,11 @@
 Release history
 ===============
 
-The Nelson-OCE endpoint has been released in two speed grades, and every
+The Nelson-OCE endpoint has been released in three speed grades, and every
 release stays buildable from the same checkout. Releases 1.0 and 1.1 have
 one AES round unit and a 192-cycle slot. Releases 2.0 and 2.1 have two round
-units and a 96-cycle slot. Release 3.0 adds a third grade at three round
-units and a 64-cycle slot. A release is signed off only by a run of the
+units and a 96-cycle slot. Releases 3.0 and 3.0.1 add a third grade at
+three round units and a 64-cycle slot. A release is signed off only by a run of the
 sign-off command that ends in SIGNOFF PASS, with every project check passing
 on the same layout.
 
@@ -349,3 +349,41 @@ same checkout.
 
 A clean clone's ``.ci/run`` with an empty HOME passed in 15 min 25 s at
 commit ``880fbe9``, with the 1.x, 2.0, 2.1 and 3.0 lanes side by side.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 is commit ``cbf7300``. It is release 3.0, with the same
+source, patches, settings and layout, judged with a throughput workload that
+measures the steady state. In release 3.0, ``workload`` offered one request a
+slot, and its requests in flight reached the three that a 64-cycle slot
+needs only at the first read that outlasted a two-slot window. When that
+fell after packet 8 the figure counted the host's warm-up, and it read 67
+in 16 of 24 seeds. The run now starts with three reads that the memory
+model answers at its maximum latency of 140 cycles, so the warm-up ends
+before the window at every grade (Throughput workload that measures the
+steady state, review row T6). Every other request, the window and every
+check of the run stay. The 3.0 block reads 64 at every seed from 1 to 24,
+the 2.x copies 96 and the 1.x copies 192. Two 3.0 copies that lose rate
+still read 72 and 69 (Workload figure of 3.0 copies that lose rate).
+
+The interface document now states when a ``CTRL`` write reaches the slot
+decision. The first boundary to see it is the one three cycles after its
+accept, in every release. The testbench holds the block to that figure in
+both directions (CTRL.ENABLE at the slot boundary). This was a known limit
+of 3.0.
+
+Its sign-off of record is ``make signoff-3.0 SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=4`` on a clean checkout of that commit made beside the project
+(Release 3.0.1 sign-off):
+
+.. code-block:: text
+
+   SIGNOFF PASS oce_endpoint_slot64: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff: PASS
+
+Every project check passed on the same layout. The run rebuilt the 3.0 DEF
+(``deadabe9…``). Only the bench figures and the power on the workload moved
+against 3.0, from 67 to 64 cycles a packet and from 74.1 to 73.9 mW. Release
+3.0.1 is the signed-off release of the 64-cycle grade.
+

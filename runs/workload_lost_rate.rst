@@ -121,7 +121,10 @@ run.
      - 7
      - FAIL, empty slot without a cause
 
-Seeds 7 to 24 give the same picture. The receive copy reads 72 at 23 of the
+The testbench then gained the enable allowance (CTRL.ENABLE at the slot
+boundary). ``make workload-lost-rate`` was run again with it, at commit
+``72d391d``, and gave the same row for every seed. Seeds 7 to 24, which were
+run before that change only, give the same picture. The receive copy reads 72 at 23 of the
 24 seeds and 73 at seed 16, where ``E`` is 4. The transmit copy reads 69 and
 fails the same check at every seed.
 

@@ -387,3 +387,5 @@ Every project check passed on the same layout. The run rebuilt the 3.0 DEF
 against 3.0, from 67 to 64 cycles a packet and from 74.1 to 73.9 mW. Release
 3.0.1 is the signed-off release of the 64-cycle grade.
 
+A clean clone's ``.ci/run`` with an empty HOME passed in 20 min 13 s at
+commit ``044d60e``, with the enable probe after the four lanes.

@@ -7,9 +7,11 @@ SIGNOFF_CONFIG = signoff/oce_endpoint.toml
 SLOT96_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96.toml
 LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96_lp.toml
 S64_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64.toml
+S64LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_lp.toml
 
 .PHONY: all help model model-test signoff-function signoff-early signoff-function-slot96 signoff-early-slot96 \
-	signoff-function-lp signoff-early-lp signoff-function-s64 signoff-early-s64 ci ci-1x ci-2x ci-21 ci-30
+	signoff-function-lp signoff-early-lp signoff-function-s64 signoff-early-s64 signoff-function-s64lp \
+	signoff-early-s64lp ci ci-1x ci-2x ci-21 ci-30 ci-31
 
 all: help
 
@@ -25,8 +27,11 @@ help:
 	@echo "3.0:       s64-tree s64-synth s64-equiv s64-place s64-check-floorplan s64-final s64-views s64-checks s64-reset-clear"
 	@echo "           s64-unit-test s64-new-unit-test s64-rx-recovery s64-slot-record workload-seeds workload-lost-rate"
 	@echo "           signoff-function-s64 signoff-early-s64"
-	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 release-layouts"
-	@echo "           handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0"
+	@echo "3.1:       s64lp-tree s64lp-synth s64lp-equiv s64lp-place s64lp-check-floorplan s64lp-final s64lp-views"
+	@echo "           s64lp-checks s64lp-unit-test s64lp-macro-clock-check s64lp-macro-clock-report"
+	@echo "           signoff-function-s64lp signoff-early-s64lp"
+	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 release-layouts"
+	@echo "           handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0 handoff-3.1"
 	@echo "enable:    enable-timing enable-timing-negative enable-mutant-bench"
 	@echo "ci:        everything that runs at every landing"
 
@@ -103,6 +108,15 @@ signoff-early-s64: s64-place
 	signoff run $(S64_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot64/pnr/3_place.def \
 		--out $(BUILD)/signoff_early_s64
 
+# The same on the 3.1 source and its placed layout
+signoff-function-s64lp: s64lp-tree
+	signoff run $(S64LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff_function_s64lp
+
+signoff-early-s64lp: s64lp-place
+	signoff run $(S64LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot64_lp/pnr/3_place.def \
+		--out $(BUILD)/signoff_early_s64lp
+
 # CTRL.ENABLE mutants of the 3.0 copy
 # Each patch in tests/enable moves the enable that the transmit path sees by one cycle. The copies stay in the
 # build folder. Every slot boundary of the testbench falls between axi_clk edges, so a boundary is never two
@@ -139,11 +153,11 @@ enable-mutant-bench: enable-mutant-trees
 	echo "enable-mutant-bench: PASS, the testbench failed $(ENABLE_BENCH_MUTANTS)"
 
 # Landing checks
-# The 1.x, 2.0, 2.1 and 3.0 steps run side by side, each step's output printed whole when it ends. Each step runs on
+# The 1.x, 2.0, 2.1, 3.0 and 3.1 steps run side by side, each step's output printed whole when it ends. Each step runs on
 # one job, because the stock flow's floorplan stage fails to find its own SDC when make runs it in parallel.
 # The enable probe reads every copy, so it runs after the lanes, which make the copies.
 ci:
-	$(MAKE) -j4 --output-sync=line ci-1x ci-2x ci-21 ci-30
+	$(MAKE) -j5 --output-sync=line ci-1x ci-2x ci-21 ci-30 ci-31
 	$(MAKE) -j1 enable-timing
 
 ci-1x:
@@ -185,6 +199,14 @@ ci-30:
 	$(MAKE) -j1 s64-check-floorplan
 	$(MAKE) -j1 s64-equiv S64_EQUIV_NETLIST=$(BUILD)/slot64/pnr/3_place.v
 	$(MAKE) -j1 signoff-early-s64
+
+ci-31:
+	$(MAKE) -j1 s64lp-unit-test
+	$(MAKE) -j1 signoff-function-s64lp
+	$(MAKE) -j1 s64lp-place
+	$(MAKE) -j1 s64lp-check-floorplan
+	$(MAKE) -j1 s64lp-equiv S64LP_EQUIV_NETLIST=$(BUILD)/slot64_lp/pnr/3_place.v
+	$(MAKE) -j1 signoff-early-s64lp
 
 -include tools/tools.mk
 -include tools/unit.mk

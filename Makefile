@@ -221,6 +221,7 @@ ci-31:
 -include tools/slot96_lp.mk
 -include tools/slot64.mk
 -include tools/slot64_lp.mk
+-include tools/slot64_lp_clock.mk
 -include tools/enable.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk

@@ -75,7 +75,7 @@ macro-clock-report-negative:
 # The same checks in the 3.1 copy
 s64lp-macro-clock-check s64lp-macro-clock-check-negative s64lp-macro-clock-report s64lp-macro-clock-report-negative: s64lp-tree
 	@echo "$@: in $(S64LP_TREE) with BUILD=$(S64LP_WORK)"
-	$(S64LP_MAKE) $(patsubst s64lp-%,%,$@)
+	@$(S64LP_MAKE) $(patsubst s64lp-%,%,$@) || { echo "$@: FAIL"; exit 1; }
 
 # Latency of each macro clock pin in the released 3.0 layout
 # Run once, in the checkout, on the 3.0 final layout that make s64-final rebuilds. The DEF must be the released

@@ -143,8 +143,18 @@ foreach name [dict keys $expected] {
         incr failures
         continue
     }
-    puts [format "%s %s gate %s, %d between gate and pin (%s), %d between clk and gate" $prefix $name $gate_name \
-              [llength $leaf_cells] [join [lreverse $leaf_cells] " "] $tree_cells]
+
+    # Measure the leaf buffer's and the gate's distance from the pin
+    set pin_box [$iterm getBBox]
+    set distances {}
+    foreach box [list [[$block findInst [lindex $leaf_cells 0]] getBBox] [$gate getBBox]] {
+        lappend distances [expr {(abs(([$pin_box xMin] + [$pin_box xMax]) - ([$box xMin] + [$box xMax])) +
+                                  abs(([$pin_box yMin] + [$pin_box yMax]) - ([$box yMin] + [$box yMax]))) / 2.0 /
+                                 [$block getDbUnitsPerMicron]}]
+    }
+    puts [format "%s %s gate %s (%.1f um from the pin), %d between gate and pin (%s, %.1f um from the pin), %d between clk and gate" \
+              $prefix $name $gate_name [lindex $distances 1] [llength $leaf_cells] [join [lreverse $leaf_cells] " "] \
+              [lindex $distances 0] $tree_cells]
 }
 
 # Hold each gate to its own pin

@@ -176,7 +176,7 @@ s64lp-unit-test: s64lp-tree
 
 # Project checks and records on the 3.1 layout and source
 S64LP_PASSTHROUGH = s64lp-scan-flush s64lp-clock-report s64lp-slvt-share s64lp-correlate-rc s64lp-correlate-slack s64lp-fourstate \
-	s64lp-bench-fourstate s64lp-worst-paths s64lp-views s64lp-reset-clear s64lp-scan-flush-negative \
+	s64lp-bench-fourstate s64lp-views s64lp-reset-clear s64lp-scan-flush-negative \
 	s64lp-clock-report-negative s64lp-slvt-share-negative s64lp-correlate-rc-negative s64lp-correlate-slack-negative \
 	s64lp-reset-clear-negative s64lp-flow-settings s64lp-bench s64lp-unit-place
 
@@ -194,3 +194,11 @@ s64lp-checks:
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "s64lp-checks: FAIL$$failed"; exit 1; fi; echo "s64lp-checks: PASS"
 
+
+# Worst paths of the 3.1 layout, with the worst setup path into each macro clock gate's enable
+S64LP_GATE_GROUPS = $(foreach gate,$(S64LP_MACRO_GATES),$(subst .u_,.,$(patsubst u_%,%,$(gate)))==$(gate).u_cell/ENA)
+
+.PHONY: s64lp-worst-paths
+
+s64lp-worst-paths: s64lp-tree
+	$(S64LP_MAKE) worst-paths PATH_GROUPS="$(S64LP_GATE_GROUPS)"

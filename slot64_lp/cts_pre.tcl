@@ -37,3 +37,33 @@ puts "cts_pre: took [llength $::macro_clock_gates] macro clock gates and [llengt
 if {[llength $::macro_clock_gates] + [llength $::sram_clock_pins] == 0} {
     error "cts_pre: found no macro clock pin"
 }
+
+# Buffer the inputs that placement left bare
+# The placer's timing repair can take out a port buffer that the flow put in: in the first 3.1 layout
+# link_rx_valid met an AND gate with nothing between, which sign-off's electrical check refuses. Each input
+# other than a clock that drives anything but a buffer or an inverter gets the port buffer again here, and the
+# tree stage's legalization places it.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+            -buffer_name [regsub -all {[\[\]]} [$bterm getName] _]port -net_name [regsub -all {[\[\]]} [$bterm getName] _]port
+        puts "cts_pre: buffered input [$bterm getName] again, which met logic bare"
+    }
+}

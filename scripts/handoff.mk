@@ -5,7 +5,7 @@ HANDOFF_NEGATIVE_DIR = $(BUILD)/handoff_negative
 HANDOFF_VIEWS = oce_endpoint.gds oce_endpoint.lef oce_endpoint_slow.lib oce_endpoint_fast.lib oce_endpoint.v \
 	oce_endpoint.spef oce_endpoint_func.sdc oce_endpoint_shift.sdc
 
-.PHONY: handoff handoff-negative handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0
+.PHONY: handoff handoff-negative handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0 handoff-3.1
 
 # Collect the views, the technology set-up and the hooks, check them and write the manifest
 handoff handoff-1.0: views
@@ -41,6 +41,20 @@ handoff-3.0: s64-views s64-flow-settings
 		-settings "slot64/config.mk slot96_lp/config.mk slot96/config.mk $(sort $(wildcard slot64/*.tcl)) $(sort $(wildcard slot96_lp/*.tcl))" \
 		-resolved $(BUILD)/slot64/pnr/flow_settings.txt \
 		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch)) $(sort $(wildcard slot96_lp/patches/*.patch)) $(sort $(wildcard slot64/patches/*.patch))"
+
+# Release 3.1 is packaged with the 3.1, 3.0, 2.1 and 2.0 settings files, the 3.1 clock-tree hooks, the 3.0
+# macro script, the 2.1 hooks and the patches of all five releases. It drops into a floorplan built around 3.0,
+# so the target fails unless its abstract equals 3.0's.
+handoff-3.1: s64lp-views s64lp-flow-settings s64-views
+	tclsh scripts/handoff.tcl build $(BUILD)/slot64_lp $(BUILD)/slot64_lp/handoff oce_endpoint_slot64_lp \
+		-settings "slot64_lp/config.mk slot64/config.mk slot96_lp/config.mk slot96/config.mk $(sort $(wildcard slot64_lp/*.tcl)) $(sort $(wildcard slot64/*.tcl)) $(sort $(wildcard slot96_lp/*.tcl))" \
+		-resolved $(BUILD)/slot64_lp/pnr/flow_settings.txt \
+		-patches "$(sort $(wildcard eco/patches/*.patch)) $(sort $(wildcard slot96/patches/*.patch)) $(sort $(wildcard slot96_lp/patches/*.patch)) $(sort $(wildcard slot64/patches/*.patch)) $(sort $(wildcard slot64_lp/patches/*.patch))"
+	@sha256sum $(BUILD)/slot64/views/oce_endpoint.lef $(BUILD)/slot64_lp/handoff/oce_endpoint.lef
+	@cmp -s $(BUILD)/slot64/views/oce_endpoint.lef $(BUILD)/slot64_lp/handoff/oce_endpoint.lef || \
+		{ echo "handoff-3.1: FAIL the LEF differs from 3.0's:"; \
+		diff $(BUILD)/slot64/views/oce_endpoint.lef $(BUILD)/slot64_lp/handoff/oce_endpoint.lef | head -40; exit 1; }
+	@echo "handoff-3.1: the LEF equals 3.0's"
 
 # Show that the checks fail on bad input
 # Each bad copy is made from the package's own files, which must pass unchanged first. The budget case asks

@@ -61,7 +61,7 @@ keep = ["ports", "pins", "pin_order", "outline"]
 [[fault]]
 patch = "tests/faults/s64lp_read_gate_on_write_strobe.patch"
 command = "make s64lp-unit-test"
-says = "FAIL oce_sram_tb"
+says = "unit: FAIL oce_sram_tb"
 
 # A gate whose enable is its strobe registered one cycle late
 [[fault]]
@@ -74,7 +74,7 @@ fails = "bench"
 patch = "tests/faults/s64lp_macro_pin_on_ungated_tree.patch"
 build = "make s64lp-cts"
 command = "make s64lp-macro-clock-check"
-says = "s64lp-macro-clock-check: FAIL"
+says = "macro_clock_check: 4_cts.odb FAIL u_wdb.u_mem/clk reaches clk through no gate"
 
 # A pin moved by one track, caught by frozen and by the floorplan check against the 3.0 table
 # The moved pin stands in the placed DEF already, so for frozen the build puts that DEF in the final one's

@@ -199,6 +199,7 @@ ci-30:
 -include tools/slot96_lp.mk
 -include tools/slot64.mk
 -include tools/slot64_lp.mk
+-include tools/slot64_lp_function.mk
 -include tools/enable.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk

@@ -222,6 +222,7 @@ ci-31:
 -include tools/slot64.mk
 -include tools/slot64_lp.mk
 -include tools/slot64_lp_clock.mk
+-include tools/slot64_lp_function.mk
 -include tools/enable.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk

@@ -187,7 +187,7 @@ $(S64LP_PASSTHROUGH): s64lp-tree
 	$(S64LP_MAKE) $(patsubst s64lp-%,%,$@)
 
 S64LP_CHECKS = s64lp-check-floorplan s64lp-scan-flush s64lp-reset-clear s64lp-clock-report s64lp-slvt-share s64lp-fourstate \
-	s64lp-correlate-rc s64lp-correlate-slack s64lp-rx-recovery
+	s64lp-correlate-rc s64lp-correlate-slack s64lp-rx-recovery s64lp-macro-clock-check s64lp-macro-clock-report
 
 s64lp-checks:
 	@failed=""; for check in $(S64LP_CHECKS); do \

@@ -12,8 +12,10 @@ functional ECO to saturating event counters (release 1.1), rows G1 to G4
 from the review of the 96-cycle grade (release 2.0), rows P1 to P5 from
 the review of the power recovery at the 96-cycle grade (release 2.1), and
 rows T1 to T5 from the review of the 64-cycle grade at three round units
-(release 3.0), and row T6 from the review of the throughput workload after
-release 3.0 (release 3.0.1). The status column says whether the test or run exists.
+(release 3.0), row T6 from the review of the throughput workload after
+release 3.0 (release 3.0.1), and rows M1 to M3 from the review of the macro
+clock gating at the 64-cycle grade (release 3.1). The status column says
+whether the test or run exists.
 
 Row 16 was found open once more on the RTL: with ``test_mode`` changing at a
 clock edge the guard armed on that same edge, so no clearing edge came and
@@ -527,4 +529,60 @@ the second edge.
        or leave one transmit slot in 16 empty read 72 and 69. The 3.0.1
        release run (Throughput workload that measures the steady state,
        Workload figure of 3.0 copies that lose rate).
+     - exists
+   * - M1
+     - The 3.0 clock-tree hooks take every macro clock pin off the tree and
+       hang it on its own buffer beside the nearest register leaf, found by a
+       walk that stops at clock gates. With a gate in front of the pin, the
+       recorded root is the gate's output, the walk finds no leaf and the tree
+       stage stops. Recording the gate's input instead hangs the pin on an
+       ungated buffer and leaves the gate driving nothing, so function,
+       ``equiv`` and every trace pass while the power stays near 74 mW. The
+       3.0 hooks build the earlier release layouts and stay as they are.
+     - high
+     - 3.1 has clock-tree hooks of its own (``slot64_lp/cts_pre.tcl`` and
+       ``slot64_lp/cts_post.tcl``). They take the sixteen gates' clock pins
+       off the tree and hang each gate one stage above the leaf at which 3.0
+       hangs its macro pin.
+     - The tree log names the 16 hung gates. ``make
+       s64lp-macro-clock-check`` shows that each macro clock pin reaches
+       ``clk`` only through its own gate and a leaf buffer, and fails on a
+       planted bypass (``make s64lp-macro-clock-check-negative`` and the
+       planted fault ``s64lp_macro_pin_on_ungated_tree``). ``make
+       release-layouts`` rebuilds the earlier layouts to their release DEFs,
+       and the 3.1 release run reads ``power_mw`` against at most 50.0.
+     - exists
+   * - M2
+     - ``oce_clock_gate`` is an ``ICGx1``. A macro clock pin takes 25 fF, so a
+       gate that drives it directly gives about 184 ps of delay and 357 ps of
+       slew at SS (79 and 150 ps at FF), against the 80 ps clock slew limit.
+       The macro clock then lands late enough that about 1,270 macro inputs
+       need hold buffers. ``ICGx4``, the largest gate in the clock-cell list,
+       still gives about 95 ps.
+     - high
+     - Each gate drives its macro pin through a leaf buffer of its own,
+       placed beside the pin, and hangs one stage earlier, so the macro pin
+       keeps about its 3.0 latency. The clock-cell list stays as it is.
+     - ``make s64lp-macro-clock-report`` at SS and FF lists every gate
+       output, leaf buffer and macro pin at 80 ps or less, with each macro
+       pin's latency beside 3.0's, and fails on a lowered limit (``make
+       s64lp-macro-clock-report-negative``). The 3.1 release run holds hold
+       at FF positive, and the 3.1 release record counts the hold buffers and
+       the cell area.
+     - exists
+   * - M3
+     - The SRAM unit testbench connects the wrappers by name and leaves the
+       new test input open. The floating input ORed with an idle strobe gives
+       X in the gate model, the gated clock goes from 0 to X every cycle, and
+       the macro models take that as an edge and act every cycle as in 3.0.
+       A read gate enabled by the write strobe, or an enable stuck at 0,
+       then passes.
+     - medium
+     - A 3.1 test patch (``slot64_lp/patches/02_sram_bench_scan_enable.patch``),
+       applied only in the 3.1 copy, ties the test input low in that
+       testbench and changes nothing else.
+     - ``make s64lp-unit-test`` passes on the 3.1 copy. The planted fault
+       ``s64lp_read_gate_on_write_strobe`` fails the patched testbench, and
+       ``make s64lp-sram-bench-unpatched`` shows it passing the unpatched
+       one.
      - exists

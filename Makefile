@@ -199,9 +199,11 @@ ci-30:
 -include tools/slot96_lp.mk
 -include tools/slot64.mk
 -include tools/slot64_lp.mk
+-include tools/slot64_lp_measure.mk
 -include tools/enable.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk
 -include scripts/paths.mk
+-include scripts/macro_gate.mk
 -include signoff/signoff.mk
 -include tb/bench.mk

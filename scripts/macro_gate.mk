@@ -51,5 +51,7 @@ s64lp-gate-table-negative:
 	@if python3 scripts/macro_gate_table.py $(GATE_TABLE_INPUTS) --duty $(MEASURE_DIR)/duty_without_rob.log \
 		--out $(MEASURE_DIR)/gate_table_negative.tsv > $(MEASURE_DIR)/gate_table_negative.log 2>&1; then \
 		echo "s64lp-gate-table-negative: FAIL the table was written without the reorder buffer's duty"; exit 1; fi
-	@grep '^macro-gate-table: FAIL' $(MEASURE_DIR)/gate_table_negative.log
+	@grep '^macro-gate-table: FAIL no duty of u_rob' $(MEASURE_DIR)/gate_table_negative.log || \
+		{ echo "s64lp-gate-table-negative: FAIL the table was refused for another reason"; \
+		cat $(MEASURE_DIR)/gate_table_negative.log; exit 1; }
 	@echo "s64lp-gate-table-negative: PASS a duty log without a pin is refused"

@@ -272,7 +272,8 @@ def main():
         if arguments.command:
             handle.write(f"# command: {arguments.command}\n")
         for path in inputs:
-            handle.write(f"# input {digest(path)}  {os.path.abspath(path)}\n")
+            shown = os.path.relpath(path)
+            handle.write(f"# input {digest(path)}  {os.path.abspath(path) if shown.startswith('..') else shown}\n")
         handle.write(f"# 3.0.1 power {total_mw:.4f} mW, {gated} of {len(rows)} pins gated, saving {saving:.4f} mW, "
                      f"gates {cost:.4f} mW, predicted 3.1 power {predicted:.4f} mW\n")
         handle.write(f"# leaf buffers behind the gates save a further {leaf_saving:.4f} mW, so "

@@ -223,9 +223,11 @@ ci-31:
 -include tools/slot64_lp.mk
 -include tools/slot64_lp_clock.mk
 -include tools/slot64_lp_function.mk
+-include tools/slot64_lp_measure.mk
 -include tools/enable.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk
 -include scripts/paths.mk
+-include scripts/macro_gate.mk
 -include signoff/signoff.mk
 -include tb/bench.mk

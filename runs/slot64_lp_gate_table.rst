@@ -147,7 +147,7 @@ the draws. The same workload run thus splits its 40 commands differently
 over the four command queues in different simulators:
 
 .. csv-table::
-   :header: "Pin", "Verilator on RTL (table)", "Sign-off, netlist", "Poppy on RTL"
+   :header: "Pin", "Verilator on RTL (table)", "Sign-off, netlist", "Team simulator on RTL"
 
    "u_cmdq0 re", "3", "9", "12"
    "u_cmdq1 re", "17", "16", "12"

@@ -42,7 +42,8 @@ if {[llength $::macro_clock_gates] + [llength $::sram_clock_pins] == 0} {
 # The placer's timing repair can take out a port buffer that the flow put in: in the first 3.1 layout
 # link_rx_valid met an AND gate with nothing between, which sign-off's electrical check refuses. Each input
 # other than a clock that drives anything but a buffer or an inverter gets the port buffer again here, and the
-# tree stage's legalization places it.
+# tree stage's legalization places it. The new buffer is kept from later repairs, since the tree stage's
+# repair took the first one out again.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -64,6 +65,14 @@ foreach bterm [$block getBTerms] {
     if {$bare} {
         insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
             -buffer_name [regsub -all {[\[\]]} [$bterm getName] _]port -net_name [regsub -all {[\[\]]} [$bterm getName] _]port
+        set kept 0
+        foreach iterm [[$bterm getNet] getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+            incr kept
+        }
+        if {$kept != 1} {
+            error "cts_pre: input [$bterm getName] drives $kept cells after its new buffer"
+        }
         puts "cts_pre: buffered input [$bterm getName] again, which met logic bare"
     }
 }

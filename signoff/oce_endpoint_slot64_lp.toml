@@ -72,6 +72,7 @@ fails = "bench"
 # Review row M1: a macro clock pin hung on the ungated tree beside its gate, caught by the structural check
 [[fault]]
 patch = "tests/faults/s64lp_macro_pin_on_ungated_tree.patch"
+needs = ["build/slot64_lp/pnr/4_cts.odb"]
 build = "make s64lp-cts"
 command = "make s64lp-macro-clock-check"
 says = "macro_clock_check: 4_cts.odb FAIL u_wdb.u_mem/clk reaches clk through no gate"

@@ -202,6 +202,8 @@ ci-30:
 
 ci-31:
 	$(MAKE) -j1 s64lp-unit-test
+	$(MAKE) -j1 s64lp-sram-bench-unpatched
+	$(MAKE) -j1 s64lp-trace-compare
 	$(MAKE) -j1 signoff-function-s64lp
 	$(MAKE) -j1 s64lp-place
 	$(MAKE) -j1 s64lp-check-floorplan

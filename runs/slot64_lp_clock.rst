@@ -9,9 +9,10 @@ the tree is built. Afterwards they hang each gate one stage above the
 register leaf where 3.0 hangs that macro pin, and insert a ``BUFx12`` leaf
 buffer between the gate's output and the macro pin, placed beside the pin.
 Two checks hold the layout to this structure and to the clock slew limit.
-This record gives both checks and their results on the first 3.1 final
-layout (DEF SHA-256 ``ab84a47cc4ce560f…``), built with the hooks of commit
-``a398b35``.
+This record gives both checks and their results on the 3.1 final layout of
+the release (DEF SHA-256 ``ab7f0dea…``), from ``make s64lp-checks`` at
+commit ``fce453d``. The first 3.1 layout read the same within a few
+picoseconds.
 
 Structural check
 ----------------
@@ -43,8 +44,8 @@ and each gate:
 
 .. code-block:: text
 
-   macro_clock_check: 6_final.odb u_rob.u_mem/clk gate u_rob.u_clk_gate.u_cell (8.6 um from the pin), 1 between gate and pin (u_rob.u_mem_clk_clock23748, 4.1 um from the pin), 6 between clk and gate
-   macro_clock_check: 6_final.odb u_keys1.u_mem/clk gate u_keys1.u_clk_gate.u_cell (3.5 um from the pin), 1 between gate and pin (u_keys1.u_mem_clk_clock23747, 3.7 um from the pin), 8 between clk and gate
+   macro_clock_check: 6_final.odb u_rob.u_mem/clk gate u_rob.u_clk_gate.u_cell (8.6 um from the pin), 1 between gate and pin (u_rob.u_mem_clk_clock23749, 4.1 um from the pin), 6 between clk and gate
+   macro_clock_check: 6_final.odb u_keys1.u_mem/clk gate u_keys1.u_clk_gate.u_cell (3.5 um from the pin), 1 between gate and pin (u_keys1.u_mem_clk_clock23748, 3.7 um from the pin), 8 between clk and gate
    macro_clock_check: 6_final.odb PASS 16 macro clock pins, each behind its own gate and a leaf buffer, with only buffers and inverters from clk
    macro-clock-check: PASS
 
@@ -122,14 +123,15 @@ Both corners pass:
 
 .. code-block:: text
 
-   macro_clock_report: slow PASS 16 gates, worst slew 51.4 ps at u_stage1.u_rclk_gate.u_cell/CLK, limit 80 ps
-   macro_clock_report: fast PASS 16 gates, worst slew 40.3 ps at u_stage1.u_rclk_gate.u_cell/CLK, limit 80 ps
+   macro_clock_report: slow PASS 16 gates, worst slew 51.7 ps at u_stage1.u_rclk_gate.u_cell/CLK, limit 80 ps
+   macro_clock_report: fast PASS 16 gates, worst slew 40.2 ps at u_stage1.u_rclk_gate.u_cell/CLK, limit 80 ps
    macro-clock-report: PASS
 
 The worst pin of each corner is a gate's clock pin on the register tree.
 Each gate drives one leaf buffer a few micrometres away, so its output stays
 at 22.7 to 47.1 ps at SS, well inside the limit that the gate alone would
-miss. The leaf buffers' outputs read 43.6 to 45.4 ps at SS.
+miss. The leaf buffers' outputs read 43.6 to 45.4 ps at SS, and the macro
+pins 33.1 to 35.3 ps.
 
 .. list-table:: Slew in ps, SS and FF
    :header-rows: 1
@@ -149,31 +151,31 @@ miss. The leaf buffers' outputs read 43.6 to 45.4 ps at SS.
      - 22.1
      - 18.2
    * - ``u_cmdq0.u_mem/wclk``
-     - 27.8
+     - 27.3
      - 44.9
      - 34.6
-     - 13.3
+     - 13.1
      - 22.1
      - 18.5
    * - ``u_cmdq1.u_mem/rclk``
-     - 27.5
-     - 44.7
+     - 27.4
+     - 44.8
      - 34.5
      - 13.3
      - 22.0
      - 18.4
    * - ``u_cmdq1.u_mem/wclk``
-     - 27.0
+     - 27.1
      - 45.0
-     - 34.9
+     - 34.8
      - 13.1
-     - 22.2
+     - 22.1
      - 18.8
    * - ``u_cmdq2.u_mem/rclk``
-     - 28.4
+     - 28.0
      - 44.0
      - 33.5
-     - 13.6
+     - 13.5
      - 21.6
      - 17.3
    * - ``u_cmdq2.u_mem/wclk``
@@ -182,47 +184,47 @@ miss. The leaf buffers' outputs read 43.6 to 45.4 ps at SS.
      - 33.8
      - 12.9
      - 21.8
-     - 17.7
+     - 17.6
    * - ``u_cmdq3.u_mem/rclk``
-     - 27.3
+     - 26.6
      - 44.2
      - 33.8
-     - 13.3
+     - 13.0
      - 21.8
      - 17.8
    * - ``u_cmdq3.u_mem/wclk``
-     - 26.0
+     - 25.9
      - 44.0
      - 33.5
      - 12.6
      - 21.6
      - 17.3
    * - ``u_stage0.u_mem/rclk``
-     - 31.7
-     - 45.4
-     - 35.4
-     - 15.1
-     - 22.4
-     - 19.3
-   * - ``u_stage0.u_mem/wclk``
-     - 28.7
-     - 45.1
-     - 34.9
-     - 13.8
+     - 32.7
+     - 45.0
+     - 34.7
+     - 15.5
      - 22.2
-     - 18.8
+     - 18.6
+   * - ``u_stage0.u_mem/wclk``
+     - 28.8
+     - 45.4
+     - 35.3
+     - 13.8
+     - 22.3
+     - 19.3
    * - ``u_stage1.u_mem/rclk``
-     - 30.7
-     - 43.7
+     - 28.2
+     - 43.6
      - 33.1
-     - 14.7
+     - 13.6
      - 21.4
      - 16.8
    * - ``u_stage1.u_mem/wclk``
-     - 26.6
+     - 26.9
      - 44.0
      - 33.5
-     - 12.9
+     - 13.0
      - 21.6
      - 17.3
    * - ``u_wdb.u_mem/clk``
@@ -234,30 +236,31 @@ miss. The leaf buffers' outputs read 43.6 to 45.4 ps at SS.
      - 17.9
    * - ``u_rob.u_mem/clk``
      - 47.1
-     - 44.2
-     - 33.7
-     - 21.5
-     - 21.7
+     - 44.3
+     - 33.8
+     - 21.6
+     - 21.8
      - 17.4
    * - ``u_keys0.u_mem/clk``
      - 25.8
-     - 44.3
+     - 44.2
      - 33.9
      - 12.5
      - 21.8
      - 17.7
    * - ``u_keys1.u_mem/clk``
-     - 26.5
-     - 43.6
-     - 33.1
-     - 13.0
-     - 21.4
-     - 16.9
+     - 26.7
+     - 43.7
+     - 33.2
+     - 13.1
+     - 21.5
+     - 17.0
 
-Every macro pin keeps its 3.0 latency within 15.0 ps. The command queues,
-the write data buffer and the key stores move by at most 11.6 ps at SS. The
-staging buffers and the reorder buffer are the latest, 10.6 to 15.0 ps
-later than in 3.0 at SS and 6.3 to 8.9 ps at FF.
+Every macro pin keeps its 3.0 latency within 15.5 ps, from -5.7 to +15.5 ps
+at SS and from -10.0 to +8.3 ps at FF. The command queues, the write data
+buffer and the key stores move by at most 11.6 ps at SS. The staging buffers
+and the reorder buffer are the latest, 10.4 to 15.5 ps later than in 3.0 at
+SS and 6.9 to 8.3 ps at FF.
 
 .. list-table:: Latency in ps, 3.1 against 3.0
    :header-rows: 1
@@ -270,124 +273,60 @@ later than in 3.0 at SS and 6.3 to 8.9 ps at FF.
      - 3.0 (FF)
      - Change (FF)
    * - ``u_cmdq0.u_mem/rclk``
-     - 377.6
-     - 379.4
      - -1.8
-     - 207.8
-     - 215.5
      - -7.7
    * - ``u_cmdq0.u_mem/wclk``
-     - 374.8
-     - 380.1
-     - -5.3
-     - 206.7
-     - 216.5
-     - -9.8
+     - -5.7
+     - -10.0
    * - ``u_cmdq1.u_mem/rclk``
-     - 386.9
-     - 375.5
-     - +11.4
-     - 211.4
-     - 210.5
+     - +11.6
      - +0.9
    * - ``u_cmdq1.u_mem/wclk``
-     - 386.8
-     - 375.4
-     - +11.4
-     - 211.4
-     - 210.4
+     - +11.5
      - +1.0
    * - ``u_cmdq2.u_mem/rclk``
-     - 376.0
-     - 379.0
-     - -3.0
-     - 207.9
-     - 215.1
-     - -7.2
+     - -3.2
+     - -7.3
    * - ``u_cmdq2.u_mem/wclk``
-     - 374.8
-     - 379.1
      - -4.3
-     - 207.5
-     - 215.3
      - -7.8
    * - ``u_cmdq3.u_mem/rclk``
-     - 386.4
-     - 374.8
-     - +11.6
-     - 211.1
-     - 211.0
-     - +0.1
+     - +11.3
+     - -0.1
    * - ``u_cmdq3.u_mem/wclk``
-     - 385.0
-     - 375.1
-     - +9.9
-     - 210.4
-     - 211.2
+     - +10.1
      - -0.8
    * - ``u_stage0.u_mem/rclk``
-     - 401.3
-     - 386.3
-     - +15.0
-     - 221.6
-     - 212.8
-     - +8.8
+     - +15.2
+     - +8.3
    * - ``u_stage0.u_mem/wclk``
-     - 398.3
-     - 386.3
-     - +12.0
-     - 220.2
-     - 212.8
-     - +7.4
+     - +11.9
+     - +7.0
    * - ``u_stage1.u_mem/rclk``
-     - 399.3
-     - 385.0
-     - +14.3
-     - 220.4
-     - 211.5
-     - +8.9
-   * - ``u_stage1.u_mem/wclk``
-     - 395.8
-     - 385.2
-     - +10.6
-     - 219.0
-     - 211.6
+     - +11.6
      - +7.4
+   * - ``u_stage1.u_mem/wclk``
+     - +10.4
+     - +6.9
    * - ``u_wdb.u_mem/clk``
-     - 377.6
-     - 380.5
-     - -2.9
-     - 205.9
-     - 215.0
+     - -2.8
      - -9.1
    * - ``u_rob.u_mem/clk``
-     - 390.2
-     - 375.9
-     - +14.3
-     - 212.9
-     - 206.6
-     - +6.3
+     - +15.5
+     - +7.8
    * - ``u_keys0.u_mem/clk``
-     - 385.1
-     - 387.1
-     - -2.0
-     - 210.3
-     - 217.7
-     - -7.4
+     - -2.9
+     - -8.1
    * - ``u_keys1.u_mem/clk``
-     - 388.3
-     - 383.2
-     - +5.1
-     - 210.6
-     - 213.8
-     - -3.2
+     - +4.3
+     - -3.9
 
-The staging buffers' pins are clocked up to 23.6 ps after their registers
-at SS and 14.6 ps at FF. That gives the address and write data more setup
+The staging buffers' pins are clocked up to 24.3 ps after their registers
+at SS and 14.1 ps at FF. That gives the address and write data more setup
 time into the macro and less hold margin, and the reverse for the read data
-into the registers. Every other pin stays within 16.2 ps of its registers.
-Hold at FF is left to the sign-off's timing. The tree stage log of this
-layout gives 14.9 ps of hold slack after repair.
+into the registers. Every other pin stays within 17.0 ps of its registers.
+Hold at FF is judged by the sign-off's timing, and the 3.1 release record
+gives it.
 
 .. list-table:: Pin latency minus register latency in ps
    :header-rows: 1
@@ -401,116 +340,116 @@ layout gives 14.9 ps of hold slack after repair.
      - FF
    * - ``u_cmdq0.u_mem/rclk``
      - 16
-     - -5.3 to -2.4
-     - -8.3 to -4.2
+     - -5.5 to -1.9
+     - -8.4 to -3.6
      - 64
-     - -5.0 to 1.2
-     - -7.0 to -2.5
+     - -4.4 to 0.0
+     - -6.3 to -3.0
    * - ``u_cmdq0.u_mem/wclk``
      - 75
-     - -8.1 to 0.5
-     - -9.4 to 0.6
+     - -8.8 to 0.1
+     - -9.7 to 0.3
      - 0
      - none
      - none
    * - ``u_cmdq1.u_mem/rclk``
      - 16
-     - 3.5 to 7.0
-     - -5.3 to -0.6
+     - 3.3 to 7.6
+     - -5.5 to 0.0
      - 64
-     - 3.1 to 6.9
-     - -5.7 to -0.7
+     - 3.0 to 7.5
+     - -5.8 to -0.1
    * - ``u_cmdq1.u_mem/wclk``
      - 75
-     - -0.2 to 12.5
-     - -4.6 to 5.3
+     - -0.2 to 12.6
+     - -4.7 to 5.1
      - 0
      - none
      - none
    * - ``u_cmdq2.u_mem/rclk``
      - 16
-     - -6.5 to -4.3
-     - -6.6 to -4.2
+     - -6.4 to -4.2
+     - -6.3 to -3.9
      - 64
-     - -5.3 to -3.5
-     - -5.0 to -3.2
+     - -5.9 to -3.8
+     - -5.4 to -3.3
    * - ``u_cmdq2.u_mem/wclk``
      - 75
-     - -8.0 to 0.6
-     - -7.0 to 1.4
+     - -7.9 to 0.6
+     - -6.6 to 1.3
      - 0
      - none
      - none
    * - ``u_cmdq3.u_mem/rclk``
      - 16
-     - 0.8 to 6.5
-     - -7.5 to -0.5
+     - 0.3 to 6.2
+     - -7.7 to -0.6
      - 64
-     - 3.2 to 6.8
-     - -5.0 to -0.3
+     - 2.7 to 6.8
+     - -5.3 to -0.0
    * - ``u_cmdq3.u_mem/wclk``
      - 75
-     - -1.4 to 10.8
-     - -8.1 to 4.3
+     - -0.9 to 10.9
+     - -8.1 to 4.2
      - 0
      - none
      - none
    * - ``u_stage0.u_mem/rclk``
      - 7
-     - 20.0 to 23.1
-     - 10.9 to 14.1
+     - 20.2 to 24.0
+     - 10.8 to 13.7
      - 114
-     - 14.3 to 22.9
-     - 10.0 to 14.6
+     - 13.9 to 22.1
+     - 9.4 to 14.1
    * - ``u_stage0.u_mem/wclk``
      - 73
-     - -3.0 to 23.6
-     - -1.4 to 13.2
+     - -3.3 to 24.3
+     - -1.3 to 13.3
      - 0
      - none
      - none
    * - ``u_stage1.u_mem/rclk``
      - 7
-     - 18.0 to 21.1
-     - 9.7 to 12.9
+     - 15.3 to 19.2
+     - 8.6 to 11.5
      - 64
-     - 16.9 to 21.3
-     - 9.8 to 13.4
+     - 13.1 to 17.4
+     - 8.0 to 11.6
    * - ``u_stage1.u_mem/wclk``
      - 73
-     - -3.5 to 11.1
-     - -1.4 to 6.3
+     - -1.0 to 12.3
+     - -0.7 to 7.0
      - 0
      - none
      - none
    * - ``u_wdb.u_mem/clk``
      - 539
-     - -12.5 to 4.0
-     - -11.3 to 2.6
+     - -12.4 to 4.0
+     - -11.2 to 2.4
      - 256
-     - -2.4 to 3.0
-     - -3.9 to -0.9
+     - -2.3 to 2.9
+     - -4.0 to -1.2
    * - ``u_rob.u_mem/clk``
      - 475
-     - -3.1 to 12.4
-     - -5.3 to 5.9
+     - -2.8 to 14.1
+     - -4.1 to 7.7
      - 128
-     - 2.8 to 8.1
-     - 0.6 to 5.2
+     - 4.0 to 9.4
+     - 1.8 to 6.6
    * - ``u_keys0.u_mem/clk``
      - 264
-     - -8.7 to 7.7
-     - -7.6 to -1.7
+     - -8.4 to 5.0
+     - -7.5 to -2.6
      - 768
-     - -16.2 to 5.6
-     - -16.0 to 0.4
+     - -17.0 to 5.9
+     - -16.4 to 0.6
    * - ``u_keys1.u_mem/clk``
      - 264
-     - -5.5 to 9.7
-     - -7.3 to -2.7
+     - -5.1 to 7.1
+     - -7.2 to -2.3
      - 1024
-     - -12.8 to 8.8
-     - -15.6 to 7.1
+     - -13.4 to 8.7
+     - -15.9 to 6.6
 
 What is not checked
 -------------------
@@ -530,6 +469,7 @@ What is not checked
   with each register's own arrival, and gives no weight to the slack of the
   path between them.
 - The gate enables' setup and hold at the gates are not part of these
-  checks.
-- The planted fault was run by hand in a copy of the checkout, not by the
-  sign-off command.
+  checks. The sign-off's timing judges them, and ``make s64lp-worst-paths``
+  lists the worst path into each gate's enable.
+- The planted fault was first run by hand in a copy of the checkout. The
+  sign-off's ``faults`` item now runs it too.

@@ -8,8 +8,10 @@ after extraction. DRC counts the detailed router's violations. A run that
 decided something has its own record. The rows from the 2:1 die on are at
 one round unit, the rows above at two. The 2.0 rows at the end are at two
 round units on the 2.0 die, and the 2.1 rows after them on the same die with
-the clock gates. The 3.0 rows at the end are at three round units on the 3.0
-die (Layout of the 64-cycle grade).
+the clock gates. The 3.0 rows after them are at three round units on the 3.0
+die (Layout of the 64-cycle grade), and the 3.1 rows at the end on the same
+die with the macro clock gates (Layout of the 64-cycle grade with gated
+macro clocks).
 
 .. list-table::
    :header-rows: 1
@@ -429,3 +431,19 @@ die (Layout of the 64-cycle grade).
      - 0
      - 0
      - 15,216
+   * - 3.1, first layout, sign-off without bench, faults and DRC
+     - Sign-off
+     - 105.7
+     - 0
+     - 11.0
+     - 0
+     - 0
+     - 15,056
+   * - 3.1, link_rx_valid buffered again and kept, sign-off with ``--record`` at ``fce453d``
+     - Sign-off
+     - 119.9
+     - 0
+     - 9.6
+     - 0
+     - 0
+     - 15,063

@@ -41,6 +41,20 @@ oce_endpoint_slot64,setup_slack_ns,0.090009
 oce_endpoint_slot64,synth_cells,86385
 oce_endpoint_slot64,timed_endpoints,81886
 oce_endpoint_slot64,wire_length_um,846128
+oce_endpoint_slot64_lp,bench_packet_cycles,64
+oce_endpoint_slot64_lp,cell_area_um2,15063.2
+oce_endpoint_slot64_lp,core_area_um2,39576.1
+oce_endpoint_slot64_lp,die_area_um2,42044.2
+oce_endpoint_slot64_lp,excepted_endpoints,8
+oce_endpoint_slot64_lp,exceptions,5
+oce_endpoint_slot64_lp,hold_slack_ns,0.009589
+oce_endpoint_slot64_lp,max_delays_ns,1.176
+oce_endpoint_slot64_lp,period_ns,1.176
+oce_endpoint_slot64_lp,power_mw,40.3412
+oce_endpoint_slot64_lp,setup_slack_ns,0.119866
+oce_endpoint_slot64_lp,synth_cells,86642
+oce_endpoint_slot64_lp,timed_endpoints,81934
+oce_endpoint_slot64_lp,wire_length_um,855992
 oce_endpoint_slot96,bench_packet_cycles,96
 oce_endpoint_slot96,cell_area_um2,12609.4
 oce_endpoint_slot96,core_area_um2,36742.2

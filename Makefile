@@ -155,10 +155,12 @@ enable-mutant-bench: enable-mutant-trees
 # Landing checks
 # The 1.x, 2.0, 2.1, 3.0 and 3.1 steps run side by side, each step's output printed whole when it ends. Each step runs on
 # one job, because the stock flow's floorplan stage fails to find its own SDC when make runs it in parallel.
-# The enable probe reads every copy, so it runs after the lanes, which make the copies.
+# The enable probe reads every copy, and the macro trace comparison the 3.0 and 3.1 copies, so both run after the
+# lanes, which make the copies.
 ci:
 	$(MAKE) -j5 --output-sync=line ci-1x ci-2x ci-21 ci-30 ci-31
 	$(MAKE) -j1 enable-timing
+	$(MAKE) -j1 s64lp-trace-compare
 
 ci-1x:
 	$(MAKE) -j1 model-test
@@ -203,7 +205,6 @@ ci-30:
 ci-31:
 	$(MAKE) -j1 s64lp-unit-test
 	$(MAKE) -j1 s64lp-sram-bench-unpatched
-	$(MAKE) -j1 s64lp-trace-compare
 	$(MAKE) -j1 signoff-function-s64lp
 	$(MAKE) -j1 s64lp-place
 	$(MAKE) -j1 s64lp-check-floorplan

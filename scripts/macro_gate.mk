@@ -55,3 +55,25 @@ s64lp-gate-table-negative:
 		{ echo "s64lp-gate-table-negative: FAIL the table was refused for another reason"; \
 		cat $(MEASURE_DIR)/gate_table_negative.log; exit 1; }
 	@echo "s64lp-gate-table-negative: PASS a duty log without a pin is refused"
+
+# Power on each macro clock pin in the 3.0 and 3.1 sign-off runs
+PIN_POWER_BEFORE ?= $(BUILD)/signoff/oce_endpoint_slot64
+PIN_POWER_AFTER ?= $(BUILD)/signoff/oce_endpoint_slot64_lp
+PIN_POWER_DIR = $(BUILD)/macro_pin_power
+
+.PHONY: macro-pin-power macro-pin-power-negative
+
+macro-pin-power:
+	python3 scripts/macro_pin_power.py $(PIN_POWER_BEFORE) $(PIN_POWER_AFTER) --names 3.0.1 3.1
+
+# A 3.1 run whose activity lacks the reorder buffer's leaf buffer must fail
+macro-pin-power-negative:
+	@test -f $(PIN_POWER_AFTER)/activity/activity.tcl || { echo "macro-pin-power-negative: FAIL no activity in $(PIN_POWER_AFTER)"; exit 1; }
+	@rm -rf $(PIN_POWER_DIR) && mkdir -p $(PIN_POWER_DIR)/bad/activity
+	@ln -s $(abspath $(PIN_POWER_AFTER))/power $(PIN_POWER_DIR)/bad/power
+	@grep -v 'u_rob\.u_mem_clk_clock[0-9]*\.Y' $(PIN_POWER_AFTER)/activity/activity.tcl > $(PIN_POWER_DIR)/bad/activity/activity.tcl
+	@if python3 scripts/macro_pin_power.py $(PIN_POWER_DIR)/bad > $(PIN_POWER_DIR)/bad.log; then \
+		echo "macro-pin-power-negative: FAIL the table was written without the reorder buffer's clock"; exit 1; fi
+	@grep '^macro-pin-power: FAIL no leaf buffer activity of u_rob.u_mem/clk' $(PIN_POWER_DIR)/bad.log || \
+		{ echo "macro-pin-power-negative: FAIL the script stopped for another reason"; cat $(PIN_POWER_DIR)/bad.log; exit 1; }
+	@echo "macro-pin-power-negative: PASS an activity without a pin's leaf buffer is refused"

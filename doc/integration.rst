@@ -276,6 +276,63 @@ and 1,958 flip-flops. ``make handoff-3.0`` builds the 3.0 package into
 flow read, the technology folder and the 1.1, 2.0, 2.1 and 3.0 source
 patches.
 
+Release 3.1, the 64-cycle grade with gated macro clocks
+-------------------------------------------------------
+
+Release 3.1 is release 3.0 with a clock gate in front of each of its 16 SRAM
+clock pins. It drops into a chip floorplanned around 3.0: function, ports,
+registers, the 64-cycle slot, die, core, pins, pin order, pin layers and the
+M9 supply straps are those of 3.0, and its LEF is byte for byte the 3.0 LEF
+(SHA-256 ``18d32499...``). The 3.1 figures come from the 3.1 sign-off of record
+(Release 3.1 sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 3.0 and 3.0.1
+     - 3.1
+   * - Die, core, pins and M9 straps
+     - as in the section on 3.0
+     - the same, held to a table of the released 3.0 DEF
+   * - LEF
+     - SHA-256 ``18d32499...``
+     - the same file
+   * - Power on the workload, typical corner
+     - 73.9 mW
+     - 40.3 mW
+   * - Static drop, worst rail
+     - 1.15% (VDD)
+     - 0.30% (VDD)
+   * - Setup slack at SS, hold slack at FF
+     - 90.0 ps, 10.9 ps
+     - 119.9 ps, 9.6 ps
+   * - Clock insertion at SS, mean
+     - 375.4 ps (205.4 ps at FF)
+     - 384.6 ps (212.4 ps at FF)
+
+What a chip built around 3.0 changes:
+
+- Replace the timing views (slow and fast Liberty), the netlist, the SPEF and
+  the GDS with those of the 3.1 package. The LEF and the floorplan stay.
+- Budget 40.3 mW for each endpoint on the workload, 33.6 mW less than
+  3.0.1, and rerun the chip's static drop with the 3.1 power.
+- Rerun the chip's timing with the 3.1 views. The port budgets are the same.
+
+Nothing changes at the ports, in the registers or in the drivers. The SRAMs
+are read and written in the same cycles as in 3.0. Each gate opens while
+``scan_en`` is asserted, so shift mode clocks the SRAMs as 3.0 does, and the
+scan chains keep their 3.0 lengths. Note that the power saved depends on how
+often the SRAM ports are used: a host that keeps the command queues and
+staging buffers busier than the workload draws more, up to the 3.0 figure
+with every port used in every cycle. ``make handoff-3.1`` builds the 3.1
+package into ``build/slot64_lp/handoff`` from the 3.1 routed database, with
+the 3.1, 3.0, 2.1 and 2.0 settings files, the 3.1 clock-tree hooks, the 3.0
+macro script, the 2.1 hooks, every setting the flow read, the technology
+folder and the source patches of all five releases, and fails unless its
+LEF equals 3.0's.
+
 Outline and placement
 ---------------------
 

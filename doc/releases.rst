@@ -4,8 +4,8 @@ Release history
 The Nelson-OCE endpoint has been released in three speed grades, and every
 release stays buildable from the same checkout. Releases 1.0 and 1.1 have
 one AES round unit and a 192-cycle slot. Releases 2.0 and 2.1 have two round
-units and a 96-cycle slot. Releases 3.0 and 3.0.1 add a third grade at
-three round units and a 64-cycle slot. A release is signed off only by a run of the
+units and a 96-cycle slot. Releases 3.0, 3.0.1 and 3.1 add a third grade
+at three round units and a 64-cycle slot. A release is signed off only by a run of the
 sign-off command that ends in SIGNOFF PASS, with every project check passing
 on the same layout.
 
@@ -385,7 +385,107 @@ SIGNOFF_JOBS=4`` on a clean checkout of that commit made beside the project
 Every project check passed on the same layout. The run rebuilt the 3.0 DEF
 (``deadabe9…``). Only the bench figures and the power on the workload moved
 against 3.0, from 67 to 64 cycles a packet and from 74.1 to 73.9 mW. Release
-3.0.1 is the signed-off release of the 64-cycle grade.
+3.0.1 is the first signed-off release of the 64-cycle grade.
 
 A clean clone's ``.ci/run`` with an empty HOME passed in 20 min 13 s at
 commit ``044d60e``, with the enable probe after the four lanes.
+
+Known limits of 3.0 and 3.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+
+- The throughput figure rests on the warm-up of ``workload``, which starts
+  with three reads at the memory's maximum latency (Throughput workload that
+  measures the steady state). The 3.0 block reads 64 at every seed from 1 to
+  24, with four requests in flight. With the start of release 3.0 it read 67
+  in 16 of those seeds.
+- The 2.0 and 2.1 copies read 100 cycles a packet at seeds 14, 17 and 22 on
+  the start of release 3.0. Their release runs used seed 1, which reads 96.
+  On the corrected start they read 96 at every seed with three requests in
+  flight. The third one has a margin of only 3 cycles, because the first
+  read is complete 3 cycles after the pick that it misses.
+- ``workload`` sets no limit on receive stalls, so a receive path that
+  loses rate passes every check of the run, and only its figure shows the
+  loss (Workload figure of 3.0 copies that lose rate).
+- After a key load or another write that discards the transmit keystream,
+  the testbench still excuses every empty slot up to the next packet.
+- In ``gaps`` the receive tag passes more than 40 cycles after the last beat
+  in 33 of 50 packets (median 48, at most 76), after headers that were not
+  predicted. In ``workload`` it passes at a median of 20 cycles.
+- The slot decision sees a ``CTRL`` write from the boundary three cycles
+  after its accept, as the interface document now states (Transmit). The
+  testbench holds the block to it, but every bench run has its boundaries
+  between ``axi_clk`` edges, so a transmit path that sees the write one cycle
+  early passes the testbench. Only the enable probe (``make enable-timing``,
+  run at each landing) catches it.
+- Hold at FF is 10.9 ps, on scan hops out of gated keystream buffers, 2.5 ps
+  under 2.1's.
+- The 3.0 unit testbenches drive GHASH and the engine with the feed timing
+  of the transmit and receive paths as read from the RTL, without the paths
+  themselves, and the engine testbench leaves GHASH out. No test shows that
+  the 2.0 rule of turns is still needed at the 64-bit digit.
+- The stage margins were derived from one layout at each of three sets of
+  margins. The spread between layouts at equal margins was not measured at
+  three units.
+- The one surviving mutant is the receive path's skip pop, as in 1.x and 2.x.
+- The SRAMs draw 55.1 mW of the 73.9 mW, and their clocks are not gated.
+- The DRC deck ran on 296 of the die's 435 windows of the 3.0.1 GDS, over
+  the release draw and eight more seeds, with no marker outside the stock
+  rules. ``scripts/drc_coverage.py`` lists the 139 windows never drawn. For
+  release 3.0, 63 of its 139 lay mostly over the SRAM macros.
+
+Release 3.1
+-----------
+
+Release 3.1 is commit ``3910cec``. It recovers power at the 64-cycle grade
+and is release 3.0 with a clock gate in front of each of its 16 SRAM clock
+pins: ``rclk`` and ``wclk`` of the six register files, enabled by the read
+and write strobes, and ``clk`` of the two data buffers and the two key
+stores, enabled by ``ce``. The strobes still reach the macros, so every read
+and write happens in the same cycle as in 3.0. Function, ports, registers,
+the 64-cycle slot, the die, core, pins and M9 supply pins are those of 3.0,
+and the LEF is the 3.0 LEF, so a chip built around 3.0 changes only its
+timing and power views (integration notes). Power on the workload falls from
+73.9 mW to 40.3 mW, against the goal of 50.0 mW, and cell area from
+15,216 µm² to 15,063 µm².
+
+.. image:: slot64_lp_route.png
+   :width: 480
+
+The picture is the routed layout of release 3.1. Its source is the checkout
+with the patches of ``eco/patches``, ``slot96/patches``,
+``slot96_lp/patches``, ``slot64/patches`` and ``slot64_lp/patches``
+applied, which make builds in ``build/slot64_lp/tree``. The 3.1 patches add
+the gates and a test input to the three SRAM wrappers, and tie the test
+input low in the SRAM unit testbench. The layout is a full implementation in
+``build/slot64_lp`` with ``slot64_lp/config.mk``, which reads the 3.0
+settings and changes only the clock-tree hooks (Layout of the 64-cycle grade
+with gated macro clocks). The gate table, each pin's power, duty and strobe
+slack are in Macro clock gates of release 3.1, and the tree checks in Macro
+clock checks of release 3.1. Every earlier release stays buildable and
+unchanged from the same checkout.
+
+The sign-off of record of release 3.1 is ``make signoff-3.1
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` on a clean checkout of commit
+``3910cec`` made beside the project. It built the 3.0 layout as the start of
+the ``frozen`` check and the 3.1 layout from the RTL, ran the sign-off
+command with its release bars, and then every project check on the 3.1
+layout, in 84 minutes (Release 3.1 sign-off):
+
+.. code-block:: text
+
+   SIGNOFF PASS oce_endpoint_slot64_lp: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: PASS
+
+The 3.1 figures in ``runs/signoff.csv`` were recorded by runs with
+``--record`` on the 3.1 layout of commit ``fce453d``, and the release run
+rebuilt the same DEF (``ab7f0dea…``) and judged its figures against them.
+In the same checkout ``make release-layouts`` rebuilt the 1.0, 1.1, 2.0,
+2.1 and 3.0 layouts, each with the DEF of its release run, and the 3.1 DEF
+was added to ``runs/release_defs.sha256``. ``make handoff-3.1`` built the
+3.1 package there, and its LEF equals 3.0's. The released 1.0, 1.1, 2.0 and
+2.1 final netlists each passed the gate-level bench with the 3.0.1
+testbench, 24 of 24 items (Earlier netlists on the 3.0.1 testbench). A
+clean clone's ``.ci/run`` with an empty ``HOME`` passed in 23 min 4 s at
+commit ``ead30e8``, with the five lanes side by side, the enable probe and
+the trace comparison after them, while the release run shared the machine.

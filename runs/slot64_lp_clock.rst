@@ -1,5 +1,5 @@
-Macro clock gates of release 3.1
-================================
+Macro clock checks of release 3.1
+=================================
 
 In release 3.1 each of the 16 macro clock pins (``rclk`` and ``wclk`` of the
 six register files, ``clk`` of the two data buffers and the two key stores)

@@ -334,9 +334,11 @@ What was not run or not checked
   fewer than the other ports.
 - Both planted faults fail every bench run as well, so the trace comparison
   has not been shown to catch a fault that the bench misses.
-- All runs here are RTL in two-state simulation. The four-state bench
-  (``make s64lp-bench-fourstate``), the gate-level bench on the gated
-  netlist, and the sign-off's bench, coverage and mutants on the 3.1 source
-  were not run.
+- All runs here are RTL in two-state simulation. The sign-off's bench
+  (15 of 15), coverage, mutants and gate-level bench (24 of 24, on the
+  synthesized and final gated netlists) ran on the 3.1 source in the first
+  sign-off run of the 3.1 layout and again in the 3.1 release run (Release
+  3.1 sign-off), and the four-state reset run passed there. The four-state
+  bench (``make s64lp-bench-fourstate``) was not run.
 - The comparison reads each copy's own ``design.json``. The sign-off reads
   ``build/slot64_lp/design.json``, whose run list is the same.

@@ -273,52 +273,116 @@ SS and 6.9 to 8.3 ps at FF.
      - 3.0 (FF)
      - Change (FF)
    * - ``u_cmdq0.u_mem/rclk``
+     - 377.6
+     - 379.4
      - -1.8
+     - 207.8
+     - 215.5
      - -7.7
    * - ``u_cmdq0.u_mem/wclk``
+     - 374.4
+     - 380.1
      - -5.7
+     - 206.5
+     - 216.5
      - -10.0
    * - ``u_cmdq1.u_mem/rclk``
+     - 387.1
+     - 375.5
      - +11.6
+     - 211.4
+     - 210.5
      - +0.9
    * - ``u_cmdq1.u_mem/wclk``
+     - 386.9
+     - 375.4
      - +11.5
+     - 211.4
+     - 210.4
      - +1.0
    * - ``u_cmdq2.u_mem/rclk``
+     - 375.8
+     - 379.0
      - -3.2
+     - 207.8
+     - 215.1
      - -7.3
    * - ``u_cmdq2.u_mem/wclk``
+     - 374.8
+     - 379.1
      - -4.3
+     - 207.5
+     - 215.3
      - -7.8
    * - ``u_cmdq3.u_mem/rclk``
+     - 386.1
+     - 374.8
      - +11.3
+     - 210.9
+     - 211.0
      - -0.1
    * - ``u_cmdq3.u_mem/wclk``
+     - 385.2
+     - 375.1
      - +10.1
+     - 210.4
+     - 211.2
      - -0.8
    * - ``u_stage0.u_mem/rclk``
+     - 401.5
+     - 386.3
      - +15.2
+     - 221.1
+     - 212.8
      - +8.3
    * - ``u_stage0.u_mem/wclk``
+     - 398.2
+     - 386.3
      - +11.9
+     - 219.8
+     - 212.8
      - +7.0
    * - ``u_stage1.u_mem/rclk``
+     - 396.6
+     - 385.0
      - +11.6
+     - 218.9
+     - 211.5
      - +7.4
    * - ``u_stage1.u_mem/wclk``
+     - 395.6
+     - 385.2
      - +10.4
+     - 218.5
+     - 211.6
      - +6.9
    * - ``u_wdb.u_mem/clk``
+     - 377.7
+     - 380.5
      - -2.8
+     - 205.9
+     - 215.0
      - -9.1
    * - ``u_rob.u_mem/clk``
+     - 391.4
+     - 375.9
      - +15.5
+     - 214.4
+     - 206.6
      - +7.8
    * - ``u_keys0.u_mem/clk``
+     - 384.2
+     - 387.1
      - -2.9
+     - 209.6
+     - 217.7
      - -8.1
    * - ``u_keys1.u_mem/clk``
+     - 387.5
+     - 383.2
      - +4.3
+     - 209.9
+     - 213.8
      - -3.9
 
 The staging buffers' pins are clocked up to 24.3 ps after their registers

@@ -486,6 +486,8 @@ was added to ``runs/release_defs.sha256``. ``make handoff-3.1`` built the
 3.1 package there, and its LEF equals 3.0's. The released 1.0, 1.1, 2.0 and
 2.1 final netlists each passed the gate-level bench with the 3.0.1
 testbench, 24 of 24 items (Earlier netlists on the 3.0.1 testbench). A
-clean clone's ``.ci/run`` with an empty ``HOME`` passed in 23 min 4 s at
-commit ``ead30e8``, with the five lanes side by side, the enable probe and
-the trace comparison after them, while the release run shared the machine.
+clean clone's ``.ci/run`` with an empty ``HOME`` passed in 24 min 56 s at
+commit ``c399653`` on an otherwise idle machine, with the five lanes side by
+side and the enable probe and the trace comparison (3 min 13 s) after them.
+It had passed in 23 min 4 s at ``ead30e8`` while the release run shared the
+machine.

@@ -1,5 +1,5 @@
 # Full sign-off of releases 1.0, 1.1 (the counter ECO), 2.0 (the 96-cycle grade), 2.1 (its clock gates), 3.0
-# (the 64-cycle grade) and 3.1 (its macro clock gates)
+# (the 64-cycle grade), 3.1 (its macro clock gates) and 3.2 (its recovered hold repair)
 
 SIGNOFF_CONFIG ?= signoff/oce_endpoint.toml
 ECO_SIGNOFF_CONFIG = signoff/oce_endpoint-satcount.toml
@@ -7,6 +7,7 @@ SLOT96_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96.toml
 LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96_lp.toml
 S64_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64.toml
 S64LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_lp.toml
+S64AR_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_ar.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS = check-floorplan scan-flush clock-report slvt-share fourstate correlate-rc correlate-slack
@@ -20,6 +21,9 @@ S64_PROJECT_CHECKS = s64-check-floorplan s64-scan-flush s64-reset-clear s64-cloc
 S64LP_PROJECT_CHECKS = s64lp-check-floorplan s64lp-scan-flush s64lp-reset-clear s64lp-clock-report s64lp-slvt-share \
 	s64lp-fourstate s64lp-correlate-rc s64lp-correlate-slack s64lp-rx-recovery s64lp-macro-clock-check \
 	s64lp-macro-clock-report
+S64AR_PROJECT_CHECKS = s64ar-source-check s64ar-cell-lists s64ar-check-floorplan s64ar-scan-flush s64ar-reset-clear \
+	s64ar-scan-leaf-order s64ar-clock-report s64ar-slvt-share s64ar-fourstate s64ar-correlate-rc s64ar-correlate-slack \
+	s64ar-correlate-hold s64ar-rx-recovery s64ar-macro-clock-check s64ar-macro-clock-report
 
 # Configurations run one after another. SIGNOFF_PARALLEL=1 runs them side by side, each with its own log,
 # which can need more than the machine's 47 GB: in the 2.0 release run the kernel stopped one of the three
@@ -28,7 +32,7 @@ S64LP_PROJECT_CHECKS = s64lp-check-floorplan s64lp-scan-flush s64lp-reset-clear 
 SIGNOFF_PARALLEL ?= 0
 override SIGNOFF_PARALLEL := $(if $(findstring --record,$(SIGNOFF_ARGS)),0,$(SIGNOFF_PARALLEL))
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-clean signoff-function-eco
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-3.2 signoff-clean signoff-function-eco
 
 # The sign-off configurations read their layouts from build/, so these targets always build there. Each
 # empties the folder first (keeping it, since it may be a link), so that every stage from synthesis to the GDS
@@ -86,10 +90,11 @@ signoff: signoff-clean
 	$(MAKE) BUILD=build lp-final lp-views
 	$(MAKE) BUILD=build s64-final s64-views
 	$(MAKE) BUILD=build s64lp-final s64lp-views
+	$(MAKE) BUILD=build s64ar-final s64ar-views
 	$(call signoff_judge,$(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(SLOT96_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) $(S64_SIGNOFF_CONFIG) \
-		$(S64LP_SIGNOFF_CONFIG),$(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) $(SLOT96_PROJECT_CHECKS) $(LP_PROJECT_CHECKS) \
-		$(S64_PROJECT_CHECKS) $(S64LP_PROJECT_CHECKS))
-	@echo "signoff: check-floorplan and correlate-slack judged build/pnr, build/slot96/pnr, build/slot96_lp/pnr, build/slot64/pnr and build/slot64_lp/pnr; for build/eco/pnr they stand from 1.0"
+		$(S64LP_SIGNOFF_CONFIG) $(S64AR_SIGNOFF_CONFIG),$(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) $(SLOT96_PROJECT_CHECKS) \
+		$(LP_PROJECT_CHECKS) $(S64_PROJECT_CHECKS) $(S64LP_PROJECT_CHECKS) $(S64AR_PROJECT_CHECKS))
+	@echo "signoff: check-floorplan and correlate-slack judged build/pnr, build/slot96/pnr, build/slot96_lp/pnr, build/slot64/pnr, build/slot64_lp/pnr and build/slot64_ar/pnr; for build/eco/pnr they stand from 1.0"
 
 # One release each
 signoff-1.0: SHELL = /bin/bash
@@ -127,7 +132,15 @@ signoff-3.1: signoff-clean
 	$(MAKE) BUILD=build s64lp-final s64lp-views
 	$(call signoff_judge,$(S64LP_SIGNOFF_CONFIG),$(S64LP_PROJECT_CHECKS))
 
-# Rebuild the 1.0, 1.1, 2.0, 2.1, 3.0 and 3.1 layouts and compare their final DEFs with the released ones
+# The 3.2 sign-off compares its pins and outline with the 3.1 routed layout, which is built first from the
+# locked 3.1 sources.
+signoff-3.2: SHELL = /bin/bash
+signoff-3.2: signoff-clean
+	$(MAKE) BUILD=build s64lp-final
+	$(MAKE) BUILD=build s64ar-final s64ar-views
+	$(call signoff_judge,$(S64AR_SIGNOFF_CONFIG),$(S64AR_PROJECT_CHECKS))
+
+# Rebuild the 1.0, 1.1, 2.0, 2.1, 3.0, 3.1 and 3.2 layouts and compare their final DEFs with the released ones
 # runs/release_defs.sha256 holds the SHA-256 of each release's final DEF, as its release run rebuilt it.
 .PHONY: release-layouts
 
@@ -138,6 +151,7 @@ release-layouts:
 	$(MAKE) BUILD=build lp-final
 	$(MAKE) BUILD=build s64-final
 	$(MAKE) BUILD=build s64lp-final
+	$(MAKE) BUILD=build s64ar-final
 	sha256sum -c runs/release_defs.sha256
 
 # Testbench, coverage and mutants on the patched RTL and bench

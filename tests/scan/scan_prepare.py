@@ -8,7 +8,7 @@ import re
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-CHAIN_LINE = re.compile(r"scan_stitch: chain (\d+) has (\d+) flip-flops")
+CHAIN_LINE = re.compile(r"scan_(?:stitch|restitch): chain (\d+) has (\d+) flip-flops")
 SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s", re.MULTILINE)
 SCAN_IN_WIDTH = re.compile(r"^\s*input\s*\[(\d+):0\]\s*scan_in\s*;", re.MULTILINE)
 OTHER_VT = re.compile(r"\b(\w+)_ASAP7_75t_(L|SL)\b")

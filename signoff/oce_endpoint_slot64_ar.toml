@@ -1,0 +1,90 @@
+# Release 3.2 sign-off configuration: the 64-cycle grade with recovered hold repair
+# The design is the 3.1 source, which make copies again in build/slot64_ar/tree with no patch of its own, and
+# the netlist is the one that synthesis made of the 3.1 copy. The layout is a full implementation of its own in
+# build/slot64_ar/pnr, with the technology set-up's cell lists, on the 3.0 outline and pins.
+include = "signoff/oce_endpoint_slot64_ar.limits.toml"
+name = "oce_endpoint_slot64_ar"
+design = "build/slot64_ar/design.json"
+
+[files]
+synth = "build/slot64_ar/synth/oce_endpoint.v"
+def = "build/slot64_ar/pnr/6_final.def"
+gds = "build/slot64_ar/pnr/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros with the project's own simulation models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/slot64_ar/tree/tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/slot64_ar/tree/tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/slot64_ar/tree/tb/macros/fakeram7_64x256.v"]
+
+# Scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are swapped in after the floorplan and stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs released through the reset synchronizers"
+
+# Drop-in for 3.1
+# The ports, pins, pin order and outline are those of the 3.1 layout, which make builds from the locked 3.1
+# sources in build/slot64_lp/pnr.
+[frozen]
+start = "build/slot64_lp/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Planted faults
+
+# A restitch that joins one flip-flop's successor to its predecessor, caught by the scan flush of the final netlist
+[[fault]]
+patch = "tests/faults/s64ar_hop_past_flop.patch"
+needs = ["build/slot64_ar/pnr/3_place.def"]
+build = "make s64ar-final"
+command = "make s64ar-scan-flush"
+says = "scan-flush: chain 3 FAIL"
+
+# Review row H2: a leaf walk that stops at clock gates, caught by the chain-order check of the final netlist
+[[fault]]
+patch = "tests/faults/s64ar_gated_leaves_old_order.patch"
+needs = ["build/slot64_ar/pnr/3_place.def"]
+build = "make s64ar-final"
+command = "make s64ar-scan-leaf-order"
+says = "FAIL"
+
+# A pin moved by one track, caught by frozen and by the floorplan check against the 3.0 table
+# The moved pin stands in the placed DEF already, so for frozen the build puts that DEF in the final one's
+# place.
+[[fault]]
+name = "s64ar_pin_moved_frozen"
+patch = "tests/faults/s64ar_pin_moved.patch"
+needs = ["build/slot64_lp/pnr/6_final.def"]
+build = "make s64ar-place && cp build/slot64_ar/pnr/3_place.def build/slot64_ar/pnr/6_final.def"
+fails = "frozen"
+
+[[fault]]
+name = "s64ar_pin_moved_floorplan"
+patch = "tests/faults/s64ar_pin_moved.patch"
+build = "make s64ar-place"
+command = "make s64ar-check-floorplan"
+says = "location is"

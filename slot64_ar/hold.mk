@@ -1,0 +1,13 @@
+# Release 3.2 hold margins
+# One hold margin a stage, on top of the 8 ps hold uncertainty of the constraints. The margins are derived from
+# 3.2 layouts built at candidate margins (3.2 hold record). The candidates are built by giving these on make's
+# command line, each in a build folder of its own. A change here restarts the 3.2 build at the tree stage.
+S64AR_HOLD_MARGIN_CTS ?= 15
+S64AR_HOLD_MARGIN_GRT ?= 15
+export OCE_HOLD_MARGIN_CTS = $(S64AR_HOLD_MARGIN_CTS)
+export OCE_HOLD_MARGIN_GRT = $(S64AR_HOLD_MARGIN_GRT)
+export HOLD_SLACK_MARGIN = $(S64AR_HOLD_MARGIN_GRT)
+
+# Hold buffers
+# Hold repair inserts only the technology set-up's hold buffers.
+export OCE_HOLD_BUFFERS = $(TECH_HOLD_BUFFERS)

@@ -227,6 +227,7 @@ ci-31:
 -include tools/slot64_lp_clock.mk
 -include tools/slot64_lp_function.mk
 -include tools/slot64_lp_measure.mk
+-include tools/slot64_ar.mk
 -include tools/enable.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk

@@ -166,7 +166,7 @@ s64-unit-test: s64-tree
 S64_PASSTHROUGH = s64-scan-flush s64-clock-report s64-slvt-share s64-correlate-rc s64-correlate-slack s64-fourstate \
 	s64-bench-fourstate s64-worst-paths s64-views s64-reset-clear s64-scan-flush-negative \
 	s64-clock-report-negative s64-slvt-share-negative s64-correlate-rc-negative s64-correlate-slack-negative \
-	s64-reset-clear-negative s64-flow-settings s64-bench s64-unit-place
+	s64-reset-clear-negative s64-flow-settings s64-bench s64-unit-place s64-cell-lists s64-cell-lists-negative
 
 .PHONY: $(S64_PASSTHROUGH) s64-checks
 

@@ -178,7 +178,8 @@ s64lp-unit-test: s64lp-tree
 S64LP_PASSTHROUGH = s64lp-scan-flush s64lp-clock-report s64lp-slvt-share s64lp-correlate-rc s64lp-correlate-slack s64lp-fourstate \
 	s64lp-bench-fourstate s64lp-views s64lp-reset-clear s64lp-scan-flush-negative \
 	s64lp-clock-report-negative s64lp-slvt-share-negative s64lp-correlate-rc-negative s64lp-correlate-slack-negative \
-	s64lp-reset-clear-negative s64lp-flow-settings s64lp-bench s64lp-unit-place
+	s64lp-reset-clear-negative s64lp-flow-settings s64lp-bench s64lp-unit-place s64lp-cell-lists \
+	s64lp-cell-lists-negative
 
 .PHONY: $(S64LP_PASSTHROUGH) s64lp-checks
 

@@ -124,7 +124,7 @@ slot96-rx-recovery slot96-rx-recovery-negative: slot96-tree
 SLOT96_PASSTHROUGH = slot96-scan-flush slot96-clock-report slot96-slvt-share slot96-correlate-rc slot96-correlate-slack \
 	slot96-fourstate slot96-bench-fourstate slot96-unit-test slot96-worst-paths slot96-unit-place slot96-views \
 	slot96-scan-flush-negative slot96-clock-report-negative slot96-slvt-share-negative slot96-correlate-rc-negative \
-	slot96-correlate-slack-negative slot96-flow-settings
+	slot96-correlate-slack-negative slot96-flow-settings slot96-cell-lists slot96-cell-lists-negative
 
 .PHONY: $(SLOT96_PASSTHROUGH) slot96-checks
 

@@ -143,7 +143,7 @@ lp-rx-recovery lp-rx-recovery-negative: lp-tree
 LP_PASSTHROUGH = lp-scan-flush lp-clock-report lp-slvt-share lp-correlate-rc lp-correlate-slack lp-fourstate \
 	lp-bench-fourstate lp-unit-test lp-worst-paths lp-views lp-reset-clear lp-scan-flush-negative \
 	lp-clock-report-negative lp-slvt-share-negative lp-correlate-rc-negative lp-correlate-slack-negative \
-	lp-reset-clear-negative lp-flow-settings lp-bench
+	lp-reset-clear-negative lp-flow-settings lp-bench lp-cell-lists lp-cell-lists-negative
 
 .PHONY: $(LP_PASSTHROUGH) lp-checks
 

@@ -18,7 +18,7 @@ all: help
 help:
 	@echo "design:    model-test unit-test bench bench-fourstate fourstate model"
 	@echo "layout:    tech synth equiv floorplan place check-floorplan place-image cts route final views handoff"
-	@echo "checks:    scan-flush clock-report slvt-share signoff-function signoff-early signoff"
+	@echo "checks:    scan-flush clock-report slvt-share cell-lists cell-lists-negative signoff-function signoff-early signoff"
 	@echo "eco:       eco-tree eco-synth eco-unit-test eco-fourstate eco-layout eco-views eco-handoff eco-checks signoff-function-eco"
 	@echo "2.0:       slot96-tree slot96-synth slot96-equiv slot96-place slot96-check-floorplan slot96-final slot96-views"
 	@echo "           slot96-checks slot96-rx-recovery slot96-unit-test signoff-function-slot96 signoff-early-slot96"
@@ -229,9 +229,11 @@ ci-31:
 -include tools/slot64_lp_measure.mk
 -include tools/slot64_ar.mk
 -include tools/enable.mk
+-include tools/cell_lists.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk
 -include scripts/paths.mk
 -include scripts/macro_gate.mk
+-include scripts/cell_lists.mk
 -include signoff/signoff.mk
 -include tb/bench.mk

@@ -107,3 +107,39 @@ S64AR_PASSTHROUGH = s64ar-scan-flush s64ar-clock-report s64ar-slvt-share s64ar-c
 $(S64AR_PASSTHROUGH): s64ar-synth
 	@echo "$@: in $(S64AR_TREE) with BUILD=$(S64AR_WORK)"
 	@$(S64AR_MAKE) $(patsubst s64ar-%,%,$@) || { echo "$@: FAIL"; exit 1; }
+
+# Cell lists of the 3.2 layout
+# The lists that the flow reads must equal the set-up's, and the floorplan, placement and final layouts may hold
+# no cell of the don't-use list.
+S64AR_LIST_LAYOUTS = $(addprefix $(S64AR_WORK)/pnr/,2_floorplan.def 3_place.def 6_final.def)
+
+.PHONY: s64ar-cell-lists s64ar-cell-lists-negative
+
+s64ar-cell-lists: s64ar-synth
+	@$(S64AR_MAKE) cell-lists CELL_LISTS_HOLD=require CELL_LISTS_DEFS="$(S64AR_LIST_LAYOUTS)" || { echo "$@: FAIL"; exit 1; }
+
+s64ar-cell-lists-negative: s64ar-synth
+	@$(S64AR_MAKE) cell-lists-negative || { echo "$@: FAIL"; exit 1; }
+
+# Planted fault: one hold buffer removed from the routed 3.2 database
+# The buffer's load joins the driver's net, which is routed again, and the result takes the place of the final
+# DEF in the build folder. Only the sign-off's fault copy runs this.
+S64AR_FAULT_BUFFER ?= hold0
+S64AR_PNR_RESULTS = $(S64AR_WORK)/pnr/results/asap7/oce_endpoint/base
+S64AR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(S64AR_TREE)/$(S64AR_CONFIG)) \
+	WORK_HOME=$(S64AR_WORK)/pnr OCE_BUILD=$(S64AR_WORK) OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(S64AR_DONT_USE)" \
+	SYNTH_NETLIST_FILES=$(S64AR_NETLIST) SDC_FILE=$(abspath $(S64AR_TREE))/constraints/oce_endpoint.sdc \
+	-o $(S64AR_PNR_RESULTS)/1_2_yosys.v -o $(S64AR_PNR_RESULTS)/1_2_yosys.sdc
+
+.PHONY: s64ar-fault-hold-buffer-removal
+
+s64ar-fault-hold-buffer-removal: SHELL = /bin/bash
+s64ar-fault-hold-buffer-removal:
+	@test -f $(S64AR_WORK)/pnr/6_final.odb || { echo "$@: FAIL no final 3.2 layout"; exit 1; }
+	set -o pipefail; $(S64AR_FLOW) run RUN_SCRIPT=$(abspath scripts/hold_buffer_removal.tcl) RUN_LOG_NAME_STEM=hold_buffer_removal \
+		REMOVAL_BUFFER='$(S64AR_FAULT_BUFFER)' REMOVAL_START_ODB=$(S64AR_WORK)/pnr/6_final.odb \
+		REMOVAL_START_SDC=$(S64AR_WORK)/pnr/6_final.sdc REMOVAL_OUT_ODB=$(S64AR_WORK)/pnr/6_final.odb \
+		REMOVAL_OUT_DEF=$(S64AR_WORK)/pnr/6_final.def
+	@grep -h '^hold_buffer_removal:' $(S64AR_WORK)/pnr/logs/asap7/oce_endpoint/base/hold_buffer_removal.log
+	@grep -q '^hold_buffer_removal: wrote' $(S64AR_WORK)/pnr/logs/asap7/oce_endpoint/base/hold_buffer_removal.log || \
+		{ echo "$@: FAIL the removal stopped"; exit 1; }

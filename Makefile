@@ -230,10 +230,12 @@ ci-31:
 -include tools/slot64_ar.mk
 -include tools/enable.mk
 -include tools/cell_lists.mk
+-include tools/hold_checks.mk
 -include scripts/correlate.mk
 -include scripts/handoff.mk
 -include scripts/paths.mk
 -include scripts/macro_gate.mk
 -include scripts/cell_lists.mk
+-include scripts/hold_checks.mk
 -include signoff/signoff.mk
 -include tb/bench.mk

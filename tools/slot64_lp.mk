@@ -179,7 +179,8 @@ S64LP_PASSTHROUGH = s64lp-scan-flush s64lp-clock-report s64lp-slvt-share s64lp-c
 	s64lp-bench-fourstate s64lp-views s64lp-reset-clear s64lp-scan-flush-negative \
 	s64lp-clock-report-negative s64lp-slvt-share-negative s64lp-correlate-rc-negative s64lp-correlate-slack-negative \
 	s64lp-reset-clear-negative s64lp-flow-settings s64lp-bench s64lp-unit-place s64lp-cell-lists \
-	s64lp-cell-lists-negative
+	s64lp-cell-lists-negative s64lp-correlate-hold s64lp-correlate-hold-negative s64lp-scan-leaf-order \
+	s64lp-scan-leaf-order-negative
 
 .PHONY: $(S64LP_PASSTHROUGH) s64lp-checks
 

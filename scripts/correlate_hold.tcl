@@ -52,26 +52,34 @@ if {$stage eq "compare"} {
         }
     }
 
-    # Take the worse mode at each endpoint
-    # The flow repairs hold on one SDC that holds neither mode, so it sees the scan hops and the functional
-    # paths together. The worse of the two modes at each endpoint is the closest match to that view.
+    # Read each mode's endpoint tables
     set slacks {}
     foreach name [concat $stages signoff] {
-        set merged {}
         foreach mode $modes {
             set table [read_table [file join $::env(TABLE_DIR) ${name}_$mode.hold]]
             if {[dict size $table] < $endpoint_count} {
                 puts "correlate_hold: FAIL $name $mode holds [dict size $table] endpoints, fewer than $endpoint_count"
                 exit 1
             }
-            dict for {endpoint slack} $table {
-                if {![dict exists $merged $endpoint] || $slack < [dict get $merged $endpoint]} {
-                    dict set merged $endpoint $slack
-                }
-            }
+            dict set slacks $name $mode $table
+            puts [format "correlate_hold: %s %s %d endpoints" $name $mode [dict size $table]]
         }
-        dict set slacks $name $merged
-        puts [format "correlate_hold: %s %d endpoints in %s" $name [dict size $merged] [join $modes " or "]]
+    }
+
+    # Take the worse mode at each sign-off endpoint
+    # The flow repairs hold on one SDC that holds neither mode, so it sees the scan hops and the functional
+    # paths together, and the worse of the two modes is the closest match to that view. A stage is read in the
+    # modes that sign-off times at the endpoint, so that an endpoint that only one mode times at sign-off is
+    # compared in that mode alone.
+    set signoff_worst {}
+    set signoff_modes {}
+    foreach mode $modes {
+        dict for {endpoint slack} [dict get $slacks signoff $mode] {
+            if {![dict exists $signoff_worst $endpoint] || $slack < [dict get $signoff_worst $endpoint]} {
+                dict set signoff_worst $endpoint $slack
+            }
+            dict lappend signoff_modes $endpoint $mode
+        }
     }
 
     # Read the stage margins
@@ -106,7 +114,7 @@ if {$stage eq "compare"} {
     }
 
     # Take the worst endpoints at sign-off
-    set signoff [lsort -real -index 1 -stride 2 [dict get $slacks signoff]]
+    set signoff [lsort -real -index 1 -stride 2 $signoff_worst]
     set worst [lrange $signoff 0 [expr {2 * $endpoint_count - 1}]]
     puts [format "correlate_hold: %d worst sign-off endpoints, hold slack %.1f to %.1f ps" $endpoint_count \
               [lindex $worst 1] [lindex $worst end]]
@@ -119,12 +127,18 @@ if {$stage eq "compare"} {
     set channel [open $output w]
     puts $channel "stage matched missing mean_ps sigma_ps worst_ps margin_ps need_ps verdict"
     foreach name $stages {
-        set table [dict get $slacks $name]
         set shifts {}
         set missing 0
         foreach {endpoint signoff_slack} $worst {
-            if {[dict exists $table $endpoint]} {
-                lappend shifts [expr {[dict get $table $endpoint] - $signoff_slack}]
+            set stage_slack {}
+            foreach mode [dict get $signoff_modes $endpoint] {
+                set table [dict get $slacks $name $mode]
+                if {[dict exists $table $endpoint]} {
+                    lappend stage_slack [dict get $table $endpoint]
+                }
+            }
+            if {[llength $stage_slack] > 0} {
+                lappend shifts [expr {[tcl::mathfunc::min {*}$stage_slack] - $signoff_slack}]
             } else {
                 incr missing
             }

@@ -85,6 +85,10 @@ if {$stage eq "compare"} {
     # Read the stage margins
     # A grade may give each stage its own hold margin. Without one, both stages repair to the flow's single
     # hold slack margin.
+    if {![file readable $::env(FLOW_SETTINGS)]} {
+        puts "correlate_hold: FAIL no flow settings $::env(FLOW_SETTINGS)"
+        exit 1
+    }
     set settings {}
     set channel [open $::env(FLOW_SETTINGS)]
     foreach line [split [read $channel] \n] {

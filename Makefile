@@ -8,10 +8,11 @@ SLOT96_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96.toml
 LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96_lp.toml
 S64_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64.toml
 S64LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_lp.toml
+S64AR_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_ar.toml
 
 .PHONY: all help model model-test signoff-function signoff-early signoff-function-slot96 signoff-early-slot96 \
 	signoff-function-lp signoff-early-lp signoff-function-s64 signoff-early-s64 signoff-function-s64lp \
-	signoff-early-s64lp ci ci-1x ci-2x ci-21 ci-30 ci-31
+	signoff-early-s64lp signoff-early-s64ar ci ci-1x ci-2x ci-21 ci-30 ci-32
 
 all: help
 
@@ -30,8 +31,10 @@ help:
 	@echo "3.1:       s64lp-tree s64lp-synth s64lp-equiv s64lp-place s64lp-check-floorplan s64lp-final s64lp-views"
 	@echo "           s64lp-checks s64lp-unit-test s64lp-macro-clock-check s64lp-macro-clock-report"
 	@echo "           signoff-function-s64lp signoff-early-s64lp"
-	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 release-layouts"
-	@echo "           handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0 handoff-3.1"
+	@echo "3.2:       s64ar-tree s64ar-synth s64ar-source-check s64ar-place s64ar-check-floorplan s64ar-final s64ar-views"
+	@echo "           s64ar-checks s64ar-cell-lists s64ar-scan-leaf-order s64ar-correlate-hold signoff-early-s64ar"
+	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-3.2"
+	@echo "           release-layouts handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0 handoff-3.1 handoff-3.2"
 	@echo "enable:    enable-timing enable-timing-negative enable-mutant-bench"
 	@echo "ci:        everything that runs at every landing"
 
@@ -117,6 +120,12 @@ signoff-early-s64lp: s64lp-place
 	signoff run $(S64LP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot64_lp/pnr/3_place.def \
 		--out $(BUILD)/signoff_early_s64lp
 
+# Lock, constraints and taps of the 3.2 configuration on its placed layout
+# The 3.2 source equals the 3.1 copy, so the testbench, coverage and mutants run on the 3.1 configuration.
+signoff-early-s64ar: s64ar-place
+	signoff run $(S64AR_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot64_ar/pnr/3_place.def \
+		--out $(BUILD)/signoff_early_s64ar
+
 # CTRL.ENABLE mutants of the 3.0 copy
 # Each patch in tests/enable moves the enable that the transmit path sees by one cycle. The copies stay in the
 # build folder. Every slot boundary of the testbench falls between axi_clk edges, so a boundary is never two
@@ -153,12 +162,13 @@ enable-mutant-bench: enable-mutant-trees
 	echo "enable-mutant-bench: PASS, the testbench failed $(ENABLE_BENCH_MUTANTS)"
 
 # Landing checks
-# The 1.x, 2.0, 2.1, 3.0 and 3.1 steps run side by side, each step's output printed whole when it ends. Each step runs on
-# one job, because the stock flow's floorplan stage fails to find its own SDC when make runs it in parallel.
+# The lanes of 1.x, 2.0, 2.1, 3.0 and 3.1 with 3.2 run side by side, each step's output printed whole when it
+# ends. Each step runs on one job, because the stock flow's floorplan stage fails to find its own SDC when make
+# runs it in parallel.
 # The enable probe reads every copy, and the macro trace comparison the 3.0 and 3.1 copies, so both run after the
 # lanes, which make the copies.
 ci:
-	$(MAKE) -j5 --output-sync=line ci-1x ci-2x ci-21 ci-30 ci-31
+	$(MAKE) -j5 --output-sync=line ci-1x ci-2x ci-21 ci-30 ci-32
 	$(MAKE) -j1 enable-timing
 	$(MAKE) -j1 s64lp-trace-compare
 
@@ -202,14 +212,20 @@ ci-30:
 	$(MAKE) -j1 s64-equiv S64_EQUIV_NETLIST=$(BUILD)/slot64/pnr/3_place.v
 	$(MAKE) -j1 signoff-early-s64
 
-ci-31:
+# The 3.2 lane runs the 3.1 function items, since the sources are equal, and the 3.2 flow in place of the 3.1
+# flow. make release-layouts rebuilds the 3.1 layout outside CI.
+ci-32:
 	$(MAKE) -j1 s64lp-unit-test
 	$(MAKE) -j1 s64lp-sram-bench-unpatched
 	$(MAKE) -j1 signoff-function-s64lp
-	$(MAKE) -j1 s64lp-place
-	$(MAKE) -j1 s64lp-check-floorplan
-	$(MAKE) -j1 s64lp-equiv S64LP_EQUIV_NETLIST=$(BUILD)/slot64_lp/pnr/3_place.v
-	$(MAKE) -j1 signoff-early-s64lp
+	$(MAKE) -j1 s64ar-source-check
+	$(MAKE) -j1 s64ar-place
+	$(MAKE) -j1 s64ar-check-floorplan
+	$(MAKE) -j1 s64ar-cell-lists S64AR_LIST_STAGES="2_floorplan 3_place"
+	$(MAKE) -j1 s64ar-cell-lists-negative
+	$(MAKE) -j1 s64ar-equiv S64AR_EQUIV_NETLIST=$(BUILD)/slot64_ar/pnr/3_place.v
+	$(MAKE) -j1 signoff-early-s64ar
+	$(MAKE) -j1 scan-leaf-order-negative
 
 -include tools/tools.mk
 -include tools/unit.mk

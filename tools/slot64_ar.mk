@@ -68,6 +68,17 @@ s64ar-source-check: s64ar-tree s64lp-tree
 		test $$status = 0 || { echo "s64ar-source-check: FAIL the 3.2 copy differs from the 3.1 copy"; exit 1; }
 	@echo "s64ar-source-check: PASS $$(find $(S64AR_TREE) -type f | wc -l) files of the 3.2 copy equal the 3.1 copy's"
 
+# Equivalence of a 3.2 netlist with the 3.2 RTL, at the copy's RTL default
+S64AR_EQUIV_NETLIST ?= $(S64AR_WORK)/synth/oce_endpoint.v
+
+.PHONY: s64ar-equiv
+
+s64ar-equiv: s64ar-synth
+	@echo "s64ar-equiv: $(abspath $(S64AR_EQUIV_NETLIST)) against the RTL of $(S64AR_TREE) at its default parameters"
+	@$(S64AR_MAKE_SETUP) equiv EQUIV_PARAMETERS= EQUIV_NETLIST=$(abspath $(S64AR_EQUIV_NETLIST)) || \
+		{ echo "s64ar-equiv: FAIL the netlist is not equivalent to the 3.2 RTL"; exit 1; }
+	@echo "s64ar-equiv: PASS"
+
 # Layout stages, in the 3.2 build folder
 s64ar-floorplan: s64ar-synth
 	$(S64AR_MAKE) floorplan
@@ -100,7 +111,8 @@ s64ar-route-image: s64ar-synth
 # Project checks and records on the 3.2 layout
 S64AR_PASSTHROUGH = s64ar-scan-flush s64ar-clock-report s64ar-slvt-share s64ar-correlate-rc s64ar-correlate-slack \
 	s64ar-fourstate s64ar-bench-fourstate s64ar-views s64ar-reset-clear s64ar-scan-flush-negative s64ar-flow-settings \
-	s64ar-macro-clock-check s64ar-macro-clock-report s64ar-rx-recovery s64ar-worst-paths
+	s64ar-macro-clock-check s64ar-macro-clock-report s64ar-rx-recovery s64ar-worst-paths s64ar-correlate-hold \
+	s64ar-correlate-hold-negative s64ar-scan-leaf-order s64ar-scan-leaf-order-negative
 
 .PHONY: $(S64AR_PASSTHROUGH)
 
@@ -111,7 +123,8 @@ $(S64AR_PASSTHROUGH): s64ar-synth
 # Cell lists of the 3.2 layout
 # The lists that the flow reads must equal the set-up's, and the floorplan, placement and final layouts may hold
 # no cell of the don't-use list.
-S64AR_LIST_LAYOUTS = $(addprefix $(S64AR_WORK)/pnr/,2_floorplan.def 3_place.def 6_final.def)
+S64AR_LIST_STAGES ?= 2_floorplan 3_place 6_final
+S64AR_LIST_LAYOUTS = $(foreach stage,$(S64AR_LIST_STAGES),$(S64AR_WORK)/pnr/$(stage).def)
 
 .PHONY: s64ar-cell-lists s64ar-cell-lists-negative
 

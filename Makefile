@@ -253,5 +253,6 @@ ci-32:
 -include scripts/macro_gate.mk
 -include scripts/cell_lists.mk
 -include scripts/hold_checks.mk
+-include scripts/hold_measure.mk
 -include signoff/signoff.mk
 -include tb/bench.mk

@@ -244,6 +244,7 @@ ci-32:
 -include tools/slot64_lp_function.mk
 -include tools/slot64_lp_measure.mk
 -include tools/slot64_ar.mk
+-include tools/hold_measure.mk
 -include tools/enable.mk
 -include tools/cell_lists.mk
 -include tools/hold_checks.mk

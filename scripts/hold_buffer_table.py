@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import re
 import statistics
 import sys
@@ -503,6 +504,33 @@ def hops(arguments):
             print("hold_buffer_table: hops " + " ".join(str(value) for value in row))
 
 
+def cell_lists(arguments):
+    sizes, _, blocks = read_lef(arguments.lef)
+    cells = sorted(name for name in sizes if name not in blocks and "_ASAP7_75t_" in name)
+    watched = [f"HB{drive}xp67_ASAP7_75t_R" for drive in range(1, 5)] + ["BUFx2_ASAP7_75t_R"]
+    table = []
+    for entry in arguments.list:
+        label, source = entry.split("=", 1)
+        path, variable = source.rsplit(":", 1)
+        patterns = None
+        with open(path) as settings:
+            for line in settings:
+                match = re.match(rf"^\s*(export\s+)?{variable}\s*(:|=|:=)\s*(.*)$", line)
+                if match:
+                    patterns = match.group(3).split()
+        if patterns is None:
+            fail(f"{path} gives no {variable}")
+        if not patterns:
+            fail(f"{variable} of {path} is empty")
+        barred = {cell for cell in cells if any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns)}
+        usable = ["no" if cell in barred else "yes" for cell in watched]
+        table.append([label, variable, len(patterns), len(barred)] + usable)
+        print(f"hold_buffer_table: {label:28s} {variable:24s} {len(patterns):4d} entries bar {len(barred):4d} of "
+              f"{len(cells)} cells; HB1-4xp67_R, BUFx2_R usable: {' '.join(usable)}")
+    write_table(f"{arguments.out}/dont_use.tsv", ["list", "variable", "entries", "cells_barred"]
+                + [f"{cell.split('_')[0]}_R_usable" for cell in watched], table)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -521,6 +549,11 @@ def main():
     table.add_argument("--out", required=True)
     table.add_argument("--work", required=True)
     table.set_defaults(run=hops)
+    table = commands.add_parser("cell-lists")
+    table.add_argument("--list", action="append", required=True, help="LABEL=FILE:VARIABLE")
+    table.add_argument("--lef", nargs="+", required=True)
+    table.add_argument("--out", required=True)
+    table.set_defaults(run=cell_lists)
     arguments = parser.parse_args()
     arguments.run(arguments)
 

@@ -55,3 +55,29 @@ hold-hop-table: hold-hop-timing
 	@set -o pipefail; python3 scripts/hold_buffer_table.py hops --layout $(HOLD_WORK)/cts_run/4_cts_pre_repair.def \
 		$(foreach entry,$(HOLD_MODES),--slack $(word 1,$(subst :, ,$(entry)))=$(HOLD_WORK)/hops_$(word 1,$(subst :, ,$(entry))).slack) \
 		--lef $(HOLD_LEFS) --margin 15 --out $(HOLD_OUT) --work $(HOLD_WORK) 2>&1 | tee $(HOLD_WORK)/hop_table.log
+
+# Don't-use lists that each release's layout read, beside the technology set-up's
+# Each release's settings are read by the stock flow as that release's rules pass them, with its own build
+# folder for the set-up. The 1.0 and 1.1 layouts both read the 1.0 settings file.
+HOLD_RELEASE_BUILD ?= $(BUILD)
+HOLD_RELEASES = 1.0:flow/config.mk:. 1.1:flow/config.mk:eco 2.0:slot96/config.mk:slot96 2.1:slot96_lp/config.mk:slot96_lp \
+	3.0:slot64/config.mk:slot64 3.1:slot64_lp/config.mk:slot64_lp
+HOLD_LISTS_DIR = $(HOLD_WORK)/cell_lists
+
+.PHONY: hold-cell-lists
+
+hold-cell-lists: SHELL = /bin/bash
+hold-cell-lists:
+	@mkdir -p $(HOLD_LISTS_DIR) $(HOLD_OUT)
+	@lists=""; for entry in $(HOLD_RELEASES); do \
+		IFS=: read release config folder <<< "$$entry"; \
+		build=$(abspath $(HOLD_RELEASE_BUILD))/$$folder; \
+		test -f $$build/tech/tech.mk || { echo "hold-cell-lists: FAIL no set-up $$build/tech/tech.mk for $$release"; exit 1; }; \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$$config OCE_BUILD=$$build \
+			print-DONT_USE_CELLS > $(HOLD_LISTS_DIR)/flow_$$release.txt || { echo "hold-cell-lists: FAIL $$release"; exit 1; }; \
+		echo "hold-cell-lists: $$release $$config with $$build: $$(cat $(HOLD_LISTS_DIR)/flow_$$release.txt)"; \
+		lists="$$lists --list $$release-layout=$(HOLD_LISTS_DIR)/flow_$$release.txt:DONT_USE_CELLS"; \
+		lists="$$lists --list $$release-set-up=$$build/tech/tech.mk:TECH_DONT_USE"; \
+	done; \
+	lists="$$lists --list 3.1-synthesis=$(abspath $(HOLD_RELEASE_BUILD))/slot64_lp/tech/tech.mk:TECH_DONT_USE_SYNTHESIS"; \
+	python3 scripts/hold_buffer_table.py cell-lists $$lists --lef $(HOLD_LEFS) --out $(HOLD_OUT)

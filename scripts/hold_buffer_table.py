@@ -128,6 +128,7 @@ class Layout:
         self.read_nets(path)
         self.leaf_gated = {}
         self.other_cells = collections.Counter()
+        self.data_pins = collections.Counter()
 
     def read_nets(self, path):
         connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -274,6 +275,7 @@ class Layout:
                 return self.scan_class(instance)
             if pin in ("CLK",):
                 return None, f"reaches the clock pin of {instance}"
+            self.data_pins[pin] += 1
             return "data", None
         if master in self.blocks:
             return "macro", None
@@ -407,7 +409,9 @@ def buffers(arguments):
     table += [[stage, "removed", "", removed[stage]] for stage in ("cts", "grt")]
     write_table(f"{arguments.out}/buffers_resized.tsv", ["stage", "inserted_as", "final_cell", "count"], table)
 
-    # Logic gates that the buffers of the last class reach
+    # Register pins of the data class and logic gates of the last class
+    table = [[pin, number] for pin, number in final.data_pins.most_common()]
+    write_table(f"{arguments.out}/buffers_data_pins.tsv", ["register_pin", "inputs_reached"], table)
     table = [[cell, number] for cell, number in final.other_cells.most_common()]
     write_table(f"{arguments.out}/buffers_other.tsv", ["logic_gate", "inputs_reached"], table)
 
@@ -531,6 +535,48 @@ def cell_lists(arguments):
                 + [f"{cell.split('_')[0]}_R_usable" for cell in watched], table)
 
 
+def read_slacks(path):
+    table = {}
+    with open(path) as report:
+        for line in report:
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2:
+                fail(f"{path}: cannot read the line {line.strip()}")
+            table[words[0]] = float(words[1])
+    if not table:
+        fail(f"{path} holds no endpoint")
+    return table
+
+
+def correlate(arguments):
+    slacks = {}
+    for entry in arguments.slack:
+        name, path = entry.split("=", 1)
+        slacks[name] = read_slacks(path)
+    table = []
+    for entry in arguments.pair:
+        label, pair = entry.split("=", 1)
+        compared, reference = pair.split(":")
+        for name in (compared, reference):
+            if name not in slacks:
+                fail(f"no slack table {name} for {label}")
+        worst = sorted(slacks[reference].items(), key=lambda item: item[1])[:arguments.endpoints]
+        if len(worst) < arguments.endpoints:
+            fail(f"{reference} holds {len(worst)} endpoints, fewer than {arguments.endpoints}")
+        shifts = [slacks[compared][name] - slack for name, slack in worst if name in slacks[compared]]
+        if len(shifts) < 0.95 * arguments.endpoints:
+            fail(f"{compared} lacks {arguments.endpoints - len(shifts)} of the {arguments.endpoints} worst endpoints of {reference}")
+        row = [label, compared, reference, f"{min(slacks[compared].values()):.1f}", f"{worst[0][1]:.1f}", len(shifts),
+               f"{statistics.mean(shifts):.1f}", f"{statistics.stdev(shifts):.1f}", f"{min(shifts):.1f}", f"{max(shifts):.1f}"]
+        table.append(row)
+        print("hold_buffer_table: " + " ".join(str(value) for value in row))
+    write_table(f"{arguments.out}/flow_signoff.tsv",
+                ["difference", "compared", "reference", "compared_worst_ps", "reference_worst_ps", "endpoints",
+                 "mean_shift_ps", "sigma_ps", "least_shift_ps", "largest_shift_ps"], table)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -554,6 +600,12 @@ def main():
     table.add_argument("--lef", nargs="+", required=True)
     table.add_argument("--out", required=True)
     table.set_defaults(run=cell_lists)
+    table = commands.add_parser("correlate")
+    table.add_argument("--slack", action="append", required=True, help="NAME=FILE of endpoint and slack in ps")
+    table.add_argument("--pair", action="append", required=True, help="LABEL=COMPARED:REFERENCE")
+    table.add_argument("--endpoints", type=int, default=1000)
+    table.add_argument("--out", required=True)
+    table.set_defaults(run=correlate)
     arguments = parser.parse_args()
     arguments.run(arguments)
 

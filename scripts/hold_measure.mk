@@ -81,3 +81,46 @@ hold-cell-lists:
 	done; \
 	lists="$$lists --list 3.1-synthesis=$(abspath $(HOLD_RELEASE_BUILD))/slot64_lp/tech/tech.mk:TECH_DONT_USE_SYNTHESIS"; \
 	python3 scripts/hold_buffer_table.py cell-lists $$lists --lef $(HOLD_LEFS) --out $(HOLD_OUT)
+
+# Hold slack of every endpoint of the final layout at FF, with the flow's wire estimate and with the sign-off's
+# extracted parasitics, common path pessimism removal on and off, in each mode and with the flow's constraints
+# Each run is written as MODE_NAME:CONSTRAINTS:PARASITICS:CPPR.
+HOLD_FINAL_RUNS = func_spef:func:spef:1 func_spef_nocppr:func:spef:0 func_estimate:func:placement:1 \
+	shift_spef:shift:spef:1 shift_spef_nocppr:shift:spef:0 shift_estimate:shift:placement:1 flow_spef:oce_endpoint:spef:1
+
+define hold_final_rule
+$(HOLD_SLACK_DIR)/final_$(call hold_field,$(1),1).slack:
+	@test -f $(HOLD_PNR)/6_final.def || { echo "hold-correlate: FAIL no $(HOLD_PNR)/6_final.def"; exit 1; }
+	@test -f $(HOLD_SPEF) || { echo "hold-correlate: FAIL no sign-off parasitics $(HOLD_SPEF)"; exit 1; }
+	@mkdir -p $(HOLD_SLACK_DIR)
+	@echo "hold-correlate: final layout, $(call hold_field,$(1),2) constraints, $(call hold_field,$(1),3), CPPR $(call hold_field,$(1),4)"
+	@LAYOUT=$(HOLD_PNR)/6_final.def LEF="$(HOLD_LEFS)" LIBERTY="$(call corner_libs,FF)" \
+		SDC=$(HOLD_TREE)/constraints/$(call hold_field,$(1),2).sdc ENDPOINTS=all PARASITICS=$(call hold_field,$(1),3) \
+		SPEF=$(abspath $(HOLD_SPEF)) CPPR=$(call hold_field,$(1),4) LAYER_RC=$(HOLD_LAYOUT)/tech/layer_rc.tcl \
+		OUTPUT=$$(abspath $$@).new timeout 1800 openroad -no_init -threads 4 -exit scripts/hold_hops.tcl > $$(basename $$@).log 2>&1 || \
+		{ tail -5 $$(basename $$@).log; echo "hold-correlate: FAIL see $$(basename $$@).log"; exit 1; }
+	@grep -q '^hold_hops: wrote' $$(basename $$@).log || { echo "hold-correlate: FAIL see $$(basename $$@).log"; exit 1; }
+	@grep -E '^worst slack' $$(basename $$@).log | sed 's/^/  final_$(call hold_field,$(1),1): /'
+	@mv $$@.new $$@
+endef
+$(foreach run,$(HOLD_FINAL_RUNS),$(eval $(call hold_final_rule,$(run))))
+
+# Shift of each flow setting against the sign-off's timing on the 1,000 worst endpoints
+# The reference of every pair is the mode at FF with the extracted parasitics and common path pessimism
+# removal, as sign-off times it. Run with -j3 to time three layouts at a time.
+HOLD_FINAL_NAMES = $(foreach run,$(HOLD_FINAL_RUNS),final_$(call hold_field,$(run),1))
+HOLD_STAGE_NAMES = $(foreach run,$(HOLD_STAGE_RUNS),$(call hold_field,$(run),1))
+HOLD_PAIRS = parasitics_func=final_func_estimate:final_func_spef parasitics_shift=final_shift_estimate:final_shift_spef \
+	cppr_off_func=final_func_spef_nocppr:final_func_spef cppr_off_shift=final_shift_spef_nocppr:final_shift_spef \
+	flow_constraints_func=final_flow_spef:final_func_spef flow_constraints_shift=final_flow_spef:final_shift_spef \
+	tree_stage_func=cts_func:final_func_spef tree_stage_shift=cts_shift:final_shift_spef \
+	global_route_stage_func=grt_func:final_func_spef global_route_stage_shift=grt_shift:final_shift_spef
+
+.PHONY: hold-correlate
+
+hold-correlate: SHELL = /bin/bash
+hold-correlate: $(foreach name,$(HOLD_FINAL_NAMES) $(HOLD_STAGE_NAMES),$(HOLD_SLACK_DIR)/$(name).slack)
+	@mkdir -p $(HOLD_OUT)
+	@set -o pipefail; python3 scripts/hold_buffer_table.py correlate \
+		$(foreach name,$(HOLD_FINAL_NAMES) $(HOLD_STAGE_NAMES),--slack $(name)=$(HOLD_SLACK_DIR)/$(name).slack) \
+		$(addprefix --pair ,$(HOLD_PAIRS)) --endpoints 1000 --out $(HOLD_OUT) 2>&1 | tee $(HOLD_WORK)/correlate.log

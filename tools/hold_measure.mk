@@ -1,11 +1,14 @@
 # Hold-repair measurements with laypnr
 
 LAYPNR ?= /usr/local/bin/laypnr
+HOLD_WORK ?= $(BUILD)/hold_measure
+HOLD_SLACK_DIR = $(HOLD_WORK)/slack
+hold_field = $(word $(2),$(subst :, ,$(1)))
 HOLD_RUN = $(HOLD_WORK_ABS)/cts_run
 HOLD_RUN_RESULTS = $(HOLD_RUN)/results/asap7/oce_endpoint/base
 HOLD_LAYOUT_RESULTS = $(HOLD_PNR)/results/asap7/oce_endpoint/base
 
-.PHONY: hold-cts-run
+.PHONY: hold-cts-run hold-cts-compare
 
 # Run the layout's tree stage again from its placement, with the database written before the repair
 # The settings and hooks are the layout's own, read from its source copy. The wrapper hook only writes the
@@ -32,6 +35,22 @@ hold-cts-run:
 		run=$$(sed -n 's/.*Inserted \([0-9]*\) hold buffers.*/\1/p' $(HOLD_RUN)/logs/asap7/oce_endpoint/base/4_1_cts.log); \
 		test -n "$$layout" -a -n "$$run" || { echo "hold-cts-run: FAIL no hold buffer count in the tree stage logs"; exit 1; }; \
 		echo "hold-cts-run: $$run hold buffers in this run, $$layout in the layout's tree stage" | tee $(HOLD_WORK_ABS)/cts_run_count.txt
+
+# Compare the hold buffers of the run with those of the layout's tree stage, by name, cell and place
+HOLD_CTS_REFERENCE ?= $(HOLD_WORK)/4_cts.def
+
+hold-cts-compare: SHELL = /bin/bash
+hold-cts-compare: hold-stage-defs
+	@test -f $(HOLD_RUN_RESULTS)/4_1_cts.odb || { echo "hold-cts-compare: FAIL no tree stage run, run hold-cts-run first"; exit 1; }
+	@ODB_FILE=$(HOLD_RUN_RESULTS)/4_1_cts.odb DEF_FILE=$(HOLD_RUN)/4_cts.def $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl \
+		> $(HOLD_RUN)/4_cts.def.log 2>&1 || { echo "hold-cts-compare: FAIL see $(HOLD_RUN)/4_cts.def.log"; exit 1; }
+	@for def in $(HOLD_RUN)/4_cts.def $(HOLD_CTS_REFERENCE); do \
+		awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} inside && $$2 ~ /^hold/' $$def | sort > $$def.hold; done
+	@count=$$(wc -l < $(HOLD_RUN)/4_cts.def.hold); \
+	if cmp -s $(HOLD_RUN)/4_cts.def.hold $(HOLD_CTS_REFERENCE).hold; then \
+		echo "hold-cts-compare: PASS the run's $$count hold buffers match the layout's tree stage in name, cell and place"; \
+	else \
+		echo "hold-cts-compare: FAIL $$(diff $(HOLD_RUN)/4_cts.def.hold $(HOLD_CTS_REFERENCE).hold | grep -c '^[<>]') hold buffer lines differ"; exit 1; fi
 
 # Write the clock tree and global route databases of the layout as DEF
 # The buffer table tells the stage that inserted a hold buffer from the instances of these two stages.
@@ -69,3 +88,36 @@ hold-hop-timing:
 			grep -E '^hold_hops:|^worst slack' || exit 1; \
 		grep -q '^hold_hops: wrote' $(HOLD_WORK)/hops_$$mode.log || { echo "hold-hop-timing: FAIL see $(HOLD_WORK)/hops_$$mode.log"; exit 1; }; \
 	done
+
+# Hold slack of every endpoint of the clock tree and global route databases at FF, with the stage's own
+# wire estimate, in each mode
+HOLD_STAGE_RUNS = cts_func:4_cts:func:placement cts_shift:4_cts:shift:placement \
+	grt_func:5_1_grt:func:global_route grt_shift:5_1_grt:shift:global_route
+
+define hold_stage_rule
+$(HOLD_SLACK_DIR)/$(call hold_field,$(1),1).slack:
+	@test -f $$(HOLD_PNR)/$(call hold_field,$(1),2).odb || { echo "hold-correlate: FAIL no $$(HOLD_PNR)/$(call hold_field,$(1),2).odb"; exit 1; }
+	@mkdir -p $$(HOLD_SLACK_DIR)
+	@echo "hold-correlate: $(call hold_field,$(1),2).odb, $(call hold_field,$(1),3) constraints, $(call hold_field,$(1),4)"
+	@LAYOUT=$$(HOLD_PNR)/$(call hold_field,$(1),2).odb LIBERTY="$$(call corner_libs,FF)" \
+		SDC=$$(HOLD_TREE)/constraints/$(call hold_field,$(1),3).sdc ENDPOINTS=all PARASITICS=$(call hold_field,$(1),4) \
+		LAYER_RC=$$(HOLD_LAYOUT)/tech/layer_rc.tcl OUTPUT=$$(abspath $$@).new \
+		timeout 1800 $$(LAYPNR) -threads 4 -exit scripts/hold_hops.tcl > $$(basename $$@).log 2>&1 || \
+		{ tail -5 $$(basename $$@).log; echo "hold-correlate: FAIL see $$(basename $$@).log"; exit 1; }
+	@grep -q '^hold_hops: wrote' $$(basename $$@).log || { echo "hold-correlate: FAIL see $$(basename $$@).log"; exit 1; }
+	@grep -E '^worst slack' $$(basename $$@).log | sed 's/^/  $(call hold_field,$(1),1): /'
+	@mv $$@.new $$@
+endef
+$(foreach run,$(HOLD_STAGE_RUNS),$(eval $(call hold_stage_rule,$(run))))
+
+# The global route stage's hold buffers stand in for a run that does not reproduce the tree stage
+.PHONY: hold-cts-compare-negative
+
+hold-cts-compare-negative: hold-stage-defs
+	@mkdir -p $(HOLD_WORK)/negative
+	@if $(MAKE) --no-print-directory hold-cts-compare HOLD_CTS_REFERENCE=$(HOLD_WORK)/5_1_grt.def \
+		> $(HOLD_WORK)/negative/cts_compare.log 2>&1; then \
+		echo "hold-cts-compare-negative: FAIL the comparison passed the global route stage's buffers"; exit 1; fi
+	@grep '^hold-cts-compare: FAIL .* hold buffer lines differ' $(HOLD_WORK)/negative/cts_compare.log || \
+		{ echo "hold-cts-compare-negative: FAIL the comparison stopped before it compared the buffers"; exit 1; }
+	@echo "hold-cts-compare-negative: PASS, the global route stage's buffers were caught"

@@ -535,6 +535,10 @@ def cell_lists(arguments):
                 + [f"{cell.split('_')[0]}_R_usable" for cell in watched], table)
 
 
+def ps(value):
+    return f"{value:.1f}".replace("-0.0", "0.0")
+
+
 def read_slacks(path):
     table = {}
     with open(path) as report:
@@ -568,13 +572,17 @@ def correlate(arguments):
         shifts = [slacks[compared][name] - slack for name, slack in worst if name in slacks[compared]]
         if len(shifts) < 0.95 * arguments.endpoints:
             fail(f"{compared} lacks {arguments.endpoints - len(shifts)} of the {arguments.endpoints} worst endpoints of {reference}")
-        row = [label, compared, reference, f"{min(slacks[compared].values()):.1f}", f"{worst[0][1]:.1f}", len(shifts),
-               f"{statistics.mean(shifts):.1f}", f"{statistics.stdev(shifts):.1f}", f"{min(shifts):.1f}", f"{max(shifts):.1f}"]
+        # Endpoints that only the compared timing checks
+        extra = [slack for name, slack in slacks[compared].items() if name not in slacks[reference]]
+        row = [label, compared, reference, ps(min(slacks[compared].values())), ps(worst[0][1]), len(shifts),
+               ps(statistics.mean(shifts)), ps(statistics.stdev(shifts)), ps(min(shifts)), ps(max(shifts)),
+               len(extra), ps(min(extra)) if extra else ""]
         table.append(row)
         print("hold_buffer_table: " + " ".join(str(value) for value in row))
     write_table(f"{arguments.out}/flow_signoff.tsv",
                 ["difference", "compared", "reference", "compared_worst_ps", "reference_worst_ps", "endpoints",
-                 "mean_shift_ps", "sigma_ps", "least_shift_ps", "largest_shift_ps"], table)
+                 "mean_shift_ps", "sigma_ps", "least_shift_ps", "largest_shift_ps", "compared_only_endpoints",
+                 "compared_only_worst_ps"], table)
 
 
 def main():

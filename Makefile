@@ -36,8 +36,6 @@ help:
 	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-3.2"
 	@echo "           release-layouts handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0 handoff-3.1 handoff-3.2"
 	@echo "hold:      hold-buffer-table hold-cts-run hold-cts-compare hold-hop-table hold-correlate hold-cell-lists"
-	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 release-layouts"
-	@echo "           handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0 handoff-3.1"
 	@echo "enable:    enable-timing enable-timing-negative enable-mutant-bench"
 	@echo "ci:        everything that runs at every landing"
 

@@ -256,5 +256,6 @@ ci-32:
 -include scripts/cell_lists.mk
 -include scripts/hold_checks.mk
 -include scripts/hold_measure.mk
+-include scripts/hold_margins.mk
 -include signoff/signoff.mk
 -include tb/bench.mk

@@ -13,9 +13,10 @@ from the review of the 96-cycle grade (release 2.0), rows P1 to P5 from
 the review of the power recovery at the 96-cycle grade (release 2.1), and
 rows T1 to T5 from the review of the 64-cycle grade at three round units
 (release 3.0), row T6 from the review of the throughput workload after
-release 3.0 (release 3.0.1), and rows M1 to M3 from the review of the macro
-clock gating at the 64-cycle grade (release 3.1). The status column says
-whether the test or run exists.
+release 3.0 (release 3.0.1), rows M1 to M3 from the review of the macro
+clock gating at the 64-cycle grade (release 3.1), and rows H1 to H5 from the
+review of the hold-repair area recovery at that grade (release 3.2). The
+status column says whether the test or run exists.
 
 Row 16 was found open once more on the RTL: with ``test_mode`` changing at a
 clock edge the guard armed on that same edge, so no clearing edge came and
@@ -585,4 +586,75 @@ the second edge.
        ``s64lp_read_gate_on_write_strobe`` fails the patched testbench, and
        ``make s64lp-sram-bench-unpatched`` shows it passing the unpatched
        one.
+     - exists
+   * - H1
+     - The stock platform settings are read after the design's and assign
+       their own ``DONT_USE_CELLS``, so the technology set-up's list never
+       took effect in a layout. The stock list bars ``HB1xp67`` to
+       ``HB4xp67``, which left ``BUFx2`` as the only hold buffer of the
+       set-up's hold-buffer list, and every earlier layout was built with a
+       list that its hand-off does not ship. The stock floorplan and detailed
+       placement stages also resize cells before any list is set.
+     - high
+     - 3.2 gives the set-up's list on make's command line, for 3.2 alone, and
+       its floorplan and detailed placement hooks set it before those stages
+       resize. The earlier layouts stay as built, and the release history
+       says which list each one read.
+     - ``make s64ar-cell-lists`` compares the lists that the flow reads with
+       the set-up's and holds the floorplan, placed and final layouts to the
+       set-up's list. It fails on the stock list (``make
+       s64ar-cell-lists-negative``). The hold buffer table gives the cells
+       of 3.1 and 3.2, and the 3.2 release run reads ``cell_area_um2``
+       against at most 14,700.
+     - exists
+   * - H2
+     - A restitch that finds leaves with the 3.1 walk, which stops at clock
+       gates, finds none for the flip-flops behind register gates, and those
+       keep the order of placement. The scan flush, reset-clear, hold slack,
+       the hold-margin correlation and ``frozen`` all pass on such a layout.
+     - medium
+     - The 3.2 tree hook finds leaves by a walk through buffers, inverters
+       and clock gates. A project check walks every chain of the final
+       netlist and fails when the hops across leaves outnumber the leaves
+       plus the chain splits.
+     - ``make s64ar-scan-leaf-order`` on the 3.2 layout, and the planted fault
+       ``s64ar_gated_leaves_old_order``, whose walk stops at clock gates.
+     - exists
+   * - H3
+     - 3.2 must name its own hooks and margins in its settings file, and the
+       floorplan stage depends on that file and empties the build folder, so
+       3.2 cannot share the 3.1 placement. An early sign-off "on the shared
+       placement" would judge 3.1's.
+     - medium
+     - 3.2 is a full layout with its own placement in build/slot64_ar. CI runs
+       its flow through placement and its early sign-off in place of the 3.1
+       flow, and ``make release-layouts`` rebuilds 3.1 outside CI. A change
+       to a hold margin restarts the 3.2 build at the tree stage.
+     - CI on a clean clone, with its lanes and time in the release history.
+     - exists
+   * - H4
+     - A global-route hold margin set at the measured shift leaves about 0.6
+       ps at sign-off, and hold inside a block reads 4 to 6 ps worse in flat
+       chip timing than alone. A bare hop on one leaf has about 28 ps of hold
+       slack at FF, not 15, so no 3.1 buffer serves a same-leaf hop.
+     - medium
+     - The global-route need is the shift plus 6 ps, so the worst FF hold at
+       sign-off stays at 6 ps or more. The buffers are sought on hops across
+       leaves, macro inputs, ports and data paths.
+     - ``make s64ar-correlate-hold`` with its negative, the margin table of
+       the layouts built at candidate margins, and the worst FF hold of the
+       3.2 release run against 6 ps.
+     - exists
+   * - H5
+     - Sign-off writes its own netlist from the routed DEF, so a hold buffer
+       removed from the final netlist alone never reaches its hold check, and
+       one removed from the routed database without routing its net again
+       fails routing first. A hop of two buffers, or of one buffer with a
+       few ps of bare slack, still passes hold with one removed.
+     - low
+     - The planted fault removes the buffer of a one-buffer hop whose bare FF
+       slack is negative, routes the joined net again on the routed database,
+       and names that endpoint in its expected message.
+     - The planted fault ``s64ar_hold_buffer_removed`` in the 3.2
+       configuration.
      - exists

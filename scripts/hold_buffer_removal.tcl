@@ -21,14 +21,16 @@ foreach iterm [$output_net getITerms] {
         lappend loads $iterm
     }
 }
-set driver [[$input_net getFirstOutput] getInst]
-if {[llength $loads] != 1 || [llength [$output_net getBTerms]] > 0 || ![string match SDFH* [[$driver getMaster] getName]]} {
-    puts "hold_buffer_removal: FAIL $::env(REMOVAL_BUFFER) is not a one-buffer scan hop"
+set driver [$input_net getFirstOutput]
+if {[llength $loads] != 1 || [llength [$output_net getBTerms]] > 0 || $driver eq "NULL" ||
+        [string match hold* [[$driver getInst] getName]]} {
+    puts "hold_buffer_removal: FAIL $::env(REMOVAL_BUFFER) is not the only hold buffer before a single load"
     exit 1
 }
 set load [lindex $loads 0]
 set endpoint "[[$load getInst] getName]/[[$load getMTerm] getName]"
-puts "hold_buffer_removal: removing $::env(REMOVAL_BUFFER) ([[$buffer getMaster] getName]) between [$driver getName]/QN and $endpoint"
+puts "hold_buffer_removal: removing $::env(REMOVAL_BUFFER) ([[$buffer getMaster] getName]) between\
+    [[$driver getInst] getName]/[[$driver getMTerm] getName] and $endpoint"
 
 # Start an incremental global route
 source $::env(PRE_GLOBAL_ROUTE_TCL)

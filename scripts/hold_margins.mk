@@ -23,4 +23,16 @@ s64ar-margin-candidates:
 s64ar-hold-margins:
 	python3 scripts/hold_margin_table.py --out $(S64AR_MARGIN_TABLE) \
 		$$(sed -n 's/^S64AR_HOLD_MARGIN_CTS ?= //p' slot64_ar/hold.mk):$$(sed -n 's/^S64AR_HOLD_MARGIN_GRT ?= //p' slot64_ar/hold.mk):$(BUILD)/slot64_ar \
-		$(foreach candidate,$(S64AR_MARGIN_CANDIDATES),$(candidate):$(S64AR_MARGIN_DIR)/c$(subst :,_g,$(candidate)))
+		$(foreach candidate,$(S64AR_MARGIN_CANDIDATES),$(candidate):$(S64AR_MARGIN_DIR)/c$(subst :,_g,$(candidate))/slot64_ar)
+
+# A candidate that covers its needs but is not the least cell area, put in the settings' place, must fail.
+.PHONY: s64ar-hold-margins-negative
+
+s64ar-hold-margins-negative:
+	@if python3 scripts/hold_margin_table.py --out $(BUILD)/hold_margins_negative.tsv 15:10:$(S64AR_MARGIN_DIR)/c15_g10/slot64_ar \
+		$$(sed -n 's/^S64AR_HOLD_MARGIN_CTS ?= //p' slot64_ar/hold.mk):$$(sed -n 's/^S64AR_HOLD_MARGIN_GRT ?= //p' slot64_ar/hold.mk):$(BUILD)/slot64_ar \
+		> $(BUILD)/hold_margins_negative.log 2>&1; then \
+		echo "s64ar-hold-margins-negative: FAIL the table took 15/10 ps as the chosen pair"; exit 1; fi
+	@grep "FAIL the settings' margins" $(BUILD)/hold_margins_negative.log || { cat $(BUILD)/hold_margins_negative.log; \
+		echo "s64ar-hold-margins-negative: FAIL the table stopped before it chose"; exit 1; }
+	@echo "s64ar-hold-margins-negative: PASS, a pair other than the chosen one was caught"

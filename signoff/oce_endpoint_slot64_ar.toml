@@ -88,3 +88,21 @@ patch = "tests/faults/s64ar_pin_moved.patch"
 build = "make s64ar-place"
 command = "make s64ar-check-floorplan"
 says = "location is"
+
+# Review row H4: a global-route hold margin under the shift measured on the layout of record, caught by the
+# hold-margin correlation
+[[fault]]
+patch = "tests/faults/s64ar_hold_margin_under_shift.patch"
+needs = ["build/slot64_ar/pnr/4_cts.odb", "build/slot64_ar/pnr/5_1_grt.odb", "build/slot64_ar/correlate/signoff.spef"]
+command = "make s64ar-correlate-hold"
+says = "stage hold margins are under their need"
+
+# Review row H5: the only hold buffer before a write data input of the write data buffer, removed from the
+# routed database with its net routed again, caught by the sign-off's hold slack at FF, which names that input.
+# No hop between flip-flops of the 3.2 layout has one hold buffer and a bare FF slack under 0 (3.2 layout record).
+[[fault]]
+name = "s64ar_hold_buffer_removed"
+needs = ["build/slot64_ar/pnr/6_final.odb"]
+build = "make s64ar-fault-hold-buffer-removal S64AR_FAULT_BUFFER=hold17022"
+fails = "slack:hold/func/FF"
+says = "u_wdb.u_mem/wd_in[20]"

@@ -1588,3 +1588,57 @@ check. CI runs the 3.1 unit tests, the unpatched SRAM testbench, the
 function sign-off, the flow through placement, the floorplan check, the
 equivalence check and the early sign-off in a lane of its own, and the
 trace comparison after the lanes.
+
+Hold-repair area recovery at the 64-cycle grade (release 3.2)
+--------------------------------------------------------------
+
+Release 3.2 is a new layout of the 3.1 netlist. It keeps the source,
+netlist, function, outline, core, pins, supply pins, macro placement and LEF
+of 3.1, so a chip built around 3.1 changes only its timing, power and test
+views. 3.1 has 12,502 hold buffers (1,003 µm²), and 9,835 of them sit on scan
+hops between flip-flops on different clock leaves, because the chains are
+stitched at placement, before the tree exists.
+
+Cell lists
+~~~~~~~~~~
+
+The stock platform settings overwrite the flow's ``DONT_USE_CELLS`` with
+their own list, which bars the hold buffers ``HB1xp67`` to ``HB4xp67``, so
+every earlier layout was built with the stock list. 3.2 gives the technology
+set-up's list on make's command line and sets it in the floorplan and
+detailed placement stages, which otherwise resize cells with no list. ``make
+s64ar-cell-lists`` compares the lists that the flow reads with the set-up's
+and holds the floorplan, placed and final layouts to it.
+
+Chains by clock leaf
+~~~~~~~~~~~~~~~~~~~~
+
+The 3.2 tree hook (``slot64_ar/cts_post.tcl``) stitches the chains again
+after the tree is built and before its repair. The flip-flops on one leaf
+follow each other, found by a walk through buffers, inverters and clock
+gates, and the leaves follow the strips that placement stitched. Each chain
+keeps its ports, its length and the rule on which flip-flops may not end it.
+``make s64ar-scan-leaf-order`` fails when the hops across leaves outnumber
+the leaves plus the chain splits. The scan flush and the reset-clear check
+read the 3.2 chains from the tree stage's log.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold repair uses the set-up's hold buffers alone, with one margin for the
+tree stage and one for global route. The tree stage needs the mean hold
+shift to sign-off plus one sigma, and global route the mean plus three
+sigmas plus 6 ps for flat chip timing (``make s64ar-correlate-hold``). The
+margins are chosen from layouts built at candidate margins as the covering
+pair with the least cell area, and both stay at 15 ps (3.2 layout record).
+The earlier releases keep 15 ps.
+
+Checks
+~~~~~~
+
+Every project check of 3.1 runs on the 3.2 layout through ``make
+s64ar-checks``, with the source check, the cell-list check, the chain-order
+check and the hold-margin correlation added. CI runs the 3.1 unit tests and
+function sign-off, since the sources are equal, and the 3.2 flow through
+placement with its checks and early sign-off in place of the 3.1 flow.
+``make release-layouts`` rebuilds the 3.1 layout outside CI.

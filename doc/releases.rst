@@ -5,9 +5,40 @@ The Nelson-OCE endpoint has been released in three speed grades, and every
 release stays buildable from the same checkout. Releases 1.0 and 1.1 have
 one AES round unit and a 192-cycle slot. Releases 2.0 and 2.1 have two round
 units and a 96-cycle slot. Releases 3.0, 3.0.1 and 3.1 add a third grade
-at three round units and a 64-cycle slot. A release is signed off only by a run of the
-sign-off command that ends in SIGNOFF PASS, with every project check passing
-on the same layout.
+at three round units and a 64-cycle slot, and release 3.2 lays out the 3.1
+netlist again to recover hold-repair area. A release is signed off only by a
+run of the sign-off command that ends in SIGNOFF PASS, with every project
+check passing on the same layout.
+
+Cell lists of each layout
+-------------------------
+
+The stock platform settings are read after the design's and assign their
+own don't-use list, so every layout up to 3.1 was built with the stock list
+(``*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*``), not with the technology set-up's,
+and the stock floorplan and detailed placement stages resize cells with no
+list at all. The set-up's list is in effect from release 3.2 on. The table
+comes from ``make hold-cell-lists``, which reads each release's settings as
+its make rules pass them (``runs/hold_3_1/dont_use.tsv``), and from ``make
+s64ar-cell-lists`` for 3.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Release
+     - Don't-use list in the flow
+     - Hold buffers it leaves
+   * - 1.0, 1.1, 2.0, 2.1, 3.0, 3.1
+     - the stock list, 246 cells barred
+     - ``BUFx2`` only
+   * - 3.2
+     - the technology set-up's list, 263 cells barred
+     - ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``
+
+The 1.1 edit script sets no list, so its repair could use any cell of the
+kit. The earlier layouts stay as they were built and released, and their
+hand-off packages name the settings that their flow read.
 
 Release 1.0
 -----------

@@ -12,7 +12,7 @@ S64AR_NETLIST = $(S64AR_WORK)/netlist/oce_endpoint.v
 S64AR_DONT_USE = $$(sed -n 's/^TECH_DONT_USE = //p' $(S64AR_WORK)/tech/tech.mk)
 S64AR_MAKE_SETUP = cd $(S64AR_TREE) && $(MAKE) --no-print-directory BUILD=$(S64AR_WORK) ROUND_UNITS=$(S64LP_UNITS) \
 	PNR_CONFIG=$(S64AR_CONFIG) PNR_NETLIST=$(S64AR_NETLIST) \
-	LAYOUT_CONFIGS="flow/config.mk slot96/config.mk slot96_lp/config.mk slot64/config.mk slot64_lp/config.mk $(S64AR_CONFIG)" \
+	LAYOUT_CONFIGS="flow/config.mk slot96/config.mk slot96_lp/config.mk slot64/config.mk slot64_lp/config.mk $(S64AR_CONFIG) slot64_ar/hold.mk" \
 	PLACE_SCRIPTS="flow/config.mk slot64_lp/config.mk $(S64AR_CONFIG) slot64_ar/floorplan_pre.tcl slot64_ar/place_pre.tcl \
 		$(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl scan_stitch.tcl check_place.tcl)" \
 	CTS_SCRIPTS="flow/route.mk slot64_lp/cts_pre.tcl slot64_ar/cts_post.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk" \
@@ -51,13 +51,12 @@ $(S64AR_DIR)/tree.done: $(S64AR_DIR)/inputs.sha256
 	touch $@
 
 # Take the 3.1 netlist
-# 3.2 lays out the netlist that synthesis made of the 3.1 copy. The technology set-up is written in the 3.2
-# build folder from the 3.2 copy.
+# 3.2 lays out the netlist that synthesis made of the 3.1 copy, and its equivalence check reads the stages of
+# that synthesis. The technology set-up is written in the 3.2 build folder from the 3.2 copy.
 s64ar-synth: s64ar-tree s64lp-synth
 	$(S64AR_MAKE_SETUP) tech
 	@mkdir -p $(S64AR_WORK)/synth $(S64AR_WORK)/netlist
-	@cmp -s $(S64LP_WORK)/synth/oce_endpoint.v $(S64AR_WORK)/synth/oce_endpoint.v || \
-		cp $(S64LP_WORK)/synth/oce_endpoint.v $(S64AR_WORK)/synth/oce_endpoint.v
+	@rsync -rlc --delete $(S64LP_WORK)/synth/ $(S64AR_WORK)/synth/
 	@cmp -s $(S64LP_NETLIST) $(S64AR_NETLIST) || cp $(S64LP_NETLIST) $(S64AR_NETLIST)
 	@echo "s64ar-synth: the 3.2 layout reads the 3.1 netlist, $$(sha256sum < $(S64AR_NETLIST) | cut -c1-16)"
 

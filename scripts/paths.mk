@@ -7,7 +7,8 @@ PATH_GROUPS ?=
 
 .PHONY: worst-paths eco-worst-paths
 
-# Setup at the slow corner and hold at the fast one, each in a session of one corner
+# Setup at the slow corner and hold at the fast one, each in a session of one corner, then hold at the fast
+# corner in shift mode, where the scan hops are timed
 worst-paths: SHELL = /bin/bash
 worst-paths:
 	@test -f $(WORST_LAYOUT) || { echo "worst-paths: FAIL no layout $(WORST_LAYOUT)"; exit 1; }
@@ -19,8 +20,12 @@ worst-paths:
 	@set -o pipefail; LAYOUT=$(WORST_LAYOUT) LIBERTY="$(CLOCK_LIBS_fast)" SDC=constraints/func.sdc LAYER_RC=$(BUILD)/tech/layer_rc.tcl \
 		DELAY=min OUTPUT=$(WORST_DIR)/hold_fast.txt openroad -no_init -threads 4 -exit scripts/worst_paths.tcl 2>&1 \
 		| tee $(WORST_DIR)/hold_fast.log | grep '^worst_paths:'
+	@set -o pipefail; LAYOUT=$(WORST_LAYOUT) LIBERTY="$(CLOCK_LIBS_fast)" SDC=constraints/shift.sdc LAYER_RC=$(BUILD)/tech/layer_rc.tcl \
+		DELAY=min OUTPUT=$(WORST_DIR)/hold_fast_shift.txt openroad -no_init -threads 4 -exit scripts/worst_paths.tcl 2>&1 \
+		| tee $(WORST_DIR)/hold_fast_shift.log | grep '^worst_paths:'
 	@echo "worst-paths: setup at the slow corner"; cat $(WORST_DIR)/setup_slow.txt
 	@echo "worst-paths: hold at the fast corner"; cat $(WORST_DIR)/hold_fast.txt
+	@echo "worst-paths: hold at the fast corner in shift mode"; cat $(WORST_DIR)/hold_fast_shift.txt
 
 eco-worst-paths:
 	$(MAKE) --no-print-directory worst-paths WORST_LAYOUT=$(BUILD)/eco/pnr/6_final.def WORST_DIR=$(BUILD)/eco/paths

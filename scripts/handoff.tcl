@@ -1,6 +1,6 @@
 # Hand-off package
 
-set usage "usage: tclsh scripts/handoff.tcl build BUILD_DIR HANDOFF_DIR ?RECORD_NAME? ?-eco? ?-settings FILE -resolved FILE -patches FILES?
+set usage "usage: tclsh scripts/handoff.tcl build BUILD_DIR HANDOFF_DIR ?RECORD_NAME? ?-eco? ?-settings FILE -resolved FILE -patches FILES? ?-extra FILES?
        tclsh scripts/handoff.tcl check-views VIEWS_DIR
        tclsh scripts/handoff.tcl check-sdc FILE...
        tclsh scripts/handoff.tcl check-budgets LIBERTY ARRIVAL FUNC_SDC
@@ -746,10 +746,40 @@ proc build {build_dir out_dir record_name options} {
         puts "handoff: the ECO stage and its patches"
     }
 
+    # Copy the extra files beside the views
+    set extras {}
+    if {[dict exists $options -extra]} {
+        set extras [copy_extras $out_dir [dict get $options -extra]]
+    }
+
     if {[llength $::failures]} {
         return
     }
-    write_manifest $out_dir $die $held [array get result] $record_name $settings $patches
+    write_manifest $out_dir $die $held [array get result] $record_name $settings $patches $extras
+}
+
+# Each extra file must exist, hold something and take a name that no other file of the package has.
+proc copy_extras {out_dir paths} {
+    if {![llength $paths]} {
+        fail "no extra files given"
+        return {}
+    }
+    set names {}
+    foreach path $paths {
+        set name [file tail $path]
+        if {![file isfile $path] || [file size $path] == 0} {
+            fail "extra file $path is missing or empty"
+            continue
+        }
+        if {$name in $names || [file exists [file join $out_dir $name]]} {
+            fail "extra file $path takes the name of another file of the package"
+            continue
+        }
+        file copy $path [file join $out_dir $name]
+        lappend names $name
+    }
+    puts "handoff: [llength $names] extra files"
+    return $names
 }
 
 # Copy a layout's own settings file and the settings that the flow read, and check the die against them
@@ -796,7 +826,7 @@ proc copy_settings {out_dir die settings_paths resolved_path} {
 }
 
 # Manifest
-proc write_manifest {out_dir die held results record_name settings patches} {
+proc write_manifest {out_dir die held results record_name settings patches {extras {}}} {
     lassign [git_state] commit changes
     lassign [signoff_record runs/signoff.csv $record_name] runs figures
     lassign $die width height
@@ -896,6 +926,20 @@ proc write_manifest {out_dir die held results record_name settings patches} {
         append text "The port arcs of those paths rest on the macros' typical-only views and are estimates.\n\n"
     }
 
+    if {[llength $extras]} {
+        append text "Other files\n\n"
+        append text "These files stand beside the views. The first line of each says what it holds.\n\n"
+        foreach name $extras {
+            set full [file join $out_dir $name]
+            set channel [open $full r]
+            gets $channel first
+            close $channel
+            append text "  [sha256 $full]  $name\n"
+            append text "      [string trimleft $first {# }]\n"
+        }
+        append text "\n"
+    }
+
     append text "Files\n\n"
     append text "One extraction corner exists in the kit, so oce_endpoint.spef serves both timing corners.\n"
     append text "The SDC files are in ps and fF, the units of the kit's Liberty.\n\n"
@@ -927,7 +971,7 @@ switch -- $command {
                 -eco {
                     dict set options -eco 1
                 }
-                -settings - -resolved - -patches {
+                -settings - -resolved - -patches - -extra {
                     if {![llength $rest]} {
                         puts stderr $usage
                         exit 2

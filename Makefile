@@ -32,7 +32,8 @@ help:
 	@echo "           s64lp-checks s64lp-unit-test s64lp-macro-clock-check s64lp-macro-clock-report"
 	@echo "           signoff-function-s64lp signoff-early-s64lp"
 	@echo "3.2:       s64ar-tree s64ar-synth s64ar-source-check s64ar-place s64ar-check-floorplan s64ar-final s64ar-views"
-	@echo "           s64ar-checks s64ar-cell-lists s64ar-scan-leaf-order s64ar-correlate-hold signoff-early-s64ar"
+	@echo "           s64ar-checks s64ar-cell-lists s64ar-scan-leaf-order s64ar-correlate-hold s64ar-worst-paths"
+	@echo "           signoff-early-s64ar"
 	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-3.2"
 	@echo "           release-layouts handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0 handoff-3.1 handoff-3.2"
 	@echo "hold:      hold-buffer-table hold-cts-run hold-cts-compare hold-hop-table hold-correlate hold-cell-lists"
@@ -257,5 +258,6 @@ ci-32:
 -include scripts/hold_checks.mk
 -include scripts/hold_measure.mk
 -include scripts/hold_margins.mk
+-include scripts/release_checks.mk
 -include signoff/signoff.mk
 -include tb/bench.mk

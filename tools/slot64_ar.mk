@@ -110,7 +110,7 @@ s64ar-route-image: s64ar-synth
 # Project checks and records on the 3.2 layout
 S64AR_PASSTHROUGH = s64ar-scan-flush s64ar-clock-report s64ar-slvt-share s64ar-correlate-rc s64ar-correlate-slack \
 	s64ar-fourstate s64ar-bench-fourstate s64ar-views s64ar-reset-clear s64ar-scan-flush-negative s64ar-flow-settings \
-	s64ar-macro-clock-check s64ar-macro-clock-report s64ar-rx-recovery s64ar-worst-paths s64ar-correlate-hold \
+	s64ar-macro-clock-check s64ar-macro-clock-report s64ar-rx-recovery s64ar-correlate-hold \
 	s64ar-correlate-hold-negative s64ar-scan-leaf-order s64ar-scan-leaf-order-negative
 
 .PHONY: $(S64AR_PASSTHROUGH)
@@ -118,6 +118,13 @@ S64AR_PASSTHROUGH = s64ar-scan-flush s64ar-clock-report s64ar-slvt-share s64ar-c
 $(S64AR_PASSTHROUGH): s64ar-synth
 	@echo "$@: in $(S64AR_TREE) with BUILD=$(S64AR_WORK)"
 	@$(S64AR_MAKE) $(patsubst s64ar-%,%,$@) || { echo "$@: FAIL"; exit 1; }
+
+# Worst paths of the 3.2 layout in both modes, with the worst setup path into each macro clock gate's enable
+.PHONY: s64ar-worst-paths
+
+s64ar-worst-paths: s64ar-synth
+	@echo "$@: in $(S64AR_TREE) with BUILD=$(S64AR_WORK)"
+	@$(S64AR_MAKE) worst-paths PATH_GROUPS="$(S64LP_GATE_GROUPS)" || { echo "$@: FAIL"; exit 1; }
 
 # Cell lists of the 3.2 layout
 # The lists that the flow reads must equal the set-up's, and the floorplan, placement and final layouts may hold

@@ -13,7 +13,8 @@ S64AR_DONT_USE = $$(sed -n 's/^TECH_DONT_USE = //p' $(S64AR_WORK)/tech/tech.mk)
 S64AR_MAKE_SETUP = cd $(S64AR_TREE) && $(MAKE) --no-print-directory BUILD=$(S64AR_WORK) ROUND_UNITS=$(S64LP_UNITS) \
 	PNR_CONFIG=$(S64AR_CONFIG) PNR_NETLIST=$(S64AR_NETLIST) \
 	LAYOUT_CONFIGS="flow/config.mk slot96/config.mk slot96_lp/config.mk slot64/config.mk slot64_lp/config.mk $(S64AR_CONFIG) slot64_ar/hold.mk" \
-	PLACE_SCRIPTS="flow/config.mk slot64_lp/config.mk $(S64AR_CONFIG) slot64_ar/floorplan_pre.tcl slot64_ar/place_pre.tcl \
+	PLACE_SCRIPTS="flow/config.mk slot64_lp/config.mk $(S64AR_CONFIG) slot64_ar/floorplan_pre.tcl slot64_ar/place_gp_pre.tcl \
+		slot64_ar/scan_stitch.tcl slot64_ar/place_pre.tcl \
 		$(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl scan_stitch.tcl check_place.tcl)" \
 	CTS_SCRIPTS="flow/route.mk slot64_lp/cts_pre.tcl slot64_ar/cts_post.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk" \
 	GRT_SCRIPTS="flow/route.mk flow/global_route.tcl flow/global_route_post.tcl slot64_ar/global_route.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk" \
@@ -27,7 +28,10 @@ S64AR_MAKE = $(S64AR_MAKE_SETUP) DONT_USE_CELLS="$(S64AR_DONT_USE)"
 	s64ar-route s64ar-final s64ar-layout s64ar-place-image s64ar-route-image
 
 # Copy the checkout and apply the 3.1 patches
-# 3.2 has no patch of its own, so its copy is made exactly as the 3.1 copy is.
+# 3.2 has no patch of its own, so its copy is made exactly as the 3.1 copy is. S64AR_EXTRA_PATCHES applies the
+# patches of a layout experiment as well, which then builds in a folder of its own (BUILD=...), never the
+# release's.
+S64AR_EXTRA_PATCHES ?=
 $(S64AR_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(S64AR_DIR)
 	@find . -path ./build -prune -o -path ./.git -prune -o -type f -print | LC_ALL=C sort | xargs sha256sum > $@.new
@@ -41,7 +45,7 @@ $(S64AR_DIR)/tree.done: $(S64AR_DIR)/inputs.sha256
 	rm -rf $(S64AR_DIR)/stage $@
 	mkdir -p $(S64AR_DIR)/stage $(S64AR_TREE)
 	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(S64AR_DIR)/stage
-	@for patch in $(S64LP_PATCHES); do \
+	@for patch in $(S64LP_PATCHES) $(S64AR_EXTRA_PATCHES); do \
 		echo "s64ar-tree: applying $$patch"; \
 		patch -p1 --no-backup-if-mismatch -s -d $(S64AR_DIR)/stage < $$patch || { echo "s64ar-tree: FAIL $$patch does not apply"; exit 1; }; \
 	done

@@ -103,6 +103,6 @@ says = "stage hold margins are under their need"
 [[fault]]
 name = "s64ar_hold_buffer_removed"
 needs = ["build/slot64_ar/pnr/6_final.odb"]
-build = "make s64ar-fault-hold-buffer-removal S64AR_FAULT_BUFFER=hold15878"
+build = "make s64ar-fault-hold-buffer-removal S64AR_FAULT_BUFFER=hold17636"
 fails = "slack:hold/func/FF"
-says = "u_wdb.u_mem/wd_in[94]"
+says = "u_wdb.u_mem/wd_in[15]"

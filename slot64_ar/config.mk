@@ -18,12 +18,9 @@ export PRE_FLOORPLAN_TCL = $(S64AR_SETTINGS_DIR)/floorplan_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(S64AR_SETTINGS_DIR)/place_pre.tcl
 
 # Global placement
-# The registers keep their floorplan size through timing-driven global placement, as the stock list kept them
-# in 3.1, so that the tree is built for the clock pins of the registers it will drive. The stitch that follows
-# releases them.
+# The registers keep their floorplan size through timing-driven global placement, as the stock list kept the
+# scan cells in 3.1, so that the tree is built for the clock pins of the registers it will drive.
 export PRE_GLOBAL_PLACE_TCL = $(S64AR_SETTINGS_DIR)/place_gp_pre.tcl
-export OCE_SCAN_STITCH_TCL := $(POST_GLOBAL_PLACE_TCL)
-export POST_GLOBAL_PLACE_TCL = $(S64AR_SETTINGS_DIR)/scan_stitch.tcl
 
 # Clock tree
 # The tree is prepared as in 3.1. The 3.2 tree hook hangs the macro clock gates as 3.1 does, stitches the scan

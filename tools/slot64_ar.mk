@@ -13,8 +13,7 @@ S64AR_DONT_USE = $$(sed -n 's/^TECH_DONT_USE = //p' $(S64AR_WORK)/tech/tech.mk)
 S64AR_MAKE_SETUP = cd $(S64AR_TREE) && $(MAKE) --no-print-directory BUILD=$(S64AR_WORK) ROUND_UNITS=$(S64LP_UNITS) \
 	PNR_CONFIG=$(S64AR_CONFIG) PNR_NETLIST=$(S64AR_NETLIST) \
 	LAYOUT_CONFIGS="flow/config.mk slot96/config.mk slot96_lp/config.mk slot64/config.mk slot64_lp/config.mk $(S64AR_CONFIG) slot64_ar/hold.mk" \
-	PLACE_SCRIPTS="flow/config.mk slot64_lp/config.mk $(S64AR_CONFIG) slot64_ar/floorplan_pre.tcl slot64_ar/place_gp_pre.tcl \
-		slot64_ar/scan_stitch.tcl slot64_ar/place_pre.tcl \
+	PLACE_SCRIPTS="flow/config.mk slot64_lp/config.mk $(S64AR_CONFIG) slot64_ar/floorplan_pre.tcl slot64_ar/place_gp_pre.tcl slot64_ar/place_pre.tcl \
 		$(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl scan_stitch.tcl check_place.tcl)" \
 	CTS_SCRIPTS="flow/route.mk slot64_lp/cts_pre.tcl slot64_ar/cts_post.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk" \
 	GRT_SCRIPTS="flow/route.mk flow/global_route.tcl flow/global_route_post.tcl slot64_ar/global_route.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk" \

@@ -27,10 +27,7 @@ S64AR_MAKE = $(S64AR_MAKE_SETUP) DONT_USE_CELLS="$(S64AR_DONT_USE)"
 	s64ar-route s64ar-final s64ar-layout s64ar-place-image s64ar-route-image
 
 # Copy the checkout and apply the 3.1 patches
-# 3.2 has no patch of its own, so its copy is made exactly as the 3.1 copy is. S64AR_EXTRA_PATCHES applies the
-# patches of a layout experiment as well, which then builds in a folder of its own (BUILD=...), never the
-# release's.
-S64AR_EXTRA_PATCHES ?=
+# 3.2 has no patch of its own, so its copy is made exactly as the 3.1 copy is.
 $(S64AR_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(S64AR_DIR)
 	@find . -path ./build -prune -o -path ./.git -prune -o -type f -print | LC_ALL=C sort | xargs sha256sum > $@.new
@@ -44,7 +41,7 @@ $(S64AR_DIR)/tree.done: $(S64AR_DIR)/inputs.sha256
 	rm -rf $(S64AR_DIR)/stage $@
 	mkdir -p $(S64AR_DIR)/stage $(S64AR_TREE)
 	tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(S64AR_DIR)/stage
-	@for patch in $(S64LP_PATCHES) $(S64AR_EXTRA_PATCHES); do \
+	@for patch in $(S64LP_PATCHES); do \
 		echo "s64ar-tree: applying $$patch"; \
 		patch -p1 --no-backup-if-mismatch -s -d $(S64AR_DIR)/stage < $$patch || { echo "s64ar-tree: FAIL $$patch does not apply"; exit 1; }; \
 	done

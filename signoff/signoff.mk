@@ -133,11 +133,12 @@ signoff-3.1: signoff-clean
 	$(call signoff_judge,$(S64LP_SIGNOFF_CONFIG),$(S64LP_PROJECT_CHECKS))
 
 # The 3.2 sign-off compares its pins and outline with the 3.1 routed layout, which is built first from the
-# locked 3.1 sources.
+# locked 3.1 sources. The stage-slack correlation runs before the sign-off as well, because the planted margin
+# fault reads its extraction.
 signoff-3.2: SHELL = /bin/bash
 signoff-3.2: signoff-clean
 	$(MAKE) BUILD=build s64lp-final
-	$(MAKE) BUILD=build s64ar-final s64ar-views
+	$(MAKE) BUILD=build s64ar-final s64ar-views s64ar-correlate-slack
 	$(call signoff_judge,$(S64AR_SIGNOFF_CONFIG),$(S64AR_PROJECT_CHECKS))
 
 # Rebuild the 1.0, 1.1, 2.0, 2.1, 3.0, 3.1 and 3.2 layouts and compare their final DEFs with the released ones

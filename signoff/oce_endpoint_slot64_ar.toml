@@ -97,12 +97,12 @@ needs = ["build/slot64_ar/pnr/4_cts.odb", "build/slot64_ar/pnr/5_1_grt.odb", "bu
 command = "make s64ar-correlate-hold"
 says = "stage hold margins are under their need"
 
-# Review row H5: the only hold buffer before a write data input of the write data buffer, removed from the
+# Review row H5: the only hold buffer before a write data input of a key store, removed from the
 # routed database with its net routed again, caught by the sign-off's hold slack at FF, which names that input.
 # No hop between flip-flops of the 3.2 layout has one hold buffer and a bare FF slack under 0 (3.2 layout record).
 [[fault]]
 name = "s64ar_hold_buffer_removed"
 needs = ["build/slot64_ar/pnr/6_final.odb"]
-build = "make s64ar-fault-hold-buffer-removal S64AR_FAULT_BUFFER=hold17636"
+build = "make s64ar-fault-hold-buffer-removal S64AR_FAULT_BUFFER=hold35770"
 fails = "slack:hold/func/FF"
-says = "u_wdb.u_mem/wd_in[15]"
+says = "u_keys0.u_mem/wd_in[47]"

@@ -348,6 +348,28 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
+# Buffer the clock input of a macro clock gate that sees a slow edge
+# Each gate hangs one stage above a leaf, on a net that can span much of the tree. On one 3.2 layout the key
+# store's gate saw 84 ps at SS against the constraints' 80 ps clock slew limit, so a gate whose estimate is over
+# 70 ps gets a leaf buffer of its own beside it.
+set buffered 0
+foreach entry $::macro_clock_gates {
+    set gate [[lindex $entry 0] getInst]
+    set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
+    if {$slew > 70.0} {
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell $::env(OCE_CLOCK_LEAF_BUFFER) -load_pins [list [$gate getName]/CLK] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name [$gate getName]_clock_in -net_name [$gate getName]_clock_in
+        puts [format "cts_post: buffered the clock input of %s, %.1f ps of slew" [$gate getName] $slew]
+        incr buffered
+    }
+}
+if {$buffered > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Repair setup, then hold with the hold buffers
 source [file join [file dirname [info script]] hold_repair.tcl]
 set ::env(SETUP_SLACK_MARGIN) $::env(OCE_SETUP_MARGIN_CTS)

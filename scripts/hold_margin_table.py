@@ -98,7 +98,9 @@ def main():
 
     # Choose the covering pair with the least cell area
     # A pair covers when each stage's margin is at or above the largest need of any layout built at or below that
-    # margin. The margins only move hold buffers between the stages, so the pair is chosen by area.
+    # margin. Pairs within 0.1% of the least cell area count as equal, because the candidates differ by a few
+    # square microns from run to run, and among them the highest margins are kept for the hold that flat chip
+    # timing takes.
     def covers(margins):
         for stage in STAGES:
             below = [row[1][stage][1] for row in rows if row[0][stage] <= margins[stage]]
@@ -109,7 +111,9 @@ def main():
     covering = [row for row in rows if covers(row[0])]
     if not covering:
         fail("no candidate pair covers the needs at or below it")
-    best = min(covering, key=lambda row: row[3])
+    least = min(row[3] for row in covering)
+    equal = [row for row in covering if row[3] <= least * 1.001]
+    best = max(equal, key=lambda row: (row[0]["grt"] + row[0]["cts"], row[0]["grt"], -row[3]))
     chosen = {}
     for stage in STAGES:
         below = [row[1][stage][1] for row in rows if row[0][stage] <= best[0][stage]]

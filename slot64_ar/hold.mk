@@ -1,9 +1,10 @@
 # Release 3.2 hold margins
-# One hold margin a stage, on top of the 8 ps hold uncertainty of the constraints. Both stay at 15 ps, the pair
-# with the least cell area among the layouts built at candidate margins whose margins cover the needs of every
-# layout built at or below them (3.2 layout record, make s64ar-hold-margins). The candidates are built by giving
-# these on make's command line, each in a build folder of its own (make s64ar-margin-candidates). A change here
-# restarts the 3.2 build at the tree stage.
+# One hold margin a stage, on top of the 8 ps hold uncertainty of the constraints. Both stay at 15 ps. Of the
+# layouts built at candidate margins, a pair is kept when its margins cover the needs of every layout built at
+# or below them, pairs within 0.1% of the least cell area count as equal, and among those the highest margins
+# are kept for the hold that flat chip timing takes (3.2 layout record, make s64ar-hold-margins). The candidates
+# are built by giving these on make's command line, each in a build folder of its own (make
+# s64ar-margin-candidates). A change here restarts the 3.2 build at the tree stage.
 S64AR_HOLD_MARGIN_CTS ?= 15
 S64AR_HOLD_MARGIN_GRT ?= 15
 export OCE_HOLD_MARGIN_CTS = $(S64AR_HOLD_MARGIN_CTS)

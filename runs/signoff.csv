@@ -41,6 +41,20 @@ oce_endpoint_slot64,setup_slack_ns,0.090009
 oce_endpoint_slot64,synth_cells,86385
 oce_endpoint_slot64,timed_endpoints,81886
 oce_endpoint_slot64,wire_length_um,846128
+oce_endpoint_slot64_ar,bench_packet_cycles,64
+oce_endpoint_slot64_ar,cell_area_um2,14277.3
+oce_endpoint_slot64_ar,core_area_um2,39576.1
+oce_endpoint_slot64_ar,die_area_um2,42044.2
+oce_endpoint_slot64_ar,excepted_endpoints,8
+oce_endpoint_slot64_ar,exceptions,5
+oce_endpoint_slot64_ar,hold_slack_ns,0.014537
+oce_endpoint_slot64_ar,max_delays_ns,1.176
+oce_endpoint_slot64_ar,period_ns,1.176
+oce_endpoint_slot64_ar,power_mw,39.8154
+oce_endpoint_slot64_ar,setup_slack_ns,0.092681
+oce_endpoint_slot64_ar,synth_cells,86642
+oce_endpoint_slot64_ar,timed_endpoints,81934
+oce_endpoint_slot64_ar,wire_length_um,868275
 oce_endpoint_slot64_lp,bench_packet_cycles,64
 oce_endpoint_slot64_lp,cell_area_um2,15063.2
 oce_endpoint_slot64_lp,core_area_um2,39576.1

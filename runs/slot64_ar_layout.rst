@@ -287,9 +287,9 @@ Every pair covers its needs. The first three lie within 0.1% of the least
 area, so both margins stay at 15 ps, which the earlier releases keep too.
 The lower tree-stage margins add hold buffers at global route and about
 40 µm² of cells, and the lower global-route margins neither save nor cost
-area. The largest need at global route, 10.8 ps, includes the 6 ps for flat
-chip timing, so the worst FF hold at sign-off stays at 6 ps or more with 4
-ps to spare on the worst candidate. ``make s64ar-hold-margins-negative``
+area. The global-route margin of 15 ps exceeds the largest need, 10.8 ps
+with the 6 ps for flat chip timing included, by 4.2 ps, and the worst FF
+hold of any candidate at extracted timing is 11.3 ps. ``make s64ar-hold-margins-negative``
 puts the 15/10 ps candidate in the settings' place, which the table must
 refuse. The cell areas here are the flow's, which count tap and tie cells
 that the sign-off's figure leaves out.

@@ -333,6 +333,67 @@ macro script, the 2.1 hooks, every setting the flow read, the technology
 folder and the source patches of all five releases, and fails unless its
 LEF equals 3.0's.
 
+Release 3.2, the 64-cycle grade with recovered hold repair
+-----------------------------------------------------------
+
+Release 3.2 is a new layout of the 3.1 netlist. It drops into a chip
+floorplanned around 3.1: function, ports, registers, the 64-cycle slot, die,
+core, pins, pin order, pin layers, the M9 supply straps and the macro
+placement are those of 3.1, and its LEF is byte for byte the 3.1 LEF, which
+is the 3.0 LEF (SHA-256 ``18d32499...``). The 3.2 figures come from the 3.2
+sign-off of record (Release 3.2 sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 3.1
+     - 3.2
+   * - LEF
+     - SHA-256 ``18d32499...``
+     - the same file
+   * - Power on the workload, typical corner
+     - 40.3 mW
+     - 39.8 mW
+   * - Setup slack at SS, hold slack at FF
+     - 119.9 ps, 9.6 ps
+     - 104.7 ps, 14.6 ps
+   * - Hold buffers, cell area
+     - 12,502, 15,063 µm²
+     - 2,830, 14,323 µm²
+   * - Scan chains
+     - 8, stitched by place
+     - 8, stitched by clock leaf, same lengths
+
+What a chip built around 3.1 changes:
+
+- Replace the timing views (slow and fast Liberty), the netlist, the SPEF and
+  the GDS with those of the 3.2 package. The LEF and the floorplan stay.
+- Replace the scan chain description. The chains keep their ports and
+  lengths (seven of 1,958 flip-flops and one of 1,957), but the flip-flops
+  follow each other by clock leaf, so the order of bits in a chain is new.
+  The package carries the order as ``scan_chains.txt``, generated from its
+  netlist, and test patterns must be generated again from it.
+- Rerun the chip's timing with the 3.2 views. Hold inside the block is 14.6
+  ps or more at FF, which leaves room for the 4 to 6 ps that flat chip timing
+  takes from hold inside a block.
+- Budget 39.8 mW for each endpoint on the workload, 0.5 mW less than 3.1.
+
+Nothing changes at the ports, in the registers or in the drivers. Note that
+in every release the four ``clk`` edges between the end of a shift and the
+fall of ``test_mode`` run the logic on the shifted state, and the exit reset
+reaches the output registers one edge after ``test_mode`` falls. In that
+cycle the registered outputs can show shifted data, as ``mc_cmd_valid`` did
+in the gate-level bench of the first 3.2 layout, so hold the memory
+controller and the link adapter off the block while ``test_mode`` is high
+and for one ``clk`` cycle after it falls (3.2 layout record). ``make handoff-3.2`` builds the 3.2 package into ``build/slot64_ar/handoff`` from
+the 3.2 routed database, with the 3.2 settings files, hooks and hold margins,
+the settings of every earlier grade, every setting the flow read, the cell
+lists in effect (``cells_dont_use.txt``, ``cells_hold_buffers.txt``), the
+scan chain description, the technology folder and the source patches of
+every release, and fails unless its LEF equals 3.1's.
+
 Outline and placement
 ---------------------
 

@@ -522,3 +522,50 @@ commit ``c399653`` on an otherwise idle machine, with the five lanes side by
 side and the enable probe and the trace comparison (3 min 13 s) after them.
 It had passed in 23 min 4 s at ``ead30e8`` while the release run shared the
 machine.
+
+Known limits of 3.1
+~~~~~~~~~~~~~~~~~~~
+
+
+- The power figure rests on the kit's abstract macro Liberty, which is
+  typical only and puts 1.345 pJ on each clock edge of a macro pin, and on
+  the 17.0 mW that the sign-off configuration assumes for the macros. The
+  saving follows the ports' duty on the workload. A host that keeps the
+  command queues or staging buffers busier draws more, up to the 3.0.1
+  figure.
+- With gated clocks the locked macro models no longer drive X after an edge
+  without a read, so stale read data is no longer flagged in 3.1 runs. The
+  3.0 runs keep that check, and ``make s64lp-trace-compare`` requires every
+  macro port of every bench run to see the same cycles, addresses and data
+  in 3.0 and 3.1.
+- The trace comparison logs only the edges at which a strobe is asserted. A
+  gate that opens more often than its strobe changes only the power, and no
+  function test sees it. Both planted gate faults fail every bench run too,
+  so the comparison has not been shown to catch a fault that the bench
+  misses.
+- The macro clock report gives each macro pin's latency beside 3.0's and its
+  skew to its registers without a limit on either.
+- The gate table's duties come from the workload run as the sign-off's
+  power item builds it. The testbench draws its stimulus from one generator
+  that several processes call in the same step, so the team's simulator
+  splits the 40 commands over the command queues differently. With the
+  sign-off's own netlist duties the saving differs by 0.02 mW.
+- The placer's repair took the port buffer off ``link_rx_valid``, and the
+  3.1 tree hook puts it back and keeps it. ``test_mode`` meets logic beside
+  its buffer, as in 3.0. The sign-off's port-buffer check judges only
+  inputs that switch, and ``test_mode`` is held by case analysis in every
+  mode (Cell lists and the 3.1 review items).
+- Hold at FF is 9.6 ps, on scan hops, against 10.9 ps in 3.0.
+- The stage margins are those of 3.0, and the 3.1 layout was built once
+  with them. The stage-slack check reads needs of 0.3, 0.0 and 10.2 ps.
+- The one surviving mutant is the receive path's skip pop, as in 3.0. None
+  of the 52 drawn mutants falls on a line that the 3.1 patches add (Release
+  3.1 sign-off).
+- The DRC deck ran on 294 of the die's 435 windows of the 3.1 GDS, over
+  the release draw and eight more seeds, with no marker outside the stock
+  rules. ``scripts/drc_coverage.py`` lists the 141 windows never drawn.
+- The four-state bench was not run on the 3.1 copy before the release. Run
+  afterwards, ``make s64lp-bench-fourstate`` passed all 12 runs (Cell lists
+  and the 3.1 review items).
+- The layout was built with the stock platform's don't-use list, not the
+  technology set-up's (Cell lists of each layout).

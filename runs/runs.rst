@@ -9,9 +9,12 @@ decided something has its own record. The rows from the 2:1 die on are at
 one round unit, the rows above at two. The 2.0 rows at the end are at two
 round units on the 2.0 die, and the 2.1 rows after them on the same die with
 the clock gates. The 3.0 rows after them are at three round units on the 3.0
-die (Layout of the 64-cycle grade), and the 3.1 rows at the end on the same
+die (Layout of the 64-cycle grade), the 3.1 rows after them on the same
 die with the macro clock gates (Layout of the 64-cycle grade with gated
-macro clocks).
+macro clocks), and the 3.2 rows at the end with the set-up's cell lists
+(Layout of the 64-cycle grade with recovered hold repair). Where a 3.2 row
+gives the flow's cell area, it counts tap and tie cells that the sign-off's
+figure leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +450,43 @@ macro clocks).
      - 0
      - 0
      - 15,063
+   * - 3.2, first layout with the set-up's cell lists (DEF ``da876d30``), sign-off of slack, electrical, size and frozen
+     - Sign-off
+     - 127.9
+     - 0
+     - 14.8
+     - 0
+     - 0
+     - 14,563 (flow)
+   * - 3.2, the same layout, whole sign-off: power 40.65 mW over the goal, ``gatesim`` failed on ``testmode``
+     - Sign-off
+     - 127.9
+     - 0
+     - 14.8
+     - 0
+     - 0
+     - 14,563 (flow)
+   * - 3.2, registers kept as instances through global placement, ``f1a976d``, power and placement only
+     - Sign-off
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 14,384
+   * - 3.2, register cells barred for global placement, ``b5e242e``, sign-off of slack, electrical, power and placement
+     - Sign-off
+     - 104.7
+     - 0
+     - 14.6
+     - 0
+     - 0
+     - 14,323
+   * - 3.2, macro clock gate buffers, layout of record, sign-off with ``--record`` at ``1ab72db``
+     - Sign-off
+     - 92.7
+     - 0
+     - 14.5
+     - 0
+     - 0
+     - 14,277

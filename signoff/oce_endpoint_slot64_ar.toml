@@ -57,9 +57,13 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # Planted faults
 
 # A restitch that joins one flip-flop's successor to its predecessor, caught by the scan flush of the final netlist
+# The copy without the fault runs the command alone, so the final netlist and the chain list are needed, and the
+# placed database lets the build start again at the tree stage.
 [[fault]]
 patch = "tests/faults/s64ar_hop_past_flop.patch"
-needs = ["build/slot64_ar/pnr/3_place.def"]
+needs = ["build/slot64_ar/pnr/3_place.def", "build/slot64_ar/pnr/results/asap7/oce_endpoint/base/3_place.odb", "build/slot64_ar/pnr/results/asap7/oce_endpoint/base/3_place.sdc",
+    "build/slot64_ar/pnr/6_final.v", "build/slot64_ar/pnr/logs/asap7/oce_endpoint/base/4_1_cts.log",
+    "build/slot64_ar/netlist/oce_endpoint.v"]
 build = "make s64ar-final"
 command = "make s64ar-scan-flush"
 says = "scan-flush: chain 3 FAIL"
@@ -67,7 +71,8 @@ says = "scan-flush: chain 3 FAIL"
 # Review row H2: a leaf walk that stops at clock gates, caught by the chain-order check of the final netlist
 [[fault]]
 patch = "tests/faults/s64ar_gated_leaves_old_order.patch"
-needs = ["build/slot64_ar/pnr/3_place.def"]
+needs = ["build/slot64_ar/pnr/3_place.def", "build/slot64_ar/pnr/results/asap7/oce_endpoint/base/3_place.odb", "build/slot64_ar/pnr/results/asap7/oce_endpoint/base/3_place.sdc",
+    "build/slot64_ar/pnr/6_final.v", "build/slot64_ar/netlist/oce_endpoint.v"]
 build = "make s64ar-final"
 command = "make s64ar-scan-leaf-order"
 says = "FAIL"

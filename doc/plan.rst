@@ -1608,7 +1608,11 @@ every earlier layout was built with the stock list. 3.2 gives the technology
 set-up's list on make's command line and sets it in the floorplan and
 detailed placement stages, which otherwise resize cells with no list. ``make
 s64ar-cell-lists`` compares the lists that the flow reads with the set-up's
-and holds the floorplan, placed and final layouts to it.
+and holds the floorplan, placed and final layouts to it. The set-up's list
+offers the larger scan cells, which timing-driven global placement took for
+3,864 flip-flops in the first 3.2 layout, which read 40.65 mW against the
+goal of 40.4 mW with a tree built for them. The register cells are barred for
+that stage alone, as the stock list barred the scan cells in 3.1.
 
 Chains by clock leaf
 ~~~~~~~~~~~~~~~~~~~~
@@ -1618,6 +1622,8 @@ after the tree is built and before its repair. The flip-flops on one leaf
 follow each other, found by a walk through buffers, inverters and clock
 gates, and the leaves follow the strips that placement stitched. Each chain
 keeps its ports, its length and the rule on which flip-flops may not end it.
+A macro clock gate whose clock input reads over 70 ps on the placement
+estimate gets a leaf buffer of its own, to keep the 80 ps clock slew limit.
 ``make s64ar-scan-leaf-order`` fails when the hops across leaves outnumber
 the leaves plus the chain splits. The scan flush and the reset-clear check
 read the 3.2 chains from the tree stage's log.

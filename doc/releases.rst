@@ -569,3 +569,53 @@ Known limits of 3.1
   and the 3.1 review items).
 - The layout was built with the stock platform's don't-use list, not the
   technology set-up's (Cell lists of each layout).
+
+Release 3.2
+-----------
+
+Release 3.2 is commit ``1ab72db``. It is a new layout of the 3.1 netlist that
+recovers hold-repair area at the 64-cycle grade: the technology set-up's cell
+lists are in effect at every stage, the scan chains are stitched again by
+clock leaf after the tree is built, and hold repair uses the set-up's hold
+buffers at a margin derived for each stage. Source, netlist, function,
+ports, registers, die, core, pins, M9 supply pins, macro placement and LEF are
+those of 3.1, so a chip built around 3.1 changes only its timing, power and
+test views (integration notes). Hold buffers fall from 12,502 to 2,852, cell
+area from 15,063 µm² to 14,277 µm² against the goal of 14,700 µm², and power
+on the workload from 40.34 mW to 39.82 mW against 40.4 mW.
+
+.. image:: slot64_ar_route.png
+   :width: 480
+
+The picture is the routed layout of release 3.2. Its source is the 3.1
+copy, made again in ``build/slot64_ar/tree`` and compared file for file with
+the 3.1 copy, and the layout is a full implementation in ``build/slot64_ar``
+with ``slot64_ar/config.mk`` (Layout of the 64-cycle grade with recovered hold
+repair). The hold margins, the power attempts and the planted hold-buffer
+fault are derived there.
+
+Release 3.2 is not signed off. Its release run, ``make signoff-3.2
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` on a clean checkout of commit
+``1ab72db`` made beside the project, built the 3.1 layout from the locked
+3.1 sources as the start of the ``frozen`` check and the 3.2 layout from the
+RTL, ran the sign-off command with its release bars, and then the project
+checks on the 3.2 layout (Release 3.2 sign-off):
+
+.. code-block:: text
+
+   SIGNOFF FAIL oce_endpoint_slot64_ar (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+
+Every check passed but ``faults``. Two chain faults ran their command in the
+copy without the fault, which lacked the final netlist, so the sign-off could
+not judge them. Their entries name the files that the command reads from
+commit ``91053e7`` on, and the release run has not been repeated.
+
+The 3.2 figures in ``runs/signoff.csv`` were recorded by two runs with
+``--record`` on the layout of the project's build at ``31c1995`` and later
+commits (DEF ``8f72b63e…``), and the release run rebuilt the same DEF and
+judged its figures against them. ``make release-layouts`` rebuilt every
+earlier layout to its release DEF, and the 3.2 DEF was added to
+``runs/release_defs.sha256``. ``make handoff-3.2`` built the 3.2 package,
+whose LEF equals 3.1's. A clean clone's ``.ci/run`` with an empty ``HOME``
+passed in 19 min at ``1ab72db`` while the release run shared the machine.
+The CI lanes are described in the release record.

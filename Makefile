@@ -9,10 +9,12 @@ LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96_lp.toml
 S64_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64.toml
 S64LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_lp.toml
 S64AR_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_ar.toml
+S64HR_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_ar-heldreset.toml
 
 .PHONY: all help model model-test signoff-function signoff-early signoff-function-slot96 signoff-early-slot96 \
 	signoff-function-lp signoff-early-lp signoff-function-s64 signoff-early-s64 signoff-function-s64lp \
-	signoff-early-s64lp signoff-early-s64ar ci ci-1x ci-2x ci-21 ci-30 ci-32
+	signoff-early-s64lp signoff-early-s64ar signoff-function-s64hr signoff-early-s64hr ci ci-1x ci-2x ci-21 ci-30 ci-32 \
+	ci-321
 
 all: help
 
@@ -34,8 +36,12 @@ help:
 	@echo "3.2:       s64ar-tree s64ar-synth s64ar-source-check s64ar-place s64ar-check-floorplan s64ar-final s64ar-views"
 	@echo "           s64ar-checks s64ar-cell-lists s64ar-scan-leaf-order s64ar-correlate-hold s64ar-worst-paths"
 	@echo "           signoff-early-s64ar"
+	@echo "3.2.1:     s64hr-tree s64hr-synth s64hr-source-check s64hr-place s64hr-check-floorplan s64hr-final s64hr-views"
+	@echo "           s64hr-checks s64hr-cell-lists s64hr-scan-leaf-order s64hr-correlate-hold s64hr-worst-paths"
+	@echo "           signoff-function-s64hr signoff-early-s64hr"
 	@echo "releases:  signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-3.2"
-	@echo "           release-layouts handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0 handoff-3.1 handoff-3.2"
+	@echo "           signoff-3.2.1 release-layouts handoff-1.0 handoff-1.1 handoff-2.0 handoff-2.1 handoff-3.0"
+	@echo "           handoff-3.1 handoff-3.2 handoff-3.2.1"
 	@echo "hold:      hold-buffer-table hold-cts-run hold-cts-compare hold-hop-table hold-correlate hold-cell-lists"
 	@echo "enable:    enable-timing enable-timing-negative enable-mutant-bench"
 	@echo "ci:        everything that runs at every landing"
@@ -128,6 +134,15 @@ signoff-early-s64ar: s64ar-place
 	signoff run $(S64AR_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot64_ar/pnr/3_place.def \
 		--out $(BUILD)/signoff_early_s64ar
 
+# The same on the 3.2.1 source and its placed layout
+signoff-function-s64hr: s64hr-tree
+	signoff run $(S64HR_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/signoff_function_s64hr
+
+signoff-early-s64hr: s64hr-place
+	signoff run $(S64HR_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/slot64_hr/pnr/3_place.def \
+		--out $(BUILD)/signoff_early_s64hr
+
 # CTRL.ENABLE mutants of the 3.0 copy
 # Each patch in tests/enable moves the enable that the transmit path sees by one cycle. The copies stay in the
 # build folder. Every slot boundary of the testbench falls between axi_clk edges, so a boundary is never two
@@ -164,13 +179,13 @@ enable-mutant-bench: enable-mutant-trees
 	echo "enable-mutant-bench: PASS, the testbench failed $(ENABLE_BENCH_MUTANTS)"
 
 # Landing checks
-# The lanes of 1.x, 2.0, 2.1, 3.0 and 3.1 with 3.2 run side by side, each step's output printed whole when it
+# The lanes of 1.x, 2.0, 2.1, 3.0, 3.1 with 3.2, and 3.2.1 run side by side, each step's output printed whole when it
 # ends. Each step runs on one job, because the stock flow's floorplan stage fails to find its own SDC when make
 # runs it in parallel.
 # The enable probe reads every copy, and the macro trace comparison the 3.0 and 3.1 copies, so both run after the
 # lanes, which make the copies.
 ci:
-	$(MAKE) -j5 --output-sync=line ci-1x ci-2x ci-21 ci-30 ci-32
+	$(MAKE) -j6 --output-sync=line ci-1x ci-2x ci-21 ci-30 ci-32 ci-321
 	$(MAKE) -j1 enable-timing
 	$(MAKE) -j1 s64lp-trace-compare
 
@@ -229,6 +244,18 @@ ci-32:
 	$(MAKE) -j1 signoff-early-s64ar
 	$(MAKE) -j1 scan-leaf-order-negative
 
+# The 3.2.1 lane runs the function items on the mended source, with the testbench run of held requests, and the
+# 3.2.1 flow through placement. Its source check comes last, because it reads the 3.1 copy, which the 3.2 lane
+# makes, and two makes must not copy one tree at once.
+ci-321:
+	$(MAKE) -j1 signoff-function-s64hr
+	$(MAKE) -j1 s64hr-place
+	$(MAKE) -j1 s64hr-check-floorplan
+	$(MAKE) -j1 s64hr-cell-lists S64HR_LIST_STAGES="2_floorplan 3_place"
+	$(MAKE) -j1 s64hr-equiv S64HR_EQUIV_NETLIST=$(BUILD)/slot64_hr/pnr/3_place.v
+	$(MAKE) -j1 signoff-early-s64hr
+	$(MAKE) -j1 s64hr-source-check
+
 -include tools/tools.mk
 -include tools/unit.mk
 -include tools/synth.mk
@@ -246,6 +273,7 @@ ci-32:
 -include tools/slot64_lp_function.mk
 -include tools/slot64_lp_measure.mk
 -include tools/slot64_ar.mk
+-include tools/slot64_hr.mk
 -include tools/hold_measure.mk
 -include tools/enable.mk
 -include tools/cell_lists.mk

@@ -210,7 +210,7 @@ Header (beat 0):
    * - 8
      - Bits 7:4 version, which is 1. Bits 3:0 key slot.
    * - 9-15
-     - Zero
+     - Zero. They are not checked, but the tag covers them.
 
 Command block (beat 1, before encryption):
 
@@ -279,7 +279,8 @@ three units, which is the bound of release 3.0, held by
 
 A packet passes its check only if all of these hold:
 
-- the block is enabled (``CTRL.ENABLE``),
+- the block is enabled (``CTRL.ENABLE``) from the packet's header to the end
+  of its check,
 - ``link_rx_last`` is set on the seventh beat and on no earlier one,
 - the version is 1,
 - the key slot is valid (``KEY_VALID``),
@@ -298,7 +299,9 @@ interface. A sequence number not greater than ``RX_SEQ`` counts in
 ``REPLAY_COUNT`` and sets ``IRQ_STATUS.REPLAY``, whatever else fails,
 framing errors included. Every other failure counts in
 ``DROP_COUNT`` and sets ``IRQ_STATUS.DROP``. While the block is disabled,
-received packets are dropped without counting.
+received packets are dropped without counting. A packet that meets a
+disable between its header and the end of its check is dropped without
+counting.
 
 Framing: a beat with ``link_rx_last`` set ends the packet. A packet that ends
 before its seventh beat is dropped, and the next beat starts a new packet. If
@@ -320,12 +323,15 @@ packet if all of these hold:
 - the block is enabled and ``TX_KEY_SLOT`` is valid,
 - ``TX_SEQ`` is below ``2^64 - 1``,
 - the keystream for ``TX_SEQ`` in ``TX_KEY_SLOT`` is ready,
-- the previous packet has fully left (its last beat has been transferred).
+- the previous packet has fully left (its last beat was transferred at the
+  rising edge that begins cycle ``B`` or an earlier one).
 
 If any of these fails, the slot sends nothing, chooses no reply and uses no
 sequence number. Otherwise the packet is the oldest eligible reply (see
 `Reply order`_) or, if there is none, a dummy. It carries ``TX_SEQ`` and the key
-slot of the keystream used, and ``TX_SEQ`` then advances by one.
+slot of the keystream used, and ``TX_SEQ`` then advances by one, before that
+packet's last beat has left, at a cycle that is free, so a ``TX_SEQ`` written
+while that packet leaves can end one higher than written.
 
 A write to ``CTRL`` accepted at the rising edge that begins cycle ``A`` (the
 edge at which the later of its address and data transfers happens, with
@@ -335,14 +341,15 @@ old value. A boundary one or two cycles after a disable is accepted therefore
 still sends, and one that close after an enable stays empty. This holds for
 both values, at either ``axi_clk`` phase, and whether the address and data
 arrive together or apart, as long as the slave has answered every earlier
-access when the write is accepted.
+access when the write is accepted. The transmit keystream is also computed
+while the block is disabled.
 
 The packet's beat 0 is presented on ``link_tx_data`` at cycle ``S - 24`` of
 the slot (cycle 0 is the boundary), and its seven beats follow in
 consecutive cycles while ``link_tx_ready`` is high. A dummy has the same
 length and timing as a reply. When ``TX_SEQ`` reaches ``2^64 - 1``, transmit
-stops, ``STATUS.TX_STOPPED`` reads 1, and ``IRQ_STATUS.TX_STOP`` is set once,
-in the first cycle in which the block is enabled with that value. A new sequence number must then be
+stops, ``STATUS.TX_STOPPED`` reads 1, and ``IRQ_STATUS.TX_STOP`` is set in
+the first cycle of each enabled period with that value. A new sequence number must then be
 written while disabled, which clears every key slot.
 
 Reply order
@@ -384,6 +391,9 @@ of one bank group leave in commit order.
    * - 63:41
      - Zero
 
+Beat ``k`` of a line on ``mc_wdata`` and ``mc_rdata`` carries line bytes
+``16k`` to ``16k+15``.
+
 Write data leaves on ``mc_wdata`` as four beats for each write command, in
 the order in which the write commands were transferred on ``mc_cmd``, with
 ``mc_wdata_last`` on the fourth. A write's data never leaves before its
@@ -395,7 +405,7 @@ tag on every beat and ``mc_rdata_last`` on the fourth. The controller may
 return reads in any order, but it does not interleave the beats of two
 reads. Read data whose tag names an entry that is not waiting for read data
 is accepted, discarded, counted in ``STRAY_COUNT`` and sets
-``IRQ_STATUS.STRAY``. A read's entry waits for data from the moment it is
+``IRQ_STATUS.STRAY`` at its first beat. A read's entry waits for data from the moment it is
 committed, before its command has left on ``mc_cmd``, so the controller must
 never return data for a tag that it has not received in a read command.
 
@@ -524,10 +534,14 @@ before it starts the second.
      - 
      - Writing loads the key words into the slot in bits 3:0. Reads return 0.
 
+Bits that the table does not name read as 0, and writes to them are ignored.
+
 Registers marked "RW, disabled" can be written only while ``CTRL.ENABLE`` is
 0. A write to one of them while enabled is answered with SLVERR and changes
 nothing. A write while disabled changes the register and clears every bit of
-``KEY_VALID``, so that no key can meet a sequence number again. Because the
+``KEY_VALID``, so that no key can meet a sequence number again. A load that
+is running when such a write is accepted still sets its slot's bit when it
+ends. Because the
 sequence registers change while the block runs, read the halves of a 64-bit
 register while disabled, or read the upper half before and after the lower.
 
@@ -544,7 +558,8 @@ have missed events. In release 1.0 the counters wrap at 65,536, and a write
 to them is answered OKAY and changes nothing.
 
 Writing ``KEY_CMD`` clears the slot's ``KEY_VALID`` bit, sets
-``STATUS.KEY_BUSY`` and expands the key. When the round keys and ``H`` are
+``STATUS.KEY_BUSY`` and expands the key. The key words are taken at the
+``KEY_CMD`` write. When the round keys and ``H`` are
 stored, the slot's bit is set, ``KEY_BUSY`` clears and ``IRQ_STATUS.KEY_DONE``
 is set. A load takes fewer than 200 cycles. A write to ``KEY_CMD`` while
 ``KEY_BUSY`` is 1 is answered with SLVERR and ignored. A key may be loaded
@@ -554,17 +569,19 @@ under the new ``TX_KEY_SLOT`` has arrived. A reply already chosen is sealed
 with the slot that was current when its keystream was computed, so reloading
 the old slot any earlier can lose that reply at the host.
 
-Any write to ``TX_KEY_SLOT``, ``TX_IV``, ``RX_IV``, ``RX_SLOT``, the sequence
-registers or ``KEY_CMD`` discards every keystream block computed ahead or in progress, so
-that no block computed with an old key or IV is used. Each is computed again
-before use.
+Any accepted write to ``TX_KEY_SLOT``, ``TX_IV``, ``RX_IV``, ``RX_SLOT``, the
+sequence registers or ``KEY_CMD`` discards every keystream block computed
+ahead or in progress, so that no block computed with an old key or IV is
+used. Each is computed again before use. A receive wait for keystream starts
+again at such a write.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and must be held low for at least 8
 cycles of ``clk`` with ``clk`` running. A reset asserted between ``clk`` edges 0
-and 1 clears the registers at edge 4. A reset released between edges 0 and 1
+and 1 clears the registers at edge 4, and those of the ``axi_clk`` domain at
+the first ``axi_clk`` edge from edge 4 on. A reset released between edges 0 and 1
 ends after edge 5, and edge 6 is the first functional edge. Each port of a domain in reset accepts no transfer: its readies and
 valids are 0.
 

@@ -4,23 +4,24 @@
 S64HR_DIR = $(BUILD)/slot64_hr
 S64HR_TREE = $(S64HR_DIR)/tree
 S64HR_WORK = $(abspath $(S64HR_DIR))
-S64HR_CONFIG = slot64_ar/config.mk
+S64HR_CONFIG = slot64_hr/config.mk
 S64HR_NETLIST = $(S64HR_WORK)/netlist/oce_endpoint.v
 S64HR_OWN_PATCHES = $(sort $(wildcard slot64_hr/patches/*.patch))
 S64HR_PATCHES = $(S64LP_PATCHES) $(S64HR_OWN_PATCHES)
 # The files that the 3.2.1 patches may change, and in which the copy may differ from the 3.1 copy
 S64HR_CHANGED = rtl/oce_axil_slave.v tb/oce_endpoint_tb.sv design.json
 
-# The 3.2.1 rules run make inside the copy with the 3.2 settings file and hooks, on the netlist of the 3.2.1 copy,
-# exactly as the 3.2 rules do on the 3.1 netlist.
+# The 3.2.1 rules run make inside the copy with the 3.2.1 settings file, which reads the 3.2 settings and hooks and
+# repairs hold last at global route, on the netlist of the 3.2.1 copy.
 S64HR_DONT_USE = $$(sed -n 's/^TECH_DONT_USE = //p' $(S64HR_WORK)/tech/tech.mk)
 S64HR_MAKE_SETUP = cd $(S64HR_TREE) && $(MAKE) --no-print-directory BUILD=$(S64HR_WORK) ROUND_UNITS=$(S64LP_UNITS) \
 	PNR_CONFIG=$(S64HR_CONFIG) PNR_NETLIST=$(S64HR_NETLIST) \
-	LAYOUT_CONFIGS="flow/config.mk slot96/config.mk slot96_lp/config.mk slot64/config.mk slot64_lp/config.mk $(S64HR_CONFIG) slot64_ar/hold.mk" \
-	PLACE_SCRIPTS="flow/config.mk slot64_lp/config.mk $(S64HR_CONFIG) slot64_ar/floorplan_pre.tcl slot64_ar/place_gp_pre.tcl slot64_ar/place_pre.tcl \
+	LAYOUT_CONFIGS="flow/config.mk slot96/config.mk slot96_lp/config.mk slot64/config.mk slot64_lp/config.mk slot64_ar/config.mk slot64_ar/hold.mk $(S64HR_CONFIG)" \
+	PLACE_SCRIPTS="flow/config.mk slot64_lp/config.mk slot64_ar/config.mk $(S64HR_CONFIG) slot64_ar/floorplan_pre.tcl slot64_ar/place_gp_pre.tcl slot64_ar/place_pre.tcl \
 		$(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl scan_stitch.tcl check_place.tcl)" \
 	CTS_SCRIPTS="flow/route.mk slot64_lp/cts_pre.tcl slot64_ar/cts_post.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk" \
-	GRT_SCRIPTS="flow/route.mk flow/global_route.tcl flow/global_route_post.tcl slot64_ar/global_route.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk" \
+	GRT_SCRIPTS="flow/route.mk flow/global_route.tcl flow/global_route_post.tcl slot64_ar/global_route.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk \
+		slot64_hr/global_route.tcl" \
 	RX_RECOVERY_UNITS=3 RX_RECOVERY_BOUND=$(S64LP_RX_BOUND) RX_RECOVERY_LOWERED=$(S64LP_RX_LOWERED) \
 	SCAN_CHAIN_LIST=$(S64HR_WORK)/pnr/logs/asap7/oce_endpoint/base/4_1_cts.log
 S64HR_MAKE = $(S64HR_MAKE_SETUP) DONT_USE_CELLS="$(S64HR_DONT_USE)"

@@ -1,7 +1,7 @@
 # Release 3.2.1 sign-off configuration: release 3.2 with the AXI4-Lite reset mend, under the 3.2 limits
 # The design is the 3.1 source with the patches in slot64_hr/patches, which make copies in build/slot64_hr/tree
-# and synthesizes there. The layout is a full implementation with the 3.2 settings and hooks in
-# build/slot64_hr/pnr, on the 3.0 outline and pins.
+# and synthesizes there. The layout is a full implementation in build/slot64_hr/pnr with the 3.2.1 settings,
+# which are those of 3.2 with hold repaired last at global route, on the 3.0 outline and pins.
 include = "signoff/oce_endpoint_slot64_ar.limits.toml"
 name = "oce_endpoint_slot64_ar-heldreset"
 design = "build/slot64_hr/design.json"

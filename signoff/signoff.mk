@@ -1,5 +1,6 @@
 # Full sign-off of releases 1.0, 1.1 (the counter ECO), 2.0 (the 96-cycle grade), 2.1 (its clock gates), 3.0
-# (the 64-cycle grade), 3.1 (its macro clock gates) and 3.2 (its recovered hold repair)
+# (the 64-cycle grade), 3.1 (its macro clock gates), 3.2 (its recovered hold repair) and 3.2.1 (its AXI4-Lite
+# reset mend)
 
 SIGNOFF_CONFIG ?= signoff/oce_endpoint.toml
 ECO_SIGNOFF_CONFIG = signoff/oce_endpoint-satcount.toml
@@ -8,6 +9,7 @@ LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot96_lp.toml
 S64_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64.toml
 S64LP_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_lp.toml
 S64AR_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_ar.toml
+S64HR_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_ar-heldreset.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS = check-floorplan scan-flush clock-report slvt-share fourstate correlate-rc correlate-slack
@@ -24,6 +26,9 @@ S64LP_PROJECT_CHECKS = s64lp-check-floorplan s64lp-scan-flush s64lp-reset-clear 
 S64AR_PROJECT_CHECKS = s64ar-source-check s64ar-cell-lists s64ar-check-floorplan s64ar-scan-flush s64ar-reset-clear \
 	s64ar-scan-leaf-order s64ar-clock-report s64ar-slvt-share s64ar-fourstate s64ar-correlate-rc s64ar-correlate-slack \
 	s64ar-correlate-hold s64ar-rx-recovery s64ar-macro-clock-check s64ar-macro-clock-report
+S64HR_PROJECT_CHECKS = s64hr-source-check s64hr-cell-lists s64hr-check-floorplan s64hr-scan-flush s64hr-reset-clear \
+	s64hr-scan-leaf-order s64hr-clock-report s64hr-slvt-share s64hr-fourstate s64hr-correlate-rc s64hr-correlate-slack \
+	s64hr-correlate-hold s64hr-rx-recovery s64hr-macro-clock-check s64hr-macro-clock-report
 
 # Configurations run one after another. SIGNOFF_PARALLEL=1 runs them side by side, each with its own log,
 # which can need more than the machine's 47 GB: in the 2.0 release run the kernel stopped one of the three
@@ -32,7 +37,8 @@ S64AR_PROJECT_CHECKS = s64ar-source-check s64ar-cell-lists s64ar-check-floorplan
 SIGNOFF_PARALLEL ?= 0
 override SIGNOFF_PARALLEL := $(if $(findstring --record,$(SIGNOFF_ARGS)),0,$(SIGNOFF_PARALLEL))
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-3.2 signoff-clean signoff-function-eco
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-3.0 signoff-3.1 signoff-3.2 signoff-3.2.1 signoff-clean \
+	signoff-function-eco
 
 # The sign-off configurations read their layouts from build/, so these targets always build there. Each
 # empties the folder first (keeping it, since it may be a link), so that every stage from synthesis to the GDS
@@ -90,11 +96,13 @@ signoff: signoff-clean
 	$(MAKE) BUILD=build lp-final lp-views
 	$(MAKE) BUILD=build s64-final s64-views
 	$(MAKE) BUILD=build s64lp-final s64lp-views
-	$(MAKE) BUILD=build s64ar-final s64ar-views
+	$(MAKE) BUILD=build s64ar-final s64ar-views s64ar-correlate-slack
+	$(MAKE) BUILD=build s64hr-final s64hr-views s64hr-correlate-slack
 	$(call signoff_judge,$(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(SLOT96_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) $(S64_SIGNOFF_CONFIG) \
-		$(S64LP_SIGNOFF_CONFIG) $(S64AR_SIGNOFF_CONFIG),$(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) $(SLOT96_PROJECT_CHECKS) \
-		$(LP_PROJECT_CHECKS) $(S64_PROJECT_CHECKS) $(S64LP_PROJECT_CHECKS) $(S64AR_PROJECT_CHECKS))
-	@echo "signoff: check-floorplan and correlate-slack judged build/pnr, build/slot96/pnr, build/slot96_lp/pnr, build/slot64/pnr, build/slot64_lp/pnr and build/slot64_ar/pnr; for build/eco/pnr they stand from 1.0"
+		$(S64LP_SIGNOFF_CONFIG) $(S64AR_SIGNOFF_CONFIG) $(S64HR_SIGNOFF_CONFIG),$(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS) \
+		$(SLOT96_PROJECT_CHECKS) $(LP_PROJECT_CHECKS) $(S64_PROJECT_CHECKS) $(S64LP_PROJECT_CHECKS) $(S64AR_PROJECT_CHECKS) \
+		$(S64HR_PROJECT_CHECKS))
+	@echo "signoff: check-floorplan and correlate-slack judged build/pnr, build/slot96/pnr, build/slot96_lp/pnr, build/slot64/pnr, build/slot64_lp/pnr, build/slot64_ar/pnr and build/slot64_hr/pnr; for build/eco/pnr they stand from 1.0"
 
 # One release each
 signoff-1.0: SHELL = /bin/bash
@@ -140,6 +148,14 @@ signoff-3.2: signoff-clean
 	$(MAKE) BUILD=build s64lp-final
 	$(MAKE) BUILD=build s64ar-final s64ar-views s64ar-correlate-slack
 	$(call signoff_judge,$(S64AR_SIGNOFF_CONFIG),$(S64AR_PROJECT_CHECKS))
+
+# The 3.2.1 sign-off compares its pins and outline with the 3.1 routed layout, as 3.2 does, and the stage-slack
+# correlation runs first for its planted margin fault.
+signoff-3.2.1: SHELL = /bin/bash
+signoff-3.2.1: signoff-clean
+	$(MAKE) BUILD=build s64lp-final
+	$(MAKE) BUILD=build s64hr-final s64hr-views s64hr-correlate-slack
+	$(call signoff_judge,$(S64HR_SIGNOFF_CONFIG),$(S64HR_PROJECT_CHECKS))
 
 # Rebuild the 1.0, 1.1, 2.0, 2.1, 3.0, 3.1 and 3.2 layouts and compare their final DEFs with the released ones
 # runs/release_defs.sha256 holds the SHA-256 of each release's final DEF, as its release run rebuilt it.

@@ -19,7 +19,7 @@ S64HR_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_ar-heldreset.toml
 all: help
 
 help:
-	@echo "design:    model-test unit-test bench bench-fourstate fourstate model"
+	@echo "design:    model-test unit-test bench bench-fourstate fourstate model interface-figures"
 	@echo "layout:    tech synth equiv floorplan place check-floorplan place-image cts route final views handoff"
 	@echo "checks:    scan-flush clock-report slvt-share cell-lists cell-lists-negative signoff-function signoff-early signoff"
 	@echo "eco:       eco-tree eco-synth eco-unit-test eco-fourstate eco-layout eco-views eco-handoff eco-checks signoff-function-eco"
@@ -109,6 +109,14 @@ WORKLOAD_OUT = $(BUILD)/workload_lost_rate$(if $(WORKLOAD_UNPATCHED),_unpatched)
 workload-lost-rate: s64-tree
 	python3 scripts/workload_lost_rate.py --tree $(BUILD)/slot64/tree --out $(WORKLOAD_OUT) --seeds "$(WORKLOAD_SEEDS)" \
 		$(if $(WORKLOAD_UNPATCHED),--unpatched,$(WORKLOAD_PATCHES))
+
+# Receive check time and empty transmit boundaries of the current source at one, two and three round units
+# The record is generated into runs/ from every testbench run of the 3.2.1 copy with the interface probe.
+.PHONY: interface-figures
+
+interface-figures: s64hr-tree
+	python3 scripts/interface_figures.py --tree $(BUILD)/slot64_hr/tree --out $(BUILD)/interface_figures --units 1,2,3 \
+		--record runs/interface_figures.rst
 
 # The same on the 3.0 source and its placed layout
 signoff-function-s64: s64-tree

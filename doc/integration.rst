@@ -358,10 +358,10 @@ sign-off of record (Release 3.2 sign-off).
      - 39.8 mW
    * - Setup slack at SS, hold slack at FF
      - 119.9 ps, 9.6 ps
-     - 104.7 ps, 14.6 ps
+     - 92.7 ps, 14.5 ps
    * - Hold buffers, cell area
      - 12,502, 15,063 µm²
-     - 2,830, 14,323 µm²
+     - 2,852, 14,277 µm²
    * - Scan chains
      - 8, stitched by place
      - 8, stitched by clock leaf, same lengths
@@ -375,7 +375,7 @@ What a chip built around 3.1 changes:
   follow each other by clock leaf, so the order of bits in a chain is new.
   The package carries the order as ``scan_chains.txt``, generated from its
   netlist, and test patterns must be generated again from it.
-- Rerun the chip's timing with the 3.2 views. Hold inside the block is 14.6
+- Rerun the chip's timing with the 3.2 views. Hold inside the block is 14.5
   ps or more at FF, which leaves room for the 4 to 6 ps that flat chip timing
   takes from hold inside a block.
 - Budget 39.8 mW for each endpoint on the workload, 0.5 mW less than 3.1.

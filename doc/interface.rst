@@ -11,40 +11,56 @@ You can verify the block from it alone.
 
 The block has one parameter, ``ROUND_UNITS`` (1, 2 or 3), the number of AES
 round units. The slot length is ``S = 192 / ROUND_UNITS`` cycles of ``clk``.
-Each release is one speed grade, built at the default of its source:
+The table gives the receive times of the current source at each value: the
+longest ``link_rx_ready`` wait after a header that was not predicted, as the
+keystream engine's unit test prints it for each value (``make
+s64hr-rx-recovery`` runs it), and the longest time from a
+packet's last beat to the end of its check (``RX_SEQ``, the counters and
+``IRQ_STATUS`` updated), over every testbench run with no write that
+discards the keystream during the check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 16 44
+   :widths: 14 14 20 26 26
 
-   * - Release
-     - ``ROUND_UNITS``
+   * - ``ROUND_UNITS``
      - Slot
-     - Longest ``link_rx_ready`` wait after a header that was not predicted
-   * - 1.0 and 1.1
-     - 1
+     - Releases
+     - Longest wait after a header that was not predicted
+     - Longest check after the last beat
+   * - 1
      - 192 cycles
-     - 176 cycles, within the slot
-   * - 2.0 and 2.1
-     - 2
+     - 1.0 and 1.1
+     - 162 cycles
+     - 185 cycles
+   * - 2
      - 96 cycles
-     - 105 cycles, longer than the slot
-   * - 3.0
-     - 3
+     - 2.0 and 2.1
+     - 82 cycles
+     - 90 cycles
+   * - 3
      - 64 cycles
-     - 54 cycles, within the slot
+     - 3.0 and later
+     - 54 cycles
+     - 76 cycles
+
+Each release is one speed grade, built at the default of its source.
+Releases 1.0 to 2.1 have earlier keystream engines, whose wait is 176
+cycles in 1.0 and 1.1 and 105 cycles in 2.0 and 2.1. At two units that wait can last
+past the next slot boundary, so the link adapter of a 2.0 or 2.1 block must
+hold its beats under backpressure for up to 105 cycles. The transmit side
+keeps its slot in that case, because the transmit keystream is computed
+first. Once the receive keystream has caught up, predicted headers are taken
+without a stall again. ``make slot96-rx-recovery`` holds releases 2.0 and
+2.1 to 105 cycles, and ``make s64-rx-recovery`` and the rules of the later
+releases hold release 3.0 and later to 54.
 
 Release 2.1 is release 2.0 with clock gates inside the block. Nothing at
 the ports, in the registers or in the cycle-by-cycle behaviour changes, so
 every statement about 2.0 holds for 2.1. Release 3.0 is the 2.1 block at
 three units, with a wider GHASH digit and a second transmit keystream
 buffer inside. Its ports, registers and rules are those of 2.1 at a 64-cycle
-slot. Everything else in this document holds for every grade. At two units the
-wait after a header that was not predicted can last past the next slot
-boundary, so the link adapter must hold its beats under backpressure for up
-to 105 cycles. The transmit side keeps its slot in that case, because the
-transmit keystream is computed first. Once the receive keystream has caught
-up, predicted headers are taken without a stall again.
+slot. Everything else in this document holds for every grade.
 
 Conventions
 -----------
@@ -265,17 +281,17 @@ Receive
 
 The block accepts beats whenever ``link_rx_ready`` is high. ``link_rx_ready``
 is low while the ``clk`` domain is in reset, while eight checked packets wait
-to be committed, from the end of a packet until its check has finished
-(packets are checked one at a time), and while a keystream is computed
-after a header that was not predicted. That wait is longest when the
-transmit keystream is being computed at the same time. The keystream
-engine's unit test (``oce_keystream_tb``) measures it as 176 cycles at one
-round unit, which is within the 192-cycle slot, and as 105 cycles at two
-units. The two-unit figure is the bound of releases 2.0 and 2.1, and
-``make slot96-rx-recovery`` fails when the unit test measures more. The 3.0
-engine, with its second transmit keystream buffer, measures 54 cycles at
-three units, which is the bound of release 3.0, held by
-``make s64-rx-recovery``. The 2.x engine at three units would take 77.
+to be committed, and while a keystream is computed after a header that was
+not predicted. That wait is longest when the transmit keystream is being
+computed at the same time, and the first table gives it for each
+``ROUND_UNITS`` value.
+
+Packets are checked one at a time. While a packet is checked, the skid
+buffer takes the first two beats of the next one, and ``link_rx_ready`` then
+stays low until the check has finished. The first table gives the longest
+time from a packet's last beat to the end of its check. A write that
+discards the keystream during a check makes the check longer (see
+`Registers`_).
 
 A packet passes its check only if all of these hold:
 
@@ -309,7 +325,7 @@ the seventh beat lacks ``last``, the packet is dropped and beats are discarded
 up to and including the next beat with ``last``.
 
 The receive keystream is computed ahead for ``RX_SEQ + 1`` in key slot
-``RX_SLOT``. A header with any other number or slot is still accepted.
+``RX_SLOT``, as the previous packet's check leaves them. A header with any other number or slot is still accepted.
 Ciphertext beats then wait in a buffer of four beats until their keystream
 has been computed, and ``link_rx_ready`` falls when that buffer is full.
 
@@ -573,7 +589,11 @@ Any accepted write to ``TX_KEY_SLOT``, ``TX_IV``, ``RX_IV``, ``RX_SLOT``, the
 sequence registers or ``KEY_CMD`` discards every keystream block computed
 ahead or in progress, so that no block computed with an old key or IV is
 used. Each is computed again before use. A receive wait for keystream starts
-again at such a write.
+again at such a write. After such a write at most one slot boundary stays
+empty, because the transmit keystream is ready again within a slot. A load
+of the key slot in ``TX_KEY_SLOT`` leaves every boundary empty until the load
+has ended and the transmit keystream has been computed again, which is at
+most four boundaries at 64 cycles, three at 96 and two at 192.
 
 Resets
 ------

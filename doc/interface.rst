@@ -612,10 +612,17 @@ stores are not erased, but a slot must be loaded again before use. The link
 adapter and the DRAM controller must be reset with ``rst_n``: no
 transaction on ``link_*`` or ``mc_*`` survives it. During a ``clk`` domain
 reset the AXI4-Lite slave starts no new transaction and performs no register
-access. Because its readies are registered, it can still accept one address
-or data transfer at the first ``axi_clk`` edge of that reset. Every
-transaction accepted during the reset, or before it and not yet answered,
-is completed with SLVERR.
+access. Because its readies are registered, it can still accept a write
+address, write data and a read address at the first ``axi_clk`` edge of that
+reset, each where its ready is high at that edge. After that edge it accepts only
+the missing half of a write that it holds, so that it can answer the write.
+Every transaction accepted during the reset, or before it and not yet
+answered, is completed with SLVERR and performs no register access. This
+includes a transaction that waits in the slave behind a response that the
+master takes only after the reset, and a write whose address or data was
+accepted before the reset ends and whose other half follows it. Releases
+before 3.2.1 perform a transaction held this way after the reset and answer
+it OKAY (release history).
 
 A reset of the ``axi_clk`` domain alone (``axi_rst_n``) clears only the
 AXI4-Lite protocol state. A transaction in progress on ``s_axil_*`` is

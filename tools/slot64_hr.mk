@@ -9,7 +9,7 @@ S64HR_NETLIST = $(S64HR_WORK)/netlist/oce_endpoint.v
 S64HR_OWN_PATCHES = $(sort $(wildcard slot64_hr/patches/*.patch))
 S64HR_PATCHES = $(S64LP_PATCHES) $(S64HR_OWN_PATCHES)
 # The files that the 3.2.1 patches may change, and in which the copy may differ from the 3.1 copy
-S64HR_CHANGED = rtl/oce_axil_slave.v tb/oce_endpoint_tb.sv design.json
+S64HR_CHANGED = rtl/oce_axil_slave.v tb/oce_endpoint_tb.sv
 
 # The 3.2.1 rules run make inside the copy with the 3.2.1 settings file, which reads the 3.2 settings and hooks and
 # repairs hold last at global route, on the netlist of the 3.2.1 copy.
@@ -19,7 +19,8 @@ S64HR_MAKE_SETUP = cd $(S64HR_TREE) && $(MAKE) --no-print-directory BUILD=$(S64H
 	LAYOUT_CONFIGS="flow/config.mk slot96/config.mk slot96_lp/config.mk slot64/config.mk slot64_lp/config.mk slot64_ar/config.mk slot64_ar/hold.mk $(S64HR_CONFIG)" \
 	PLACE_SCRIPTS="flow/config.mk slot64_lp/config.mk slot64_ar/config.mk $(S64HR_CONFIG) slot64_ar/floorplan_pre.tcl slot64_ar/place_gp_pre.tcl slot64_ar/place_pre.tcl \
 		$(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl pins.tcl pdn.tcl scan_stitch.tcl check_place.tcl)" \
-	CTS_SCRIPTS="flow/route.mk slot64_lp/cts_pre.tcl slot64_ar/cts_post.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk" \
+	CTS_SCRIPTS="flow/route.mk slot64_lp/cts_pre.tcl slot64_ar/cts_post.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk \
+		slot64_hr/cts_post.tcl slot64_hr/config.mk" \
 	GRT_SCRIPTS="flow/route.mk flow/global_route.tcl flow/global_route_post.tcl slot64_ar/global_route.tcl slot64_ar/hold_repair.tcl slot64_ar/hold.mk \
 		slot64_hr/global_route.tcl" \
 	RX_RECOVERY_UNITS=3 RX_RECOVERY_BOUND=$(S64LP_RX_BOUND) RX_RECOVERY_LOWERED=$(S64LP_RX_LOWERED) \

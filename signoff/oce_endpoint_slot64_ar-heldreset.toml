@@ -57,12 +57,12 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # Planted faults
 
 # The mend taken out of its patch, so that a held request is started on the level of core_up alone, caught by
-# the testbench run of held requests
+# the held-request cases of the reset_clk testbench run
 [[fault]]
 patch = "tests/faults/s64hr_held_request_unmarked.patch"
 build = "make s64hr-tree"
 fails = "bench"
-says = "held_reset"
+says = "answered OKAY, expected SLVERR"
 
 # A restitch that joins one flip-flop's successor to its predecessor, caught by the scan flush of the final netlist
 # The copy without the fault runs the command alone, so the final netlist and the chain list are needed, and the

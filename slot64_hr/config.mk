@@ -10,3 +10,10 @@ include $(S64HR_SETTINGS_DIR)/../slot64_ar/config.mk
 # faster cell with nothing after it to repair hold again. The 3.2.1 hook repairs hold once more at the end.
 export OCE_AR_GLOBAL_ROUTE_TCL := $(PRE_GLOBAL_ROUTE_TCL)
 export PRE_GLOBAL_ROUTE_TCL = $(S64HR_SETTINGS_DIR)/global_route.tcl
+
+# Clock tree
+# The 3.2 tree hook runs first. The 3.2.1 hook then splits a tree net whose sinks read over 75 ps of slew at SS,
+# because with the 3.2.1 placement the 3.2 hook hung four macro clock gates' input buffers on one tree net,
+# whose sinks then read up to 85 ps against the constraints' 80 ps clock slew limit.
+export POST_CTS_TCL = $(S64HR_SETTINGS_DIR)/cts_post.tcl
+export OCE_CLOCK_TREE_BUFFERS = $(CLOCK_TREE_BUFFERS)

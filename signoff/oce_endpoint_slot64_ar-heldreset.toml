@@ -118,6 +118,6 @@ says = "stage hold margins are under their need"
 [[fault]]
 name = "s64hr_hold_buffer_removed"
 needs = ["build/slot64_hr/pnr/6_final.odb"]
-build = "make s64hr-fault-hold-buffer-removal S64HR_FAULT_BUFFER=hold16588"
+build = "make s64hr-fault-hold-buffer-removal S64HR_FAULT_BUFFER=hold16602"
 fails = "slack:hold/func/FF"
-says = "u_keys1.u_mem/wd_in[254]"
+says = "u_keys1.u_mem/wd_in[213]"

@@ -55,6 +55,20 @@ oce_endpoint_slot64_ar,setup_slack_ns,0.092681
 oce_endpoint_slot64_ar,synth_cells,86642
 oce_endpoint_slot64_ar,timed_endpoints,81934
 oce_endpoint_slot64_ar,wire_length_um,868275
+oce_endpoint_slot64_ar-heldreset,bench_packet_cycles,64
+oce_endpoint_slot64_ar-heldreset,cell_area_um2,14372.5
+oce_endpoint_slot64_ar-heldreset,core_area_um2,39576.1
+oce_endpoint_slot64_ar-heldreset,die_area_um2,42044.2
+oce_endpoint_slot64_ar-heldreset,excepted_endpoints,8
+oce_endpoint_slot64_ar-heldreset,exceptions,5
+oce_endpoint_slot64_ar-heldreset,hold_slack_ns,0.01425
+oce_endpoint_slot64_ar-heldreset,max_delays_ns,1.176
+oce_endpoint_slot64_ar-heldreset,period_ns,1.176
+oce_endpoint_slot64_ar-heldreset,power_mw,40.1617
+oce_endpoint_slot64_ar-heldreset,setup_slack_ns,0.126792
+oce_endpoint_slot64_ar-heldreset,synth_cells,87132
+oce_endpoint_slot64_ar-heldreset,timed_endpoints,81944
+oce_endpoint_slot64_ar-heldreset,wire_length_um,884735
 oce_endpoint_slot64_lp,bench_packet_cycles,64
 oce_endpoint_slot64_lp,cell_area_um2,15063.2
 oce_endpoint_slot64_lp,core_area_um2,39576.1

@@ -157,7 +157,7 @@ signoff-3.2.1: signoff-clean
 	$(MAKE) BUILD=build s64hr-final s64hr-views s64hr-correlate-slack
 	$(call signoff_judge,$(S64HR_SIGNOFF_CONFIG),$(S64HR_PROJECT_CHECKS))
 
-# Rebuild the 1.0, 1.1, 2.0, 2.1, 3.0, 3.1 and 3.2 layouts and compare their final DEFs with the released ones
+# Rebuild the 1.0, 1.1, 2.0, 2.1, 3.0, 3.1, 3.2 and 3.2.1 layouts and compare their final DEFs with the released ones
 # runs/release_defs.sha256 holds the SHA-256 of each release's final DEF, as its release run rebuilt it.
 .PHONY: release-layouts
 
@@ -169,6 +169,7 @@ release-layouts:
 	$(MAKE) BUILD=build s64-final
 	$(MAKE) BUILD=build s64lp-final
 	$(MAKE) BUILD=build s64ar-final
+	$(MAKE) BUILD=build s64hr-final
 	sha256sum -c runs/release_defs.sha256
 
 # Testbench, coverage and mutants on the patched RTL and bench

@@ -394,6 +394,54 @@ lists in effect (``cells_dont_use.txt``, ``cells_hold_buffers.txt``), the
 scan chain description, the technology folder and the source patches of
 every release, and fails unless its LEF equals 3.1's.
 
+Release 3.2.1, the AXI4-Lite reset mend
+---------------------------------------
+
+Release 3.2.1 is the 3.1 source with one change in the AXI4-Lite slave,
+laid out again with the 3.2 settings. It drops into a chip floorplanned
+around 3.1 or 3.2 as 3.2 does: die, core, pins, pin order, pin layers, the
+M9 supply straps and the macro placement are those of 3.1, and ``make
+handoff-3.2.1`` fails unless its LEF equals 3.1's. The figures come from the
+3.2.1 sign-off of record (Release 3.2.1 sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 3.2
+     - 3.2.1
+   * - Power on the workload, typical corner
+     - 39.8 mW
+     - 40.2 mW
+   * - Setup slack at SS, hold slack at FF
+     - 92.7 ps, 14.5 ps
+     - 126.8 ps, 14.3 ps
+   * - Hold buffers, cell area
+     - 2,852, 14,277 µm²
+     - 2,782, 14,373 µm²
+   * - Scan chains
+     - 8, stitched by clock leaf
+     - 8, stitched by clock leaf on the 3.2.1 placement, same lengths
+
+What a chip built around 3.2 changes:
+
+- Replace the timing views, the netlist, the SPEF, the GDS and the scan
+  chain description with those of the 3.2.1 package. The chains keep their
+  ports and lengths, but the order of bits is new, so test patterns must be
+  generated again from ``scan_chains.txt``.
+- Budget 40.2 mW for each endpoint on the workload, 0.4 mW more than 3.2.
+  Hold inside the block is 14.3 ps or more at FF.
+- A driver can rely on the rule of the interface document (Resets): every
+  AXI4-Lite access accepted during a ``clk`` domain reset, or before it and
+  not yet answered, is answered SLVERR and has not been performed, also when
+  the driver took an earlier response only after the reset. Repeat such an
+  access, and load every key again, after the reset. Releases up to 3.2
+  perform an access held this way and answer it OKAY.
+
+Nothing else changes at the ports, in the registers or in the drivers. The
+one cycle after ``test_mode`` falls is as in 3.2.
+
 Outline and placement
 ---------------------
 

@@ -5,8 +5,10 @@ The Nelson-OCE endpoint has been released in three speed grades, and every
 release stays buildable from the same checkout. Releases 1.0 and 1.1 have
 one AES round unit and a 192-cycle slot. Releases 2.0 and 2.1 have two round
 units and a 96-cycle slot. Releases 3.0, 3.0.1 and 3.1 add a third grade
-at three round units and a 64-cycle slot, and release 3.2 lays out the 3.1
-netlist again to recover hold-repair area. A release is signed off only by a
+at three round units and a 64-cycle slot, release 3.2 lays out the 3.1
+netlist again to recover hold-repair area, and release 3.2.1 mends the
+AXI4-Lite slave's answer to requests held through a ``clk`` domain reset. A
+release is signed off only by a
 run of the sign-off command that ends in SIGNOFF PASS, with every project
 check passing on the same layout.
 
@@ -619,3 +621,88 @@ earlier layout to its release DEF, and the 3.2 DEF was added to
 whose LEF equals 3.1's. A clean clone's ``.ci/run`` with an empty ``HOME``
 passed in 19 min at ``1ab72db`` while the release run shared the machine.
 The CI lanes are described in the release record.
+
+Known limits of 3.2
+~~~~~~~~~~~~~~~~~~~
+
+- A read, register write or ``KEY_CMD`` that the AXI4-Lite slave holds
+  behind a response that the master keeps waiting through a ``clk`` domain
+  reset is performed after the reset and answered OKAY, and a ``KEY_CMD``
+  held this way loads the all-zero key into a valid slot. Every release up
+  to 3.2 has this slave. Release 3.2.1 answers such a request SLVERR.
+- The power figure rests on the kit's abstract macro Liberty, which is
+  typical only, and on the 17.0 mW that the sign-off configuration assumes
+  for the macros, as in 3.1.
+- When ``test_mode`` falls, the registered outputs can show shifted data for
+  one ``clk`` cycle, because the test guard lets the logic run on the shifted
+  state and the exit reset reaches the outputs one edge later. The
+  gate-level bench of the first 3.2 layout failed its ``testmode`` run on
+  ``mc_cmd`` for this reason. The layout of record passes it with its own
+  chain order, as 3.1 does with its own (3.2 layout record).
+- No hop between flip-flops of the 3.2 layout has one hold buffer and a bare
+  FF slack under 0 by the flow's estimate, so the planted hold-buffer fault
+  removes the only hold buffer before a key-store data input.
+- The slew and capacitance repair that follows the hold repair at global
+  route can size a hold buffer to a faster cell, and nothing repairs hold
+  after it. The 3.2 layout kept 16.1 ps of hold at FF in the flow's view of
+  that stage, against its 15 ps margin.
+- Data inputs take 1,187 hold buffers against 580 in 3.1. Why was not looked
+  into.
+- The tree stage built 1,175 clock buffers, 912 of them at the leaves,
+  against 790 and 605 in 3.1, with the tree settings of 3.1, and five macro
+  clock gates take a buffer of their own. Why the sink clusters are
+  smaller was not found.
+- The candidate layouts of the hold margins were built at four threads and
+  read with the project's correlations, not with the sign-off. The layout of
+  record is built at eight.
+- The chain order is new, so the scan patterns of 3.1 do not apply.
+- The DRC deck ran on 87 of the die's 435 windows of the 3.2 GDS, in the
+  release draw alone, with no marker outside the stock rules. The other 348
+  windows were not drawn.
+
+Release 3.2.1
+-------------
+
+Release 3.2.1 is commit ``b7fc3b1``. It is the 3.1 source with one mend in
+the AXI4-Lite slave: a read, register write or ``KEY_CMD`` that the slave
+holds behind a response through a ``clk`` domain reset is answered SLVERR
+and performs no register access (interface document, Resets). The
+testbench's ``reset_clk`` run holds responses through a reset of ``rst_n``
+with such requests behind them, and fails on the 3.1 source. The layout is a
+full implementation of the 3.2.1 netlist in ``build/slot64_hr`` with
+``slot64_hr/config.mk``, which reads the 3.2 settings and adds two hooks:
+hold is repaired once more at the end of global route, and a clock-tree net
+whose sinks read over 75 ps of slew is split between two copies of its
+buffer. Die, core, pins, pin order, supply pins and macro placement are
+those of 3.1 and 3.2. Setup at SS is 126.8 ps, hold at FF 14.3 ps, power on
+the workload 40.16 mW against the goal of 40.4 mW, and cell area 14,373 µm²
+against 14,700 µm².
+
+.. image:: slot64_hr_route.png
+   :width: 480
+
+The picture is the routed layout of release 3.2.1 (``make
+s64hr-route-image``). The mend, the two layout corrections and the figures
+beside 3.2 are in the 3.2.1 release record (Release 3.2.1 sign-off).
+
+Its sign-off of record, ``make signoff-3.2.1 SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=4`` on a clean checkout of commit ``b7fc3b1`` made beside the
+project, built the 3.1 layout from the locked 3.1 sources as the start of
+the ``frozen`` check and the 3.2.1 layout from the patched RTL, and ran the
+sign-off command with its release bars. Every check that it had judged
+passed, with ``lock``, ``frozen``, ``goals`` and ``gatesim`` (24 of 24), and
+every one of the seven planted faults had been caught, when the project
+landed. The ``faults`` check was still running the clean slack run that the
+hold-buffer fault is judged against, so the run printed no verdict and 3.2.1
+is not signed off.
+
+The 3.2.1 figures in ``runs/signoff.csv`` were recorded by two runs with
+``--record --only`` on the layout of the project's build (DEF
+``e793cd14…``), and the release run rebuilt the same DEF and judged its
+figures against them. The 15 project checks passed on that layout in the
+project's build. ``make handoff-3.2.1`` built the 3.2.1 package, 284 MB,
+whose LEF equals 3.1's, and the 3.2.1 DEF was added to
+``runs/release_defs.sha256``. A clean clone's ``.ci/run`` with an empty
+``HOME`` passed in 39 min at ``b7fc3b1`` while the release run shared the
+machine.
+

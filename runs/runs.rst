@@ -490,3 +490,27 @@ figure leaves out.
      - 0
      - 0
      - 14,277
+   * - 3.2.1, first layout with the 3.2 settings, ``9714179``, sign-off of slack and electrical, hold missed on 2 endpoints
+     - Sign-off
+     - 101.7
+     - 0
+     - -1.0
+     - 0
+     - 0
+     - not run
+   * - 3.2.1, hold repaired last at global route, ``96fdb6c``, sign-off of slack and electrical, clock report failed at 85.4 ps
+     - Sign-off
+     - 100.5
+     - 0
+     - 12.6
+     - 0
+     - 0
+     - not run
+   * - 3.2.1, slow tree nets split, layout of record, sign-off with ``--record`` at ``977137c``
+     - Sign-off
+     - 126.8
+     - 0
+     - 14.3
+     - 0
+     - 0
+     - 14,373

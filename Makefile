@@ -19,7 +19,7 @@ S64HR_SIGNOFF_CONFIG = signoff/oce_endpoint_slot64_ar-heldreset.toml
 all: help
 
 help:
-	@echo "design:    model-test unit-test bench bench-fourstate fourstate model interface-figures"
+	@echo "design:    model-test unit-test bench bench-fourstate fourstate model interface-figures receive-check-bound"
 	@echo "layout:    tech synth equiv floorplan place check-floorplan place-image cts route final views handoff"
 	@echo "checks:    scan-flush clock-report slvt-share cell-lists cell-lists-negative signoff-function signoff-early signoff"
 	@echo "eco:       eco-tree eco-synth eco-unit-test eco-fourstate eco-layout eco-views eco-handoff eco-checks signoff-function-eco"
@@ -117,6 +117,13 @@ workload-lost-rate: s64-tree
 interface-figures: s64hr-tree
 	python3 scripts/interface_figures.py --tree $(BUILD)/slot64_hr/tree --out $(BUILD)/interface_figures --units 1,2,3 \
 		--record runs/interface_figures.rst
+
+# Bound on the receive check after the last beat at one, two and three round units, derived from the 3.2.1 copy's
+# source. The record is generated into runs/.
+.PHONY: receive-check-bound
+
+receive-check-bound: s64hr-tree
+	python3 scripts/receive_check_bound.py --tree $(BUILD)/slot64_hr/tree --record runs/receive_check_bound.rst
 
 # The same on the 3.0 source and its placed layout
 signoff-function-s64: s64-tree

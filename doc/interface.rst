@@ -12,12 +12,12 @@ You can verify the block from it alone.
 The block has one parameter, ``ROUND_UNITS`` (1, 2 or 3), the number of AES
 round units. The slot length is ``S = 192 / ROUND_UNITS`` cycles of ``clk``.
 The table gives the receive times of the current source at each value: the
-longest ``link_rx_ready`` wait after a header that was not predicted, as the
+``link_rx_ready`` wait after a header that was not predicted when the
+transmit and receive keystream targets move in the same cycle, as the
 keystream engine's unit test prints it for each value (``make
-s64hr-rx-recovery`` runs it), and the longest time from a
-packet's last beat to the end of its check (``RX_SEQ``, the counters and
-``IRQ_STATUS`` updated), over every testbench run with no write that
-discards the keystream during the check.
+s64hr-rx-recovery`` runs it), and a bound on the time from a packet's last
+beat to the end of its check (see `Receive`_), derived from the design by
+``make receive-check-bound`` (run record "Receive check bound").
 
 .. list-table::
    :header-rows: 1
@@ -26,23 +26,23 @@ discards the keystream during the check.
    * - ``ROUND_UNITS``
      - Slot
      - Releases
-     - Longest wait after a header that was not predicted
-     - Longest check after the last beat
+     - Wait after a header that was not predicted, both targets moving together
+     - Check ends after the last beat, at most
    * - 1
      - 192 cycles
      - 1.0 and 1.1
      - 162 cycles
-     - 185 cycles
+     - 192 cycles
    * - 2
      - 96 cycles
      - 2.0 and 2.1
      - 82 cycles
-     - 90 cycles
+     - 124 cycles
    * - 3
      - 64 cycles
      - 3.0 and later
      - 54 cycles
-     - 76 cycles
+     - 82 cycles
 
 Each release is one speed grade, built at the default of its source.
 Releases 1.0 to 2.1 have earlier keystream engines, whose wait is 176
@@ -282,16 +282,21 @@ Receive
 The block accepts beats whenever ``link_rx_ready`` is high. ``link_rx_ready``
 is low while the ``clk`` domain is in reset, while eight checked packets wait
 to be committed, and while a keystream is computed after a header that was
-not predicted. That wait is longest when the transmit keystream is being
-computed at the same time, and the first table gives it for each
-``ROUND_UNITS`` value.
+not predicted. That wait is longer when the transmit keystream is computed
+at the same time.
 
 Packets are checked one at a time. While a packet is checked, the skid
 buffer takes the first two beats of the next one, and ``link_rx_ready`` then
-stays low until the check has finished. The first table gives the longest
-time from a packet's last beat to the end of its check. A write that
-discards the keystream during a check makes the check longer (see
-`Registers`_).
+stays low until the check has finished. In a stream of packets, the
+keystream wait after a header that was not predicted starts only when the
+previous check has ended, and the decryption and the tag check follow it,
+so the whole wait can fall after the packet's last beat. The first table
+bounds the time from the edge at which a packet's last beat is transferred
+to the edge at which ``RX_SEQ``, the counters and ``IRQ_STATUS`` take its
+result. The bound holds for every input in which no write that discards the
+keystream is accepted and no key load runs from one slot before the
+packet's first beat to the end of its check. Such a write or load makes the
+check longer (see `Registers`_).
 
 A packet passes its check only if all of these hold:
 
@@ -421,9 +426,10 @@ tag on every beat and ``mc_rdata_last`` on the fourth. The controller may
 return reads in any order, but it does not interleave the beats of two
 reads. Read data whose tag names an entry that is not waiting for read data
 is accepted, discarded, counted in ``STRAY_COUNT`` and sets
-``IRQ_STATUS.STRAY`` at its first beat. A read's entry waits for data from the moment it is
-committed, before its command has left on ``mc_cmd``, so the controller must
-never return data for a tag that it has not received in a read command.
+``IRQ_STATUS.STRAY`` by the time its last beat is transferred. A read's entry
+waits for data from the moment it is committed, before its command has left
+on ``mc_cmd``, so the controller must never return data for a tag that it has
+not received in a read command.
 
 Ordering on one line: the controller must execute commands to the same line
 address in ``mc_cmd`` order, including a write whose data has not yet
@@ -590,10 +596,11 @@ sequence registers or ``KEY_CMD`` discards every keystream block computed
 ahead or in progress, so that no block computed with an old key or IV is
 used. Each is computed again before use. A receive wait for keystream starts
 again at such a write. After such a write at most one slot boundary stays
-empty, because the transmit keystream is ready again within a slot. A load
-of the key slot in ``TX_KEY_SLOT`` leaves every boundary empty until the load
-has ended and the transmit keystream has been computed again, which is at
-most four boundaries at 64 cycles, three at 96 and two at 192.
+empty, because the transmit keystream is ready again within a slot. For a
+``KEY_CMD`` that boundary can come up to a slot after the load has ended. A
+load of the key slot in ``TX_KEY_SLOT`` leaves every boundary empty until the
+load has ended and the transmit keystream has been computed again, which is
+at most four boundaries at 64 cycles, three at 96 and two at 192.
 
 Resets
 ------

@@ -663,8 +663,9 @@ Known limits of 3.2
 Release 3.2.1
 -------------
 
-Release 3.2.1 is commit ``b7fc3b1``. It is the 3.1 source with one mend in
-the AXI4-Lite slave: a read, register write or ``KEY_CMD`` that the slave
+Release 3.2.1 is commit ``b6e046b``, whose source and layout settings are
+those of ``b7fc3b1``; the commits between them changed records alone. It is
+the 3.1 source with one mend in the AXI4-Lite slave: a read, register write or ``KEY_CMD`` that the slave
 holds behind a response through a ``clk`` domain reset is answered SLVERR
 and performs no register access (interface document, Resets). The
 testbench's ``reset_clk`` run holds responses through a reset of ``rst_n``
@@ -686,23 +687,18 @@ s64hr-route-image``). The mend, the two layout corrections and the figures
 beside 3.2 are in the 3.2.1 release record (Release 3.2.1 sign-off).
 
 Its sign-off of record, ``make signoff-3.2.1 SIGNOFF_ARGS=--release
-SIGNOFF_JOBS=4`` on a clean checkout of commit ``b7fc3b1`` made beside the
+SIGNOFF_JOBS=4`` on a clean checkout of commit ``b6e046b`` made beside the
 project, built the 3.1 layout from the locked 3.1 sources as the start of
-the ``frozen`` check and the 3.2.1 layout from the patched RTL, and ran the
-sign-off command with its release bars. Every check that it had judged
-passed, with ``lock``, ``frozen``, ``goals`` and ``gatesim`` (24 of 24), and
-every one of the seven planted faults had been caught, when the project
-landed. The ``faults`` check was still running the clean slack run that the
-hold-buffer fault is judged against, so the run printed no verdict and 3.2.1
-is not signed off.
+the ``frozen`` check and the 3.2.1 layout from the patched RTL, ran the
+sign-off command with its release bars, and then the 15 project checks of
+``make s64hr-checks``. It ended in SIGNOFF PASS, with 31 checks passed and
+``antenna``, ``rebuilt`` and ``levels`` not applicable, all seven planted
+faults caught and every project check passed. Its layouts equal those of the
+project's build (3.1 DEF ``ab7f0dea…``, 3.2.1 DEF ``e793cd14…``), and its
+``record`` check judged its figures against those that two runs with
+``--record --only`` on that layout wrote to ``runs/signoff.csv``.
 
-The 3.2.1 figures in ``runs/signoff.csv`` were recorded by two runs with
-``--record --only`` on the layout of the project's build (DEF
-``e793cd14…``), and the release run rebuilt the same DEF and judged its
-figures against them. The 15 project checks passed on that layout in the
-project's build. ``make handoff-3.2.1`` built the 3.2.1 package, 284 MB,
-whose LEF equals 3.1's, and the 3.2.1 DEF was added to
-``runs/release_defs.sha256``. A clean clone's ``.ci/run`` with an empty
-``HOME`` passed in 39 min at ``b7fc3b1`` while the release run shared the
-machine.
+``make handoff-3.2.1`` built the 3.2.1 package, 284 MB, whose LEF equals
+3.1's, and the 3.2.1 DEF is in ``runs/release_defs.sha256``. A clean
+clone's ``.ci/run`` with an empty ``HOME`` passed at ``b6e046b`` in 32 min.
 

@@ -4,55 +4,60 @@ Release 3.2.1 sign-off
 Release 3.2.1 is the 3.1 source with one mend in the AXI4-Lite slave, laid
 out with the 3.2 settings and two corrections of its own, on the 3.1 die,
 core, pins and macro placement, under the 3.2 limits. This record gives its
-release run, made on a clean checkout of commit
-``b7fc3b1``, cloned beside the project so that the lock check compared the
-locked limits, with ``make signoff-3.2.1 SIGNOFF_ARGS=--release
-SIGNOFF_JOBS=4``.
+release run, made on a clean checkout of commit ``b6e046b``, cloned beside
+the project so that the lock check compared the locked limits, with ``make
+signoff-3.2.1 SIGNOFF_ARGS=--release SIGNOFF_JOBS=4``. The source and the
+layout settings of ``b6e046b`` are those of ``b7fc3b1``, on which a first
+release run was made; the commits between them changed records alone.
 
 The target empties the build folder, builds the 3.1 layout from the locked
 3.1 sources as the start of the ``frozen`` check, builds the 3.2.1 layout
 from the patched RTL to the GDS with its views and its stage-slack
 correlation, runs the sign-off command with its release bars, and then every
-project check on the 3.2.1 layout. The run started at 04:35 and its layouts
+project check on the 3.2.1 layout. The run started at 14:35 and its layouts
 were identical to those of the project's build (3.1 DEF ``ab7f0dea…``, 3.2.1
-DEF ``e793cd14…``). When the project landed, 2 h 40 min later, the sign-off
-command had printed every check but ``faults`` and ``record``:
+DEF ``e793cd14…``). The sign-off command printed its verdict at 17:45, 3 h
+10 min after the start, and the project checks ended at 18:13:
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 1 s
-   PASS  design       14 of 14 items passed, 317 s
-   PASS  frozen       4 of 4 items passed, 454 s
-   PASS  slack        39 of 39 items passed, 1492 s
-   PASS  power        3 of 3 items passed, 1809 s
-   PASS  ir           2 of 2 items passed, 2416 s
-   PASS  clocks       13 of 13 items passed, 2836 s
-   PASS  gatesim      24 of 24 items passed, 3395 s
-   PASS  drc          3 of 3 items passed, 3989 s
-   PASS  mutants      2 of 2 items passed, 4176 s
+   PASS  design       14 of 14 items passed, 284 s
+   PASS  frozen       4 of 4 items passed, 447 s
+   PASS  slack        39 of 39 items passed, 1177 s
+   PASS  coverage     3 of 3 items passed, 1763 s
+   PASS  power        3 of 3 items passed, 2263 s
+   PASS  ir           2 of 2 items passed, 2902 s
+   PASS  gatesim      24 of 24 items passed, 4266 s
+   PASS  drc          3 of 3 items passed, 4626 s
+   PASS  mutants      2 of 2 items passed, 4769 s
    PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 5494 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS oce_endpoint_slot64_ar-heldreset: 31 passed; not applicable: antenna, rebuilt, levels
 
-The others that it printed (placement, size, grid, structure, lvs, crossings,
-equiv, electrical, parasitics, corners, rtl, macros, coverage, bench,
-routing, exceptions, constrained, sdc) passed too, ``antenna`` and
-``rebuilt`` were not applicable and ``levels`` had nothing to judge. In the
-``faults`` check every planted fault had failed as it should:
+The others (placement, size, grid, structure, equiv, crossings, lvs,
+parasitics, electrical, corners, bench, macros, exceptions, constrained,
+clocks, sdc, rtl, routing) passed too, ``antenna`` and ``rebuilt`` were not
+applicable and ``levels`` had nothing to judge. Coverage was 99.9% of lines
+(2,032 of 2,034) and 99.8% of branches (1,072 of 1,074). The mutants were
+100% of all and 95% of control. The control mutant that survives is the one
+of 1.x, the constant of the receive path's skip pop (release history, Known
+limits of 1.0). Every planted fault failed as it should:
 
 .. code-block:: text
 
-   s64hr_held_request_unmarked: fail run/test=reset_clk,seed=8: BENCH FAIL, after: ERROR reset_clk cycle 2527 (2971.752 ns): read of TX_KEY_SLOT ... answered OKAY, expected SLVERR (resets)
-   s64hr_hop_past_flop: scan-flush: chain 3 FAIL, 129 of 258 bits wrong for a chain of 1958
-   s64hr_gated_leaves_old_order: scan_leaf_order: 8573 cross-leaf hops, 899 leaves, 408 chain splits, limit 1307 FAIL
-   s64hr_pin_moved_frozen: fail pins: 1 changes: irq (was M5 135.36 144.906 135.384 144.99, is M5 135.408 144.906 135.432 144.99)
-   s64hr_pin_moved_floorplan: check_floorplan: FAIL outline pin irq location is 135420 144948 in the DEF, 135372 144948 in the table
-   s64hr_hold_margin_under_shift: correlate_hold: grt margin 5.0 ps, need 11.4 ps FAIL
-   s64hr_hold_buffer_removed: fail hold/func/FF: -0.005439 ns (at least 0), u_key_schedule.window[213]$_DFFE_PP_/QN to u_keys1.u_mem/wd_in[213]
+   s64hr_gated_leaves_old_order: the command exited with 2 and printed 'FAIL'
+   s64hr_hop_past_flop: the command exited with 2 and printed 'scan-flush: chain 3 FAIL'
+   s64hr_held_request_unmarked: caught by bench:run/test=reset_clk,seed=8: BENCH FAIL, after: ERROR reset_clk cycle 2527 (2971.752 ns): read of TX_KEY_SLOT ... answered OKAY, expected SLVERR (resets)
+   s64hr_pin_moved_floorplan: the command exited with 2 and printed 'location is'
+   s64hr_pin_moved_frozen: caught by frozen:pins: 1 changes: irq (was M5 135.36 144.906 135.384 144.99, is M5 135.408 144.906 135.432 144.99)
+   s64hr_hold_margin_under_shift: the command exited with 2 and printed 'stage hold margins are under their need'
+   s64hr_hold_buffer_removed: caught by slack:hold/func/FF: -0.005439 ns (at least 0), u_key_schedule.window[213]$_DFFE_PP_/QN to u_keys1.u_mem/wd_in[213]
 
-but the check was still running its clean slack run, against which the
-hold-buffer fault is judged, so it had no verdict, and neither had the run.
-Release 3.2.1 is therefore not signed off. The run must be repeated, or
-left to finish, and its verdict recorded. The project checks of the release
-target had not started.
+The first release run, on ``b7fc3b1``, had printed every check but
+``faults`` and ``record``, all passing, when the project landed before it
+ended, so it gave no verdict. This run replaces it.
 
 The mend
 --------
@@ -219,16 +224,15 @@ The goals read:
      - 2.5, 11.4 ps
 
 The 3.2 figures are those of the 3.2 release run, and the 3.2.1 figures
-those of this run, which equal the ones that the record runs wrote to
-``runs/signoff.csv``. Power rose by 0.34 mW, with the tree's two split
-buffers, the 14 macro clock gates that now take an input buffer of their
-own against 5 in 3.2, and the 152 hold buffers of the second global-route
-repair. It stays under the goal of 40.4 mW. The figures of the project
-checks come from ``make s64hr-checks`` in the same target.
+those of this run, which its ``record`` check judged against the ones that
+two runs with ``--record --only`` wrote to ``runs/signoff.csv``. Power rose
+by 0.34 mW, with the tree's two split buffers, the 14 macro clock gates that
+now take an input buffer of their own against 5 in 3.2, and the 152 hold
+buffers of the second global-route repair. It stays under the goal of
+40.4 mW.
 
-The project checks of ``make s64hr-checks`` ran on the same layout (DEF
-``e793cd14…``) in the project's build at ``977137c``, beside the record
-runs, and passed:
+The 15 project checks of ``make s64hr-checks`` ran in the release target
+on the same layout and passed (``signoff: PASS``):
 
 .. code-block:: text
 
@@ -247,7 +251,7 @@ runs, and passed:
    rx-recovery: PASS 54 cycles, within the bound of 54
    macro-clock-check: PASS
    macro_clock_report: slow PASS 16 gates, worst slew 55.7 ps at u_rob.u_clk_gate.u_cell/CLK, limit 80 ps
-   s64hr-checks: PASS 15 checks
+   signoff: PASS
 
 
 

@@ -286,8 +286,8 @@ not predicted. That wait is longer when the transmit keystream is computed
 at the same time.
 
 Packets are checked one at a time. While a packet is checked, the skid
-buffer takes the first two beats of the next one, and ``link_rx_ready`` then
-stays low until the check has finished. In a stream of packets, the
+buffer takes the next two beats, and ``link_rx_ready`` then stays low until
+the check has finished. In a stream of packets, the
 keystream wait after a header that was not predicted starts only when the
 previous check has ended, and the decryption and the tag check follow it,
 so the whole wait can fall after the packet's last beat. The first table
@@ -295,8 +295,15 @@ bounds the time from the edge at which a packet's last beat is transferred
 to the edge at which ``RX_SEQ``, the counters and ``IRQ_STATUS`` take its
 result. The bound holds for every input in which no write that discards the
 keystream is accepted and no key load runs from one slot before the
-packet's first beat to the end of its check. Such a write or load makes the
-check longer (see `Registers`_).
+packet's first beat to the end of its check, and, for a packet of one or two
+beats, no key load runs from one slot before the first beat of the last
+earlier packet of three or more beats and eight checked packets never wait to
+be committed from its last beat to the end of its check. Such a write or
+load makes the check longer (see `Registers`_). A packet of one or two beats
+can be transferred whole while an earlier packet is checked. Its check
+starts when that check ends and fewer than eight checked packets wait, so
+while eight wait it waits for a commit, and a commit waits for a free
+reorder entry.
 
 A packet passes its check only if all of these hold:
 
